@@ -179,7 +179,7 @@ lane on clk_car.
    * - ``sts_lock``, ``sts_clamp``
      - out
      - north
-     - Lock flag; interval clamped at its lower limit in the last symbol
+     - Lock flag; interval register holding a clamped value
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - south
@@ -373,8 +373,8 @@ What a commit changes, on its one clk_q edge:
 - A group that had no members and gets some is seeded: its estimate is set
   to the ``ted_int`` of its lowest-numbered new member. A group that keeps
   at least one member keeps its estimate when lanes join it.
-- A lane that leaves a group (its ``rate_valid`` falls) loads its own
-  integral from the group's estimate, so its rate does not step.
+- A lane that leaves a group (its ``rate_valid`` falls) keeps the group's
+  estimate as its own integral, so its rate does not step.
 - A lane whose ``enable`` rises starts from its reset loop state, with
   sequence count 0. A lane whose ``enable`` falls stops producing symbols;
   its queue is emptied and its sequence count restarts at its next enable.

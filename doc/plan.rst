@@ -135,22 +135,25 @@ after ``Y`` holds it. An on-time interpolant ``Y`` gives on the next edge
 - ``O <- Y``, and the symbol register ``sym_i``, ``sym_q`` takes ``Y``
   with ``sym_valid`` = 1 for one cycle,
 
-and on the edge after that ``E <- sat_16(floor(G / 1024))`` with its
+and on the edge after that ``E <- sat_16(floor(G / 256))`` with its
 valid. The output register ``ted_err`` takes ``E`` one edge later, with
 ``ted_valid``.
 
 *Loop filter.* On the edge after ``E`` is valid:
 
 - ``P <- sat_32(E * 2^kp)``
-- ``I <- sat_32(I + floor(E * 2^ki / 256))`` while ``RV`` is 0; while ``RV``
-  is 1 ``I`` holds, and on the edge after ``RV`` falls ``I <- R``.
+- ``I <- sat_32(I + floor(E * 2^ki / 256))`` while ``RV`` is 0. While ``RV``
+  is 1 the lane follows the group, ``I <- R`` on every edge, so that ``I``
+  already holds the group's estimate when ``RV`` falls and the rate does not
+  step when the lane leaves.
 
 ``ted_int`` is a registered copy of ``I``. ``kp`` and ``ki`` are
 ``cfg_kp`` and ``cfg_ki``.
 
 *Lock.* A counter of consecutive detector outputs with ``|E| <
 cfg_lock_level`` saturates at 32 and clears on any other output.
-``sts_lock`` is 1 while it stands at 32.
+``sts_lock`` is 1 while it stands at 32. Note that a quiet detector is all
+this measures, so an empty channel also reads as locked.
 
 *Loop latency.* From the interpolant register (edge c) the lane's own loop
 reaches ``G`` at c+1, ``E`` at c+2, ``P`` and ``I`` at c+3, ``W`` at c+4,
