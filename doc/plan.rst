@@ -187,3 +187,560 @@ Queues and arbiter
 The queue write side, the release rules and the beat format are specified
 in the interface document. Each queue is one ``fakeregfile_128x64``, written
 on clk_car and read on clk_q.
+
+Clocking
+--------
+
+The block has one clock root. The ``clk_s`` port passes the scan mux
+(``ins_clkmux``, scan_clk while ``test_mode`` is 1) and then three
+clock-gate wrappers (``ins_cgate``) side by side. One is always enabled for
+clk_s, and two are enabled from a 2-bit counter on the muxed root for clk_car
+(every second pulse) and clk_q (every fourth). The counter only drives gate
+enables, so it is in no clock path and the three trees start at the same
+depth. pclk has its own scan mux. In shift mode ``test_mode`` opens every
+gate through its test enable and scan_clk reaches every register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 22 20 20
+
+   * - Clock
+     - Defined on
+     - Waveform
+     - Setup / hold uncertainty
+     - Mode
+   * - clk_s
+     - port ``clk_s``
+     - 909 ps
+     - 27 / 8 ps
+     - func
+   * - clk_car
+     - output of the clk_car gate
+     - ``-edges {1 2 5}`` of clk_s
+     - 55 / 8 ps
+     - func
+   * - clk_q
+     - output of the clk_q gate
+     - ``-edges {1 2 9}`` of clk_s
+     - 110 / 8 ps
+     - func
+   * - pclk
+     - port ``pclk``
+     - 10 ns, asynchronous
+     - 300 / 8 ps
+     - func
+   * - scan_clk
+     - port ``scan_clk``
+     - 10 ns
+     - 300 / 8 ps
+     - shift
+
+The generated clocks are high for half a clk_s period and rise with the
+clk_s edges given in the interface document (section "Clocks"), so every
+path between clk_s, clk_car and clk_q is timed at its real edge relation. A
+multicycle path between them is allowed only where an RTL enable guarantees
+it, with a written reason in the SDC and an assertion in the testbench. The
+plan needs none. In shift mode ``test_mode`` and ``scan_en`` are held at 1
+by case analysis. The lane's SDC defines clock clk_car on its ``clk_car``
+port in func and clock scan_clk on the same port in shift.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Insertion is counted from the ``clk_s`` port, through the hierarchy. A clk_s
+register that launches into a lane arrives at most 600 ps after the port
+and must be within 100 ps of the lane register that captures it, so the
+lanes' registers must see clk_car by 700 ps. The budget splits as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 20 22
+
+   * - Segment
+     - Budget
+     - Arrival
+   * - Port buffer, scan mux and clock gate (LVT)
+     - 150 ps
+     - 150 ps
+   * - Top trees, gate output to the lanes' ``clk_car`` pins
+     - 250 ps
+     - 400 ps
+   * - Lane tree, ``clk_car`` pin to registers
+     - 200 ps
+     - 600 ps
+   * - clk_s domain, and the top's clk_car and clk_q registers
+     - 
+     - 550 to 600 ps
+
+The limits are 600 ps for clk_s and 710 ps for clk_car and clk_q. The whole
+clk_s domain is balanced into the 550 to 600 ps window with the top's clk_car
+and clk_q registers. Delaying only the registers that launch into the lanes
+would open about 300 ps of skew inside ``ins_dft4`` and cost hundreds of hold
+buffers. As an example, lane registers at 600 ps with the lane's 80 ps of skew
+spread from 560 to 640 ps. Against launch registers at 550 to 600 ps, the
+worst crossing skew is then 640 - 550 = 90 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Where
+     - Skew limit
+   * - Within each clock domain of a lane
+     - 80 ps
+   * - clk_s to clk_car at the lane inputs
+     - 100 ps
+   * - clk_car to clk_q and back at the queues
+     - 100 ps
+   * - Same clock across the lane boundary (``cfg_``, ``ted_``, ``rate_``, ``sym_``)
+     - 100 ps
+
+The plan has no path from clk_s to clk_q, and the insertion and skew script
+reports that class if one appears. The sign-off figures for insertion and skew
+count the registers of one level only, so the script measures them on the
+routed layout through the hierarchy, at the slow and fast corners.
+
+Lane input path
+~~~~~~~~~~~~~~~
+
+The DFT output register runs on clk_s. Its load enable is decoded from the
+counter, so the register changes only on edges that are also clk_car edges.
+The timer still launches it on every clk_s edge, so the path into the lanes
+is timed at one clk_s period with no exception. A two-cycle exception would
+be false, because ``rst_s_n`` can clear the register on an edge that is not a
+clk_car edge, and ``ch_`` then changes 909 ps before capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - One clk_s period, lane input path
+     - ps
+   * - Period
+     - 909
+   * - Setup uncertainty
+     - -27
+   * - Clock to output of the DFT register (SS)
+     - about -60
+   * - Setup of the lane's capture register
+     - about -25
+   * - 5% derate on the clock paths that launch and capture do not share
+     - about -30
+   * - Left for the wire and its repeaters, before their own derate
+     - about 770
+
+The farthest ``ch_`` pins lie about 150 um from ``ins_dft4`` at the column's
+mid-height. For hold, the capture register may see its edge up to 100 ps
+after the launch, so the short paths to the two middle lanes may need hold
+buffers near the lane pins.
+
+Crossings with pclk
+~~~~~~~~~~~~~~~~~~~
+
+pclk is asynchronous to the other clocks. Every single-bit crossing to or
+from it goes through the synchronizer wrapper ``ins_sync``. The configuration
+words cross as a qualified bus and are held stable behind the commit request
+(section "Resets and configuration"). Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` at one period of the faster clock of
+the pair (1,818 ps with clk_car, 3,636 ps with clk_q) together with
+``set_false_path -hold``. Clock groups and full false paths are never used,
+since they remove the bound. The request rises at least one pclk cycle after
+the last word is written and acts only after two clk_q synchronizer stages,
+so words that settle within 3,636 ps are stable long before they load. The
+asynchronous reset inputs are bounded the same way into their synchronizers,
+at one period of the synchronizer's clock.
+
+Resets and configuration
+------------------------
+
+What each reset does alone, its minimum length and the commit rules are
+specified in the interface document (sections "Resets" and "Commit"). The
+reasons for them are these.
+
+Functional registers reset synchronously, because ASAP7's scan flip-flops
+have no asynchronous reset. Only the reset synchronizer wrapper uses the
+kit's asynchronous flip-flops. The divider reset ``rst_div_n`` is already
+synchronous to clk_s and is timed as a clk_s input. Its release sets the
+phase of clk_car and clk_q, and because the counter only drives gate enables,
+a release cannot put a runt pulse on a divided clock.
+
+Each queue has a single reset, asserted while either ``rst_car_n`` or
+``rst_q_n`` is and registered on clk_q. Every clk_q edge is a clk_car edge,
+so both sides clear on the same edge. Clearing one side alone leaves pointers
+that disagree. With write pointer 70 and read pointer 60, ``rst_q_n`` alone
+would send 60 entries again, and ``rst_car_n`` alone would show an occupancy
+of 196.
+
+The sequence counts and the pair phase run on through ``rst_q_n`` alone, and
+only pointers and stored entries clear. Restarting the counts there would
+move the entry boundaries of one member by a symbol against the hold-backs
+that software has measured, and the group would run one symbol out with no
+error. After the stream reset, release rule 5 of the interface document lines
+the group up again at the highest first position.
+
+The configuration crosses from pclk with a four-phase request and
+acknowledge, and the shadows load only on the request's rise. A toggle would
+load on any change, and a reset of either side returns it to 0. ``presetn``
+alone would then commit cleared words, and ``rst_car_n`` alone could swallow
+a commit. ``presetn`` clears the request two pclk cycles before the words, so
+a rise never carries cleared words. The shadows are cleared by ``rst_car_n``
+only, so ``presetn`` alone leaves traffic running.
+
+A membership change restarts every member of the group on one clk_q edge
+(queue, pairing and count). Counts otherwise restart only at reset, and a
+lane joining a running group could never line up with it. A group that forms
+is seeded from the ``ted_int`` of its lowest-numbered member, so its rate
+does not step. All resets are asserted across every change of ``test_mode``,
+since the clock roots switch between clk_s and scan_clk and may glitch.
+
+Queue sizing
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Skew between bonded carriers, at 250 Mbaud
+     - 0.9 us = 225 symbols = 112.5 entries
+   * - Queue depth
+     - 128 entries (256 symbols)
+   * - Entries left at full skew
+     - 128 - 113 = 15
+   * - Stream capacity, 4 symbols per clk_q cycle
+     - 1,100 Msym/s
+   * - Worst-case demand, four carriers at 250 Mbaud
+     - 1,000 Msym/s
+   * - One lane's production per clk_q cycle
+     - 250/275 = 0.909 symbols = 0.4545 entries
+   * - Longest stall without loss, at full skew
+     - 28 clk_q cycles
+   * - Pre-fill for the throughput figure
+     - about 12 releasable entries per queue
+
+The 15 spare entries cover the write pipeline, arbitration and stalls of the
+stream. At full skew the earliest member holds 113 to 114 entries, which are
+the 112.5 entries of skew and up to one entry waiting for release. The 14 free entries
+fill in 14 / 0.4545 = 30.8 clk_q cycles. The interface document states 28
+cycles, which keeps 3 cycles (1.4 entries) for the release and read pipeline
+between a write and the read that frees its place. A stall of 40 cycles
+writes 18.2 entries and drops about five positions, aligned across the
+group.
+
+The throughput figure counts the symbols delivered in 256 clk_q cycles. At 4
+symbols per cycle the stream takes 0.5 entries per lane per cycle, while
+each lane adds only 0.4545, so over the window each queue must give 256 x
+(0.5 - 0.4545) = 11.6 entries more than it receives. Every queue therefore
+needs about 12 releasable entries when counting starts, which a stall of 26
+to 28 clk_q cycles from steady state stores (28 cycles store 12.7 entries).
+The earliest member then holds about 126 of its 128 entries. The window is
+narrow. Below 26 cycles the figure falls under 4.0, and above 28 the
+earliest member drops.
+
+Loop latencies
+--------------
+
+Both latencies are counted in clk_car cycles from the interpolant register
+to the mu register that first reflects it. The steps are in section
+"Signal processing".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Loop
+     - Specified
+     - Limit
+     - Spare
+   * - Lane's own loop
+     - 6
+     - 8
+     - 2 cycles
+   * - Through the group estimate
+     - 11
+     - 12
+     - 1 cycle
+
+The lane's own loop was planned at 8 (detector 2, loop filter 2, NCO and mu
+3, one spare) and the specified pipeline gives 6. The round trip through
+``ins_bond`` was planned with one spare and keeps it. A register added in
+either path, for example on the ``ted_`` or ``rate_`` wires across the
+column, must come out of the spare. At 250 Mbaud a symbol lasts 2.2 clk_car
+cycles, so the loops act about 2.7 and 5 symbols late. Unit-level tests
+measure both figures.
+
+Floorplan
+---------
+
+Lane partition
+~~~~~~~~~~~~~~
+
+The lane is hardened once and placed four times in R0, in one column. Its
+outline is 1.6:1, wider than tall, at 54% utilization of the routed layout,
+on M1 to M6. ASAP7 bars the smallest drive strengths, and a pipelined lane is
+15 to 20% scan flip-flops at 0.36 um\ :sup:`2` each, so we plan 0.18 x 0.36 +
+0.82 x 0.10 = about 0.15 um\ :sup:`2` a cell after scan, tree and repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Lane outline
+     - Value
+   * - Cells (estimate)
+     - 21,000
+   * - Cell area, 0.15 um\ :sup:`2` each
+     - 3,150 um\ :sup:`2`
+   * - Core area at 54%
+     - 5,830 um\ :sup:`2`
+   * - Outline at 1.6:1
+     - about 97 x 60 um
+
+The cell count is replaced by the first placement's, and the outline is set
+from the real routed area at RTL freeze, when it joins the limits.
+
+A horizontal band over the middle third of the lane's height (about 20 um)
+is kept free of M6 for the chip's converter buses. At the 64 nm M6 pitch
+that is about 312 of the lane's 937 horizontal M6 tracks, exactly a third.
+M6 carries about a quarter of the horizontal routing capacity (M2, M4 and
+M6 at 36, 48 and 64 nm pitch), and that quarter is lost under the band. The
+multipliers and the mu fan-out are therefore placed mainly in the north and
+south thirds. The Farrow sits in the west half near the ``ch_`` pins, the
+loop (detector, filter and NCO) stays compact, and the symbol path ends at
+the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Lane pins
+     - Edge
+     - Faces
+   * - ``ch_``, ``clk_car``, ``rst_n``
+     - west
+     - ``ins_dft4`` and ``ins_clkgen``
+   * - ``sym_``, ``ted_``, ``rate_``
+     - east
+     - the east logic column
+   * - ``cfg_``, ``sts_``
+     - north
+     - the channel above the lane
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - the channel below the lane
+
+Top level
+~~~~~~~~~
+
+The top is about 190 x 300 um at first estimate, on M1 to M7, with M8 and
+M9 for power. From west to east it holds:
+
+- a west strip with ``ins_pfb`` and ``ins_dft4`` placed compactly at the
+  column's mid-height next to the sample pins, and ``ins_clkgen`` beside
+  them, so that the clock trunks to the four lanes are of equal length,
+- the lane column, with channels of 10 um between lanes (12 um at most),
+- an east logic column with ``ins_queue_wr``, ``ins_bond`` (at mid-height,
+  near all four ``ted_`` and ``rate_`` pins) and ``ins_arbiter``,
+- the four SRAMs flush with the east core edge in R0, one beside each lane,
+  with their pins (M4, on the west long edge) facing the logic column, and
+  the queue stream pins in the gaps between them.
+
+``ins_apb`` sits in a north strip under the APB pins, and the configuration
+reaches the lanes' north edges through the channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Top outline, first estimate
+     - um
+   * - Lane column, 4 x 60 + 3 channels x 10
+     - 270
+   * - North strip for ``ins_apb`` and core margins
+     - about 30
+   * - Height
+     - about 300
+   * - West strip + lane + east logic column + SRAM (8.4)
+     - about 40 + 97 + 35 + 8.4
+   * - Width, with core margins
+     - about 190
+
+The top's own 18,000 cells need about 5,000 um\ :sup:`2` at 54%, about a
+quarter of the two logic strips. The strips are as wide as they are for the
+buses, not for the cells. The 100 ``ch_`` bits fan out west of the column,
+and the symbol, detector, rate and queue buses run east of it.
+
+The four lanes' M6 bands continue as full-width M6 blockages from the west
+die edge to the east die edge, over the SRAMs too, so that the chip's buses
+can cross the block. The top has no M6 wire, strap or pin in them, and the
+integration notes give their coordinates. Every macro, pin group and
+keep-out is placed by a script that finds objects by query.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 40 20
+
+   * - Level
+     - Rails
+     - Straps
+     - Supply pins
+   * - Lane
+     - M1 and M2, in every row
+     - M5 vertical, M6 horizontal outside the reserved band
+     - VDD, VSS on M6
+   * - Top
+     - M1 and M2, in its own rows
+     - M5 and M6 over its logic (no M6 in the corridors), M8 and M9 mesh
+       over the whole die
+     - VDD, VSS on M9
+
+The top's mesh joins the lanes' M6 pins and the SRAMs' M4 supply stripes
+through macro grids. Over an SRAM the grid uses M5 straps, which climb to
+M8 outside the corridor. Power enters from the chip's bumps, modelled as
+source points across each bump's pad on the M9 straps.
+
+The static drops of the two levels add, so the 3% limit per rail is shared
+out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Drop limit
+     - Reason
+   * - Lane
+     - 0.75%
+     - Short straps (97 x 60 um), fed from M6 pins on all sides
+   * - Top
+     - 2.25%
+     - Carries the whole block's current from the bumps to the lane pins
+       and top cells, with the SRAMs at about 10.7 W/mm\ :sup:`2` locally
+   * - Sum
+     - 3%
+     - 
+
+Each SRAM is counted at 3 mW over its 8.36 x 33.6 um (281 um\ :sup:`2`),
+which gives the 10.7 W/mm\ :sup:`2`. The SRAMs' Liberty has a typical view
+only, so every power and timing figure that rests on it is an estimate.
+
+SLVT cells are at most 28% of each level's cells. Flip-flops and clock
+buffers are LVT, and SLVT is used only on paths that need it. The project's
+own script counts the share on each level's routed netlist.
+
+Sizing
+------
+
+The size parameter is ``TAPS``, the taps per branch of ``ins_pfb``, with 6
+planned and 4 to 8 accepted. Throughput does not depend on it. Cells are
+counted at the first synthesis and again at the first placement (without
+fill, tap and decap cells), and ``TAPS`` is then set so that the placed count
+of the four lanes and the top comes nearest 102,000. If the lanes are off
+their estimate, the planned size is corrected here. Nothing is padded or cut,
+and every multiplier, adder tree and delay line is at full width from the
+first synthesis. The counts below are for ``TAPS`` = 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Cells
+     - Estimate
+     - First synthesis
+     - First placement
+   * - ``ins_lane``, each
+     - 21,000
+     - not yet measured
+     - not yet measured
+   * - ``ins_top``, own cells
+     - 18,000
+     - not yet measured
+     - not yet measured
+   * - Total, four lanes and top
+     - 102,000
+     - not yet measured
+     - not yet measured
+
+Verification
+------------
+
+The specification and the bit-exact Python model come first. The model
+implements the channelizer, the lanes and the bonding estimator of section
+"Signal processing", and writes each case's samples, APB writes and expected
+symbols under ``tests/cases/``. The bench checks the queue and stream rules
+of the interface document itself. The self-checking top-level testbench is written from the
+specification by a different author than the RTL. It has at most twelve
+runs, under 40 seconds together, and each run fails on any symbol that
+differs from the model's or is lost without a drop flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - Four carriers at 250 Mbaud with a bonded group of three at full skew.
+       Stalls 28 clk_q cycles to pre-fill the queues, then counts the
+       symbols of the 256 clk_q cycles that begin one read latency after
+       ``m_axis_tready`` rises and prints ``FIGURE symbols_per_q_cycle``
+       (goal at least 4.0). Its activity gives the power.
+   * - ``holdback``
+     - Bonded hold-backs of 224 and 225, equal aligned positions in every
+       beat.
+   * - ``pair``
+     - A pair on lanes 0 and 2, beside two single lanes.
+   * - ``stall``
+     - Stalls of 28 clk_q cycles (no loss) and 40 (aligned drops, overflow
+       flags and interrupt).
+   * - ``reset_div``, ``reset_s``, ``reset_car``, ``reset_q``
+     - Each reset alone, at its minimum length, in mid-traffic, with a
+       transfer in the first cycle after it ends. ``reset_car`` also takes a
+       commit written during the reset.
+   * - ``reset_apb``
+     - ``presetn`` alone in traffic, and in each pclk cycle of a commit
+       handshake. Traffic continues with the running configuration.
+   * - ``reset_all``
+     - All resets together at their minimum lengths, from a random start and
+       in each clk_q cycle of a commit handshake.
+   * - ``config``
+     - Rate and gain commits in traffic with no slip, a bonded member
+       disabled, lanes leaving and joining a group with lock kept.
+   * - ``apb``
+     - Register map, reset values, refused writes, busy, W1C and ``irq``.
+
+Sign-off is the installed ``signoff`` command, run on ``ins_lane`` and then on
+``ins_top`` from their configurations in ``signoff/``. The project's own
+scripts cover what it does not measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Check
+   * - Scan shift
+     - Flushes every chain on the final netlist at 100 MHz, entering and
+       leaving shift under reset.
+   * - Four-state reset
+     - A short Icarus run in which no control output is unknown after reset.
+   * - Flat timing
+     - Both levels' final netlists and parasitics linked and timed in one
+       session, in each mode at both corners.
+   * - Crossing report
+     - Worst setup and hold slack per crossing class at both corners, none
+       negative and none unconstrained.
+   * - Insertion and skew
+     - Insertion and skew through the hierarchy against the limits of
+       section "Clocking".
+   * - SLVT share
+     - SLVT cells of each level, at most 28%.
+   * - Utilization and outline
+     - Lane utilization at 54% and its 1.6:1 outline.
+   * - M6 reservation and channels
+     - A third of the lane's horizontal M6 tracks free in the band, the
+       corridors free of M6 across the top, channels at most 12 um.
