@@ -99,7 +99,7 @@ LANE_REGISTERS = (
     "m_i", "m_q", "o_i", "o_q",
     "g", "g_v", "sym_i", "sym_q", "sym_v",
     "e", "e_v", "ted_err", "ted_valid",
-    "p", "i", "r", "rv", "rv_last", "ted_int",
+    "p", "i", "r", "rv", "ted_int",
     "lock_count", "sts_lock",
 )
 
@@ -205,7 +205,7 @@ def lane_step(s, cfg, ch_i, ch_q, ch_valid, rate_val, rate_valid):
         n["sym_i"], n["sym_q"] = s["y_i"], s["y_q"]
     n["e_v"] = s["g_v"]
     if s["g_v"]:
-        n["e"] = sat(16, s["g"] >> 10)
+        n["e"] = sat(16, s["g"] >> 8)
     n["ted_err"] = s["e"]
     n["ted_valid"] = s["e_v"]
 
@@ -220,9 +220,8 @@ def lane_step(s, cfg, ch_i, ch_q, ch_valid, rate_val, rate_valid):
         else:
             n["lock_count"] = 0
         n["sts_lock"] = 1 if n["lock_count"] == 32 else 0
-    if s["rv_last"] and not s["rv"]:
+    if s["rv"]:
         n["i"] = s["r"]
-    n["rv_last"] = s["rv"]
     n["ted_int"] = s["i"]
     n["r"] = rate_val
     n["rv"] = rate_valid
@@ -279,7 +278,6 @@ def run_lanes(ch_i, ch_q, ch_valid, lanes, bond, drain=24, trace=None, hook=None
         for j in bond.members(lanes, g):
             estimator["rate_valid"][j] = 1
             states[j]["rv"] = 1
-            states[j]["rv_last"] = 1
     symbols = [[] for _ in range(4)]
     records = [[] for _ in range(4)] if trace else None
     outputs = len(ch_valid)

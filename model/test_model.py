@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+# Self-test of the reference model, exit status 1 on any failure
+
+import os
+import sys
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import numpy as np
+
+import ins_model as model
+import stimulus
+
+failures = []
+
+
+def check(condition, message):
+    print(("PASS  " if condition else "FAIL  ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def tone(samples, frequency, amplitude):
+    n = np.arange(samples)
+    signal = amplitude * np.exp(2j * np.pi * frequency / stimulus.SAMPLE_RATE * n)
+    return stimulus.quantize(signal)
+
+
+def tone_level(ch_i, ch_q, frequency):
+    """Amplitude of a complex tone at the channel rate of 550 MS/s, start-up skipped."""
+    z = (ch_i + 1j * ch_q)[32:]
+    n = np.arange(len(z)) + 32
+    return abs(np.mean(z * np.exp(-2j * np.pi * frequency / 550e6 * n)))
+
+
+# passband gain and stopband of the bank
+
+samples = 4096
+amplitude = 1500
+for k in range(4):
+    centre = (k if k < 3 else -1) * 275e6
+    for offset in (0, 50e6, -50e6, 100e6, -100e6):
+        i, q = tone(samples, centre + offset, amplitude)
+        ch_i, ch_q, _ = model.channelize(i, q, np.ones(samples, int))
+        gain = tone_level(ch_i[k], ch_q[k], offset) / amplitude
+        check(abs(gain - 1) < 0.03, "channel %d gain %.4f at %+.0f MHz" % (k, gain, offset / 1e6))
+    offset = 0.4 * stimulus.SAMPLE_RATE
+    i, q = tone(samples, centre + offset, amplitude)
+    ch_i, ch_q, _ = model.channelize(i, q, np.ones(samples, int))
+    alias = offset - 550e6
+    level = 20 * np.log10(max(tone_level(ch_i[k], ch_q[k], alias), 1e-3) / amplitude)
+    check(level < -55, "channel %d rejects a tone at +440 MHz by %.1f dB" % (k, -level))
+
+
+# constellation after lock
+
+rng = np.random.default_rng(3)
+samples = 8800
+sent = stimulus.qpsk_symbols(rng, 2100)
+carrier_amplitude = 240
+signal = stimulus.carrier(samples, 1, sent, -20, ppm=100, centre=4.3 + 0.3 * 4.4,
+                          amplitude=carrier_amplitude)
+i, q = stimulus.quantize(signal)
+ch_i, ch_q, ch_valid = model.channelize(i, q, np.ones(samples, int))
+lanes = [model.LaneConfig(kp=13, ki=12, lock_level=768) for _ in range(4)]
+symbols, trace = model.run_lanes(ch_i, ch_q, ch_valid, lanes, model.BondConfig(), trace=("sts_lock",))
+late = np.array([(a, b) for _, a, b in symbols[1][1500:-32]], dtype=float)
+spread = np.abs(late) - carrier_amplitude
+check(np.abs(spread.mean()) < 0.05 * carrier_amplitude and spread.std() < 0.1 * carrier_amplitude,
+      "symbols cluster at +-%d (mean offset %.1f, sd %.1f)" % (carrier_amplitude, spread.mean(), spread.std()))
+decided = np.sign(late[:, 0]) + 1j * np.sign(late[:, 1])
+matches = [np.mean(sent[1500 + shift + 20:1500 + shift + 20 + len(decided)] == decided)
+           for shift in range(-8, 9)]
+check(max(matches) == 1.0, "decisions after lock match the sent data (best %.3f)" % max(matches))
+locked = np.array([flag for (flag,) in trace[1]])
+check(locked[len(locked) // 2:].mean() > 0.9, "sts_lock high for %.0f%% of the second half"
+      % (100 * locked[len(locked) // 2:].mean()))
+
+
+# loop latencies: one interpolant of lane 0 is forced to full scale
+
+cycles = 400
+level = np.full(cycles, 1500)
+const_i = np.array([level] * 4)
+const_q = np.array([level] * 4)
+valid = np.ones(cycles, int)
+lanes = [model.LaneConfig(kp=13, ki=12) for _ in range(4)]
+bond = model.BondConfig(bonded=(1, 1, 0, 0), group=(0, 0, 0, 0), ki=(15, 15))
+names = model.LANE_REGISTERS
+_, base = model.run_lanes(const_i, const_q, valid, lanes, bond, trace=names)
+column = {name: index for index, name in enumerate(names)}
+
+
+def strobe_at(cycle):
+    return base[0][cycle][column["f1_v"]] == 1
+
+
+start = next(c for c in range(200, 300)
+             if base[0][c][column["y_v"]] and base[0][c][column["y_on"]]
+             and all(strobe_at(c + d) for d in (5, 6, 10, 11)))
+
+
+def force(cycle, states, estimator):
+    if cycle == start:
+        states[0]["y_i"] = -2048
+        states[0]["y_q"] = -2048
+
+
+_, moved = model.run_lanes(const_i, const_q, valid, lanes, bond, trace=names, hook=force)
+
+
+def first_change(lane, name):
+    index = column[name]
+    for cycle in range(start + 1, cycles):
+        if base[lane][cycle][index] != moved[lane][cycle][index]:
+            return cycle - start
+    return None
+
+
+for name, delay in (("g", 1), ("e", 2), ("p", 3), ("w", 4), ("n", 5), ("f1_mu", 6)):
+    got = first_change(0, name)
+    check(got == delay, "own loop: %s changes at c+%s (plan c+%d)" % (name, got, delay))
+for name, delay in (("r", 8), ("w", 9), ("n", 10), ("f1_mu", 11)):
+    got = first_change(1, name)
+    check(got == delay, "group loop, other member: %s changes at c+%s (plan c+%d)" % (name, got, delay))
+earliest = min(d for d in (first_change(1, name) for name in names) if d is not None)
+check(earliest == 8, "other member's first changed register at c+%d (plan c+8)" % earliest)
+
+print("%d failure(s)" % len(failures))
+sys.exit(1 if failures else 0)
