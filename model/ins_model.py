@@ -264,13 +264,15 @@ def bond_step(s, cfg, lanes, ted_err, ted_valid):
 
 # Lanes and estimator together, cycle 0 being the first clk_car cycle in which C holds output 0
 
-def run_lanes(ch_i, ch_q, ch_valid, lanes, bond, drain=24, trace=None, hook=None):
+def run_lanes(ch_i, ch_q, ch_valid, lanes, bond, drain=24, trace=None, hook=None, commits=None):
     """Return the symbol list of every lane as (cycle, i, q) tuples.
 
     The configuration was committed before output 0, with every group seeded from
     lanes in their reset state, so the estimates start at 0 with rate_valid set.
+    commits maps a cycle to a new (lanes, bond) pair whose shadows load on that
+    cycle's edge (a clk_q edge in the hardware); registers use them from the next edge.
     trace, if given, is a list of register names recorded per lane and cycle.
-    hook(cycle, states) may modify the lane states after each edge.
+    hook(cycle, states, estimator) may modify the state after each edge.
     """
     states = [lane_reset() for _ in range(4)]
     estimator = bond_reset()
@@ -281,6 +283,7 @@ def run_lanes(ch_i, ch_q, ch_valid, lanes, bond, drain=24, trace=None, hook=None
     symbols = [[] for _ in range(4)]
     records = [[] for _ in range(4)] if trace else None
     outputs = len(ch_valid)
+    commits = commits or {}
 
     for cycle in range(outputs + drain):
         if cycle < outputs:
@@ -290,11 +293,22 @@ def run_lanes(ch_i, ch_q, ch_valid, lanes, bond, drain=24, trace=None, hook=None
             inputs = [(0, 0, 0)] * 4
         errors = [states[j]["ted_err"] for j in range(4)]
         error_valid = [states[j]["ted_valid"] for j in range(4)]
+        integrals = [states[j]["ted_int"] for j in range(4)]
         rate_val = estimator["rate_val"]
         rate_valid = estimator["rate_valid"]
         states = [lane_step(states[j], lanes[j], *inputs[j], rate_val[j], rate_valid[j])
                   for j in range(4)]
         estimator = bond_step(estimator, bond, lanes, errors, error_valid)
+
+        # commit: a group that had no members and gets some is seeded on this edge
+        if cycle in commits:
+            new_lanes, new_bond = commits[cycle]
+            for g in range(2):
+                joined = new_bond.members(new_lanes, g)
+                if joined and not bond.members(lanes, g):
+                    estimator["r"][g] = integrals[joined[0]]
+            lanes, bond = new_lanes, new_bond
+
         if hook:
             hook(cycle, states, estimator)
         for j in range(4):

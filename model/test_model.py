@@ -129,5 +129,35 @@ for name, delay in (("r", 8), ("w", 9), ("n", 10), ("f1_mu", 11)):
 earliest = min(d for d in (first_change(1, name) for name in names) if d is not None)
 check(earliest == 8, "other member's first changed register at c+%d (plan c+8)" % earliest)
 
+
+# commit in traffic: lane 1 leaves group 0, lanes 2 and 3 form group 1 seeded from lane 2
+
+commit = start + 60
+seed = 123456
+leave_lanes = [model.LaneConfig(kp=13, ki=12) for _ in range(4)]
+leave_bond = model.BondConfig(bonded=(1, 0, 1, 1), group=(0, 0, 1, 1), ki=(15, 15))
+estimates = []
+
+
+def force_and_record(cycle, states, estimator):
+    force(cycle, states, estimator)
+    if cycle == start:
+        states[2]["i"] = seed
+    estimates.append(list(estimator["r"]))
+
+
+_, joined = model.run_lanes(const_i, const_q, valid, lanes, bond, trace=("w", "rv", "i"),
+                            hook=force_and_record, commits={commit: (leave_lanes, leave_bond)})
+check(estimates[commit][1] == seed, "group 1 seeded with lane 2's ted_int (%d)" % estimates[commit][1])
+window = range(commit - 8, commit + 16)
+steady = {joined[1][c][0] for c in window}
+check(len(steady) == 1 and joined[1][commit + 16][1] == 0,
+      "lane 1 leaves group 0 without an interval step (W %s)" % sorted(steady))
+check(joined[1][commit + 16][2] == estimates[commit][0],
+      "lane 1 keeps group 0's estimate as its integral")
+steady = {joined[2][c][0] for c in window}
+check(len(steady) == 1 and joined[2][commit + 16][1] == 1,
+      "lane 2 forms group 1 without an interval step (W %s)" % sorted(steady))
+
 print("%d failure(s)" % len(failures))
 sys.exit(1 if failures else 0)
