@@ -50,7 +50,8 @@ module ins_apb (
   output reg [3:0]  bond_ki1,
   output reg        commit_q,
   output reg [3:0]  restart_q,
-  output reg [1:0]  form_q
+  output     [3:0]  seed_lane0,
+  output     [3:0]  seed_lane1
 );
 
   localparam [31:0] ID_VALUE   = 32'h494E_5301;
@@ -342,16 +343,22 @@ module ins_apb (
 
   wire [1:0] form = {~|member1_old && |member1_new, ~|member0_old && |member0_new};
 
+  // A group that forms is seeded on the loading edge itself, so its lowest
+  // new member is announced during the clk_q cycle that ends on that edge.
+  wire [3:0] lowest0 = member0_new & (~member0_new + 4'd1);
+  wire [3:0] lowest1 = member1_new & (~member1_new + 4'd1);
+
+  assign seed_lane0 = (load && form[0]) ? lowest0 : 4'd0;
+  assign seed_lane1 = (load && form[1]) ? lowest1 : 4'd0;
+
   // commit pulses
   always @(posedge clk_q) begin
     if (!rst_car_n) begin
       commit_q <= 1'b0;
       restart_q <= 4'd0;
-      form_q <= 2'd0;
     end else begin
       commit_q <= load;
       restart_q <= load ? restart : 4'd0;
-      form_q <= load ? form : 2'd0;
     end
   end
 

@@ -20,7 +20,8 @@ module ins_bond (
   input  [3:0]  cfg_group,
   input  [3:0]  bond_ki0,
   input  [3:0]  bond_ki1,
-  input  [1:0]  form_q,
+  input  [3:0]  seed_lane0,
+  input  [3:0]  seed_lane1,
   output [31:0] rate_val0,
   output [31:0] rate_val1,
   output [31:0] rate_val2,
@@ -53,17 +54,16 @@ module ins_bond (
   wire [3:0] member0 = member & ~cfg_group;
   wire [3:0] member1 = member & cfg_group;
 
-  // form_q is high for two clk_car edges, so seed on the first only
-  reg [1:0] form_seen;
+  // The seed lane of a forming group is announced for the clk_q cycle that
+  // ends on the loading edge, which is two clk_car edges, and we seed on the
+  // second. seed_seen has no reset, so a load held over rst_car_n still seeds
+  // on its edge after the release.
+  reg [1:0] seed_seen;
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      form_seen <= 2'd0;
-    else
-      form_seen <= form_q;
-  end
+  always @(posedge clk)
+    seed_seen <= {|seed_lane1, |seed_lane0};
 
-  wire [1:0] seed = form_q & ~form_seen;
+  wire [1:0] seed = {|seed_lane1, |seed_lane0} & seed_seen;
 
   // group sum S and integrator R
   wire [63:0] estimates;
@@ -112,10 +112,12 @@ module ins_bond (
       wire signed [31:0] total_sat = (total[32] == total[31]) ? total[31:0] :
                                      total[32] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
 
-      // seed from the lowest-numbered member
-      wire [31:0] seed_value = in_group[0] ? ted_int0 :
-                               in_group[1] ? ted_int1 :
-                               in_group[2] ? ted_int2 : ted_int3;
+      // seed from the lowest-numbered new member
+      wire [3:0]  seed_lane = g ? seed_lane1 : seed_lane0;
+      wire [31:0] seed_value = ({32{seed_lane[0]}} & ted_int0) |
+                               ({32{seed_lane[1]}} & ted_int1) |
+                               ({32{seed_lane[2]}} & ted_int2) |
+                               ({32{seed_lane[3]}} & ted_int3);
 
       always @(posedge clk) begin
         if (!rst_n)

@@ -51,7 +51,8 @@ module apb_tb;
   wire [3:0]  bond_ki0, bond_ki1;
   wire        commit_q;
   wire [3:0]  restart_q;
-  wire [1:0]  form_q;
+  wire [3:0]  seed_lane0;
+  wire [3:0]  seed_lane1;
 
   ins_apb dut (
     .pclk            (pclk),
@@ -98,7 +99,8 @@ module apb_tb;
     .bond_ki1        (bond_ki1),
     .commit_q        (commit_q),
     .restart_q       (restart_q),
-    .form_q          (form_q)
+    .seed_lane0      (seed_lane0),
+    .seed_lane1      (seed_lane1)
   );
 
   integer errors = 0;
@@ -325,8 +327,10 @@ module apb_tb;
   endtask
 
   // monitors: shadows move on clk_q edges only, one commit pulse per load,
-  // restart_q and form_q as the interface's commit rules give them
+  // restart_q and the seed lanes as the interface's commit rules give them
   reg [SHADOW_BITS-1:0] shadow_before;
+  integer               restarts_seen = 0;
+  integer               forms_seen = 0;
   integer               loads = 0;
   time                  load_time = 0;
   reg                   commit_q_before = 1'b0;
@@ -338,51 +342,73 @@ module apb_tb;
     members_of = value[275:272] & value[271:268] & (group ? value[267:264] : ~value[267:264]);
   endfunction
 
-  function automatic [5:0] commit_effects(input [SHADOW_BITS-1:0] old_value, input [SHADOW_BITS-1:0] new_value);
+  function automatic [3:0] restart_of(input [SHADOW_BITS-1:0] old_value, input [SHADOW_BITS-1:0] new_value);
     integer g;
     integer j;
-    reg [3:0] restart;
-    reg [1:0] form;
     reg [3:0] old_members;
     reg [3:0] new_members;
     begin
-      restart = old_value[275:272] ^ new_value[275:272];
-      form = 2'd0;
+      restart_of = old_value[275:272] ^ new_value[275:272];
       for (g = 0; g < 2; g = g + 1) begin
         old_members = members_of(old_value, g);
         new_members = members_of(new_value, g);
         for (j = 0; j < 4; j = j + 1)
           if (old_members != new_members && (old_members[j] || new_members[j]))
-            restart[j] = 1'b1;
-        form[g] = old_members == 4'd0 && new_members != 4'd0;
+            restart_of[j] = 1'b1;
       end
-      commit_effects = {form, restart};
     end
   endfunction
 
-  integer restarts_seen = 0;
-  integer forms_seen = 0;
+  // lowest-numbered member of each group that had none, one-hot
+  function automatic [7:0] seed_of(input [SHADOW_BITS-1:0] old_value, input [SHADOW_BITS-1:0] new_value);
+    integer g;
+    integer j;
+    reg [3:0] new_members;
+    begin
+      seed_of = 8'd0;
+      for (g = 0; g < 2; g = g + 1) begin
+        new_members = members_of(new_value, g);
+        if (members_of(old_value, g) == 4'd0)
+          for (j = 3; j >= 0; j = j - 1)
+            if (new_members[j])
+              seed_of[4*g +: 4] = 4'd1 << j;
+      end
+    end
+  endfunction
+
+  reg [7:0] seed_before;
+  reg [7:0] seed_mid = 8'd0;
+  reg       reset_mid = 1'b0;
 
   always @(posedge clk_car) begin
     shadow_before = shadow;
+    seed_before = {seed_lane1, seed_lane0};
     #1;
     if (shadow !== shadow_before) begin
       check(clk_q === 1'b1, "shadows changed on a clk_car edge that is not a clk_q edge");
       if (rst_car_n)
         check(commit_q === 1'b1, "shadows changed without a commit");
     end
-    if (clk_q === 1'b1) begin
+    if (clk_q !== 1'b1) begin
+      seed_mid = seed_before;
+      reset_mid = !rst_car_n;
+    end else begin
       if (commit_q === 1'b1) begin
         loads = loads + 1;
         load_time = $time - 1;
         check(commit_q_before === 1'b0, "commit_q longer than one clk_q cycle");
-        check({form_q, restart_q} === commit_effects(shadow_before, shadow), "restart_q or form_q");
+        check(restart_q === restart_of(shadow_before, shadow), "restart_q");
+        check(seed_before === seed_of(shadow_before, shadow), "seed lanes at the loading edge");
+        if (!reset_mid)
+          check(seed_mid === seed_before, "seed lanes changed within the clk_q cycle");
         if (restart_q != 4'd0)
           restarts_seen = restarts_seen + 1;
-        if (form_q != 2'd0)
+        if (seed_before != 8'd0)
           forms_seen = forms_seen + 1;
       end else begin
-        check(restart_q === 4'd0 && form_q === 2'd0, "restart_q or form_q without commit_q");
+        check(restart_q === 4'd0, "restart_q without commit_q");
+        if (rst_car_n && !reset_mid)
+          check(seed_before === 8'd0 && seed_mid === 8'd0, "seed lanes without a load");
       end
       commit_q_before = commit_q;
       if (allowed_on && rst_car_n)

@@ -20,6 +20,7 @@ class Bond:
 
     def __init__(self):
         self.clear()
+        self.seed_seen = [0, 0]
 
     def clear(self):
         self.te = [0] * 4
@@ -27,9 +28,8 @@ class Bond:
         self.r = [0, 0]
         self.rate = [0] * 4
         self.valid = [0] * 4
-        self.form_seen = [0, 0]
 
-    def step(self, config, ki, form, ted_err, ted_valid, ted_int):
+    def step(self, config, ki, seed_lane, ted_err, ted_valid, ted_int):
         te = [ted_err[j] if ted_valid[j] else 0 for j in range(4)]
         s = [0, 0]
         r = [0, 0]
@@ -39,15 +39,14 @@ class Bond:
             group = members(config, g)
             if 1 <= len(group) <= 3:
                 s[g] = (sum(self.te[j] for j in group) * K_GROUP[len(group)]) >> 16
-            if form[g] and not self.form_seen[g]:
-                r[g] = ted_int[group[0]]
+            if seed_lane[g] is not None and self.seed_seen[g]:
+                r[g] = ted_int[seed_lane[g]]
             else:
                 r[g] = sat32(self.r[g] + ((self.s[g] << ki[g]) >> 8))
             for j in group:
                 rate[j] = self.r[g]
                 valid[j] = 1
         self.te, self.s, self.r, self.rate, self.valid = te, s, r, rate, valid
-        self.form_seen = list(form)
 
 
 def random_config(rng):
@@ -63,24 +62,25 @@ def generate(seed, cycles):
     bond = Bond()
     config = (0, 0, 0)
     ki = [0, 0]
-    form = [0, 0]
-    form_left = 0
+    seed_lane = [None, None]
     mode = "random"
     reset_left = 4
     lines = []
+    pending = None
     for cycle in range(cycles):
-        # a commit lands on a clk_q edge (even cycle), form_q stays up for two cycles
-        if cycle % 2 == 0 and rng.random() < 0.01:
-            new = random_config(rng)
-            form = [int(not members(config, g) and bool(members(new, g))) for g in range(2)]
-            form_left = 2
-            config = new
-            ki = [rng.choice([0, 1, 8, 12, 15, rng.randrange(16)]) for _ in range(2)]
+        # A commit is decided on a clk_q edge (even cycle) and loads on the
+        # next one; seed_lane announces the forming groups in between.
+        if pending is not None and cycle == pending[0]:
+            config = pending[1]
+            pending = None
+            seed_lane = [None, None]
             mode = rng.choice(["random", "random", "high", "low", "sparse"])
-        elif form_left == 0:
-            form = [0, 0]
-        if form_left:
-            form_left -= 1
+        if pending is None and cycle % 2 == 0 and rng.random() < 0.01:
+            new = random_config(rng)
+            seed_lane = [members(new, g)[0] if members(new, g) and not members(config, g) else None
+                         for g in range(2)]
+            pending = (cycle + 2, new)
+            ki = [rng.choice([0, 1, 8, 12, 15, rng.randrange(16)]) for _ in range(2)]
         if rng.random() < 0.002:
             reset_left = rng.randrange(1, 5)
 
@@ -103,10 +103,12 @@ def generate(seed, cycles):
             reset_left -= 1
             bond.clear()
         else:
-            bond.step(config, ki, form, ted_err, ted_valid, ted_int)
+            bond.step(config, ki, seed_lane, ted_err, ted_valid, ted_int)
+        bond.seed_seen = [int(lane is not None) for lane in seed_lane]
 
-        control = (rst_n << 31 | sum(v << j for j, v in enumerate(ted_valid)) << 24 | config[0] << 20
-                   | config[1] << 16 | config[2] << 12 | ki[1] << 8 | ki[0] << 4 | form[1] << 1 | form[0])
+        one_hot = [0 if lane is None else 1 << lane for lane in seed_lane]
+        control = (rst_n << 31 | config[0] << 24 | config[1] << 20 | config[2] << 16
+                   | ki[1] << 12 | ki[0] << 8 | one_hot[1] << 4 | one_hot[0])
         word = control
         for value in reversed(ted_err):
             word = word << 16 | (value & 0xFFFF)
@@ -114,7 +116,7 @@ def generate(seed, cycles):
             word = word << 32 | (value & 0xFFFFFFFF)
         for value in reversed(bond.rate):
             word = word << 32 | (value & 0xFFFFFFFF)
-        word = word << 32 | sum(v << j for j, v in enumerate(bond.valid))
+        word = word << 32 | sum(v << j for j, v in enumerate(ted_valid)) << 8 | sum(v << j for j, v in enumerate(bond.valid))
         lines.append("%096x" % word)
     return lines
 

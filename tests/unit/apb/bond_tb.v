@@ -16,7 +16,8 @@ module bond_tb;
   reg  [3:0]  cfg_group = 4'd0;
   reg  [3:0]  bond_ki0 = 4'd0;
   reg  [3:0]  bond_ki1 = 4'd0;
-  reg  [1:0]  form_q = 2'd0;
+  reg  [3:0]  seed_lane0 = 4'd0;
+  reg  [3:0]  seed_lane1 = 4'd0;
   wire [31:0] rate_val0, rate_val1, rate_val2, rate_val3;
   wire [3:0]  rate_valid;
 
@@ -37,7 +38,8 @@ module bond_tb;
     .cfg_group  (cfg_group),
     .bond_ki0   (bond_ki0),
     .bond_ki1   (bond_ki1),
-    .form_q     (form_q),
+    .seed_lane0 (seed_lane0),
+    .seed_lane1 (seed_lane1),
     .rate_val0  (rate_val0),
     .rate_val1  (rate_val1),
     .rate_val2  (rate_val2),
@@ -69,13 +71,14 @@ module bond_tb;
         $finish;
       end
       rst_n = row[383];
-      ted_valid = row[379:376];
-      cfg_enable = row[375:372];
-      cfg_bonded = row[371:368];
-      cfg_group = row[367:364];
-      bond_ki1 = row[363:360];
-      bond_ki0 = row[359:356];
-      form_q = row[353:352];
+      cfg_enable = row[379:376];
+      cfg_bonded = row[375:372];
+      cfg_group = row[371:368];
+      bond_ki1 = row[367:364];
+      bond_ki0 = row[363:360];
+      seed_lane1 = row[359:356];
+      seed_lane0 = row[355:352];
+      ted_valid = row[11:8];
       {ted_err3, ted_err2, ted_err1, ted_err0} = row[351:288];
       {ted_int3, ted_int2, ted_int1, ted_int0} = row[287:160];
       expected = {row[159:32], row[3:0]};
@@ -107,7 +110,8 @@ module bond_tb;
     cfg_bonded = 4'b0001;
     cfg_group = 4'b0000;
     bond_ki0 = 4'd8;
-    form_q = 2'd0;
+    seed_lane0 = 4'd0;
+    seed_lane1 = 4'd0;
     ted_valid = 4'd0;
     for (i = 0; i < 4; i = i + 1)
       @(posedge clk);
