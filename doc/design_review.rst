@@ -1,0 +1,247 @@
+Insolation-STR design review
+============================
+
+Before design work the plan was read against the statement of work by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the boundaries and corners, the clock and
+power plans, and the design's own hazards. Every fault below was shown by a
+failing case and is now settled in the plan or the interface document. R1
+to R22 come from the first reading. C1 to C4 come from a second reading of
+the fixed plan, which looked again at resets and configuration changes.
+
+Bench runs are named by their ``+test=`` argument, and sign-off checks are
+those of the installed ``signoff`` command. A run or script marked planned
+is not yet in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Divider, wrapper and scan mux in the clock path take 150 to 260 ps at
+       SS against the 120 ps planned. clk_car then reaches the lane
+       registers at about 720 ps, over the 710 ps limit, and no clk_s launch
+       can be both within 600 ps and within 100 ps of it.
+     - serious
+     - One root, a scan mux and three clock gates, with the counter off the
+       clock path. Budget of 150 ps front end, 250 ps top trees and 200 ps
+       in the lane, with the clk_s domain balanced to 550 to 600 ps.
+     - Insertion and skew script (planned). Sign-off ``clocks`` and
+       ``slack`` at SS and FF.
+   * - R2
+     - 225 symbols of skew are 112.5 entries. For an odd skew an entry of
+       the earliest member pairs with symbols of two entries of the latest,
+       so whole-entry alignment is one symbol off.
+     - serious
+     - Sequence count per symbol, and the queue write side starts its pairs
+       one symbol later for an odd hold-back.
+     - ``+test=holdback`` with hold-backs of 224 and 225 (planned).
+   * - R3
+     - Releasing a position only when every member holds it starves the
+       third member of a group of three. Its queue fills in about 1 us and
+       delivery falls to 0.75 Gsym/s. A pair on lanes 0 and 2 fails the same
+       way.
+     - serious
+     - A position is released once every member's write count has passed
+       it and is drained over at most two beats, the third entry beside the
+       next queue in round-robin order.
+     - ``+test=workload`` and ``+test=pair``, with the bench's check that
+       members' read positions differ by at most one (planned).
+   * - R4
+     - At full skew the earliest queue holds 113 to 114 entries, so a stall
+       of about 31 clk_q cycles overflows it. A drop on one member then
+       leaves the group out of step for good.
+     - serious
+     - A drop on one member drops the same position on every member. The
+       interface document states the longest lossless stall (28 clk_q
+       cycles).
+     - ``+test=stall`` with stalls of 28 and 40 cycles (planned).
+   * - R5
+     - A goal of 1.1 Gsym/s is the stream's exact ceiling. A clock of 455 ps
+       half period scores 1.0989 and fails a correct design, the pre-fill
+       condition is not visible at the ports, and the starving arbiter of R3
+       still scores 1.1.
+     - serious
+     - Goal ``bench_symbols_per_q_cycle`` of at least 4.0, counted over 256
+       clk_q cycles after a pre-fill. The workload fails on any lost symbol.
+     - ``+test=workload`` (planned). Sign-off ``goals``.
+   * - R6
+     - Write pointer 70, read pointer 60. ``rst_q_n`` alone clears the read
+       side and 60 delivered entries go out again. ``rst_car_n`` alone gives
+       an occupancy of 196, every write drops, and stale entries go out for
+       1.4 us.
+     - serious
+     - One reset per queue, asserted while either reset is and registered
+       on clk_q, which clears both pointers on one edge.
+     - ``+test=reset_car`` and ``+test=reset_q`` in mid-traffic, with a
+       transfer in the first cycle after release (planned).
+   * - R7
+     - A rate change from 0x7FFF_F000 to 0x8000_1000 whose bit 31 crosses a
+       cycle early steps the NCO by about 2\ :sup:`31` and slips a symbol.
+       ``presetn`` alone zeroes every lane's configuration in traffic. A
+       disabled lane left in a group stalls it until the earliest member's
+       queue overflows.
+     - serious
+     - pclk staging registers, one synchronized commit, and clk_car shadows
+       loaded on one edge and cleared by ``rst_car_n`` only. A disabled lane
+       leaves its group in hardware.
+     - ``+test=config`` and ``+test=reset_apb`` (planned).
+   * - R8
+     - ``rst_div_n`` went straight to the divider counter, so a release in
+       its setup window could put a runt pulse on clk_car, and a raw reset
+       may enter only a synchronizer.
+     - serious
+     - ``rst_div_n`` is synchronous to clk_s and timed as an input, released
+       by the chip's clock controller on one edge for every block and the
+       demapper. The counter drives only gate enables.
+     - ``+test=reset_div`` (planned). Sign-off ``crossings`` and ``slack``.
+   * - R9
+     - M6 runs east to west, but the top used M6 beside the lanes at the
+       band heights, so the lanes' reserved bands could not be reached by
+       the converter buses.
+     - serious
+     - Four full-width M6 blockages across the top, over the SRAMs too,
+       with no top M6 in them. The integration notes give their
+       coordinates.
+     - M6 reservation and channel script, CI floorplan check (planned).
+   * - R10
+     - 21,000 cells at 0.11 um\ :sup:`2` and 54% give 82.7 x 51.7 um, not
+       the 86.4 x 54.0 um planned, and 0.11 um\ :sup:`2` is too small for
+       ASAP7 with 15 to 20% scan flip-flops of 0.36 um\ :sup:`2`.
+     - serious
+     - 0.15 um\ :sup:`2` a cell, a lane of about 97 x 60 um and a top of
+       about 190 x 300 um. The outline limit is set from the routed area at
+       RTL freeze.
+     - Utilization and outline script, first placement's run record
+       (planned).
+   * - R11
+     - The stream is timed on clk_q, but nothing tells the demapper which
+       clk_s edge starts a clk_q cycle.
+     - serious
+     - The common synchronous release of ``rst_div_n`` sets the phase in
+       every block and the demapper, and the stream budget counts from the
+       mean clk_q arrival.
+     - Integration notes, section "Clocks and phase". Sign-off ``sdc`` and
+       ``slack``.
+   * - R12
+     - The SRAM's pins are on its west long edge, so R90 would point them
+       north, away from the logic.
+     - minor
+     - SRAMs in R0, flush with the east core edge.
+     - CI floorplan check of macro orientation (planned).
+   * - R13
+     - Mirroring alternate lanes (MX) keeps ``ch_`` west but moves ``cfg_``
+       and ``sts_`` to the south edge.
+     - minor
+     - All four lanes in R0.
+     - CI floorplan check of pin sides (planned).
+   * - R14
+     - The two latencies were counted from different points, and the round
+       trip left out the loop filter.
+     - minor
+     - Both counted from the interpolant register to the mu register, with
+       limits of 8 and 12 and specified values of 6 and 11.
+     - Unit-level latency tests of the lane and the bonding estimator
+       (planned).
+   * - R15
+     - With a two-cycle exception into the lanes, a DFT output reset on an
+       edge that is not a clk_car edge changes ``ch_`` 909 ps before
+       capture.
+     - minor
+     - No exception. The path is timed at one clk_s period, and the load
+       enable is decoded from the counter.
+     - Sign-off ``slack`` and ``exceptions``. ``+test=reset_s`` (planned).
+   * - R16
+     - A lane joining or leaving a group steps its rate.
+     - minor
+     - A group that forms is seeded from its first member, and a leaving
+       lane keeps the group's estimate as its integral.
+     - ``+test=config``, lanes leaving and joining with lock kept (planned).
+   * - R17
+     - ``rst_q_n`` alone drops ``m_axis_tvalid`` in the middle of a
+       handshake.
+     - minor
+     - ``rst_q_n`` is the stream's reset and the demapper's stream input
+       shares it.
+     - ``+test=reset_q`` (planned). Integration notes, section "Resets".
+   * - R18
+     - Changing ``test_mode`` glitches every clock root.
+     - minor
+     - All resets are asserted across the change.
+     - Scan shift simulation, entering and leaving shift under reset
+       (planned).
+   * - R19
+     - Delaying only the registers that launch into the lanes opens about
+       300 ps of skew inside ``ins_dft4`` and needs hundreds of hold
+       buffers.
+     - minor
+     - The whole clk_s domain is balanced into the 550 to 600 ps window.
+     - Insertion and skew script (planned).
+   * - R20
+     - Under the M6 band the horizontal routing capacity is about a quarter
+       lower.
+     - minor
+     - Multipliers and the mu fan-out placed mainly in the lane's north and
+       south thirds.
+     - Lane congestion map at global route, in the first lane run record
+       (planned).
+   * - R21
+     - The IR split gave the lane more drop than its short straps need and
+       the top less than its path from the bumps needs.
+     - minor
+     - 0.75% in the lane and 2.25% in the top.
+     - Sign-off ``ir`` at each level.
+   * - R22
+     - The statement of work counts placed cells, and repair adds 8 to 24%
+       after synthesis, so sizing from synthesis undershoots.
+     - minor
+     - ``TAPS`` is set from the first placement's count.
+     - First placement's run record and the plan's sizing table (planned).
+   * - C1
+     - With a toggle-based commit, ``presetn`` alone returns the pclk
+       toggle to 0, which the clk_car side takes as a commit of cleared
+       words. ``rst_car_n`` alone can swallow a toggle in flight, so a
+       configuration is lost.
+     - serious
+     - Four-phase request and acknowledge, with the shadows loaded only on
+       the request's rise. ``presetn`` clears the request two pclk cycles
+       before the words.
+     - ``+test=reset_apb`` (``presetn`` in each pclk cycle of a handshake),
+       ``+test=reset_car`` (commit across the reset), ``+test=reset_all``
+       (planned).
+   * - C2
+     - Sequence counts restarted only at reset. A lane joining a running
+       group starts at count 0 while the other members are far ahead, so
+       its positions never match and the group never releases.
+     - serious
+     - A membership change restarts every member's queue, pairing and
+       count on one clk_q edge.
+     - ``+test=config``, lanes leaving and joining a running group
+       (planned).
+   * - C3
+     - ``rst_q_n`` alone restarting the counts. The members' symbol strobes
+       fall in different cycles, so after the restart one member's count
+       can be one off against its hold-back, and the group is delivered one
+       symbol apart with no error.
+     - serious
+     - Sequence counts and pair phase run on through ``rst_q_n`` alone, and
+       only pointers and entries clear. Release rule 5 lines the group up
+       again.
+     - ``+test=reset_q`` with a bonded group, exact symbols after the
+       reset (planned).
+   * - C4
+     - The group integrator had to be seeded from a member's integral, but
+       no lane port carried it.
+     - minor
+     - The lane's ``ted_int`` port. The group estimate is seeded only when a
+       group forms and is unchanged when a lane joins.
+     - ``+test=config``, a group formed again in traffic with lock kept
+       (planned).
+
+A later change to the architecture is read the same way and adds its rows
+here.
