@@ -204,8 +204,9 @@ The channelizer's decimation phase is tied to the same edges. Sample
 ``x[n]`` is the sample captured from ``smp_i``/``smp_q`` at edge E\ :sub:`n`.
 Channel output ``m`` uses ``x[2m]`` as its newest sample, so its newest
 sample is captured on a clk_car edge, and ``m`` is even exactly when
-``x[2m]`` is captured on a clk_q edge. Samples captured before E0, or with
-``smp_valid`` low, enter the bank as zero.
+``x[2m]`` is captured on a clk_q edge. E0 is that of the latest release of
+``rst_div_n``. Samples captured with ``smp_valid`` low, or while clk_s is in
+reset, enter the bank as zero.
 
 Resets
 ------
@@ -368,8 +369,14 @@ What a commit changes, on its one clk_q edge:
 - Group membership. A group whose membership changes (a lane joins, leaves,
   is enabled or disabled) restarts: every lane that is a member before or
   after the commit has its queue emptied, its pairing cleared and its
-  sequence count set to 0. The group's first symbol positions then line up
-  again under the new hold-backs.
+  sequence count set to 0. The members' strobes fall in different cycles,
+  so after a restart the content offset between two members' counts is
+  their skew rounded either way, like any start of counting. Software
+  measures it after the restart and commits the hold-backs, which changes
+  no membership and restarts nothing.
+- A hold-back change without a membership change applies from the lane's
+  next symbol. The lane's positions then jump by the change, and its group
+  realigns under rules 4 and 5 of "Release and arbitration".
 - A group that had no members and gets some is seeded: its estimate is set
   to the ``ted_int`` of its lowest-numbered new member. A group that keeps
   at least one member keeps its estimate when lanes join it.
