@@ -349,9 +349,11 @@ raises a request, the clk_car side loads every shadow register on one clk_q
 edge when it sees the request rise and raises an acknowledge, the pclk side
 then drops the request and waits for the acknowledge to fall. The shadows
 load only on a rising request, so no reset of either side can load or lose
-a configuration on its own. A commit takes effect between 3 and 8 clk_q
-cycles plus 2 pclk cycles after its write, and ``COMMIT`` reads busy until
-the handshake has ended (about 4 pclk cycles).
+a configuration on its own. A commit takes effect between 3 clk_q cycles
+and 8 clk_q plus 2 pclk cycles after its write, and ``COMMIT`` reads busy
+until the handshake has ended (about 8 pclk cycles). Software must not
+write the staging registers while ``COMMIT`` reads busy, because a commit
+held back by ``rst_car_n`` takes the words as they stand at its release.
 
 A commit write is refused with ``pslverr`` and has no effect when:
 
@@ -392,7 +394,8 @@ Overflow and interrupt
 A queue drops an entry when it is full as the entry is written; the drop
 sets the queue's sticky flag. Writing 1 to an ``OVERFLOW`` bit clears it; a
 drop in the same cycle as the clear leaves it set. ``irq`` is high while
-``OVERFLOW & IRQ_EN`` is non-zero. Flags cross from clk_car to pclk through
+``OVERFLOW & IRQ_EN`` is non-zero. The flags are cleared by ``presetn`` and
+kept through ``rst_car_n`` and ``rst_q_n``. Flags cross from clk_car to pclk through
 synchronizers, so a flag appears in ``OVERFLOW`` within 4 pclk cycles of the
 drop and a clear reads back within 8 pclk cycles.
 
