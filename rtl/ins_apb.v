@@ -48,7 +48,6 @@ module ins_apb (
   output     [7:0]  cfg_holdback3,
   output reg [3:0]  bond_ki0,
   output reg [3:0]  bond_ki1,
-  output reg        commit_q,
   output reg [3:0]  restart_q,
   output     [3:0]  seed_lane0,
   output     [3:0]  seed_lane1
@@ -351,15 +350,12 @@ module ins_apb (
   assign seed_lane0 = (load && form[0]) ? lowest0 : 4'd0;
   assign seed_lane1 = (load && form[1]) ? lowest1 : 4'd0;
 
-  // commit pulses
+  // restart pulses, in the clk_q cycle after the load
   always @(posedge clk_q) begin
-    if (!rst_car_n) begin
-      commit_q <= 1'b0;
+    if (!rst_car_n)
       restart_q <= 4'd0;
-    end else begin
-      commit_q <= load;
+    else
       restart_q <= load ? restart : 4'd0;
-    end
   end
 
   // clk_car side

@@ -85,9 +85,10 @@ module ins_bond (
 
       // K_3 = 21845 = 0x55 * 0x101, as two shift-add stages; three members
       // give |sum| <= 98304, so the product fits 32 bits
-      wire signed [31:0] sum_wide = {{14{sum[17]}}, sum};
-      wire signed [31:0] times85 = (sum_wide <<< 6) + (sum_wide <<< 4) + (sum_wide <<< 2) + sum_wide;
-      wire signed [31:0] times21845 = (times85 <<< 8) + times85;
+      wire signed [24:0] sum_wide = {{7{sum[17]}}, sum};
+      wire signed [24:0] times85 = (sum_wide <<< 6) + (sum_wide <<< 4) + (sum_wide <<< 2) + sum_wide;
+      wire signed [31:0] times85_wide = {{7{times85[24]}}, times85};
+      wire signed [31:0] times21845 = (times85_wide <<< 8) + times85_wide;
       wire        [15:0] fraction_unused = times21845[15:0];
 
       reg signed [15:0] s;

@@ -49,7 +49,6 @@ module apb_tb;
   wire [15:0] cfg_lock_level0, cfg_lock_level1, cfg_lock_level2, cfg_lock_level3;
   wire [7:0]  cfg_holdback0, cfg_holdback1, cfg_holdback2, cfg_holdback3;
   wire [3:0]  bond_ki0, bond_ki1;
-  wire        commit_q;
   wire [3:0]  restart_q;
   wire [3:0]  seed_lane0;
   wire [3:0]  seed_lane1;
@@ -97,7 +96,6 @@ module apb_tb;
     .cfg_holdback3   (cfg_holdback3),
     .bond_ki0        (bond_ki0),
     .bond_ki1        (bond_ki1),
-    .commit_q        (commit_q),
     .restart_q       (restart_q),
     .seed_lane0      (seed_lane0),
     .seed_lane1      (seed_lane1)
@@ -333,7 +331,7 @@ module apb_tb;
   integer               forms_seen = 0;
   integer               loads = 0;
   time                  load_time = 0;
-  reg                   commit_q_before = 1'b0;
+  reg                   loaded_before = 1'b0;
   reg                   allowed_on = 1'b0;
   reg [SHADOW_BITS-1:0] allowed_a;
   reg [SHADOW_BITS-1:0] allowed_b;
@@ -377,26 +375,31 @@ module apb_tb;
   endfunction
 
   reg [7:0] seed_before;
+  reg       load_before;
+  reg       loaded = 1'b0;
   reg [7:0] seed_mid = 8'd0;
   reg       reset_mid = 1'b0;
 
   always @(posedge clk_car) begin
     shadow_before = shadow;
     seed_before = {seed_lane1, seed_lane0};
+    load_before = dut.load === 1'b1 && rst_car_n === 1'b1;
     #1;
+    if (clk_q === 1'b1)
+      loaded = load_before;
     if (shadow !== shadow_before) begin
       check(clk_q === 1'b1, "shadows changed on a clk_car edge that is not a clk_q edge");
       if (rst_car_n)
-        check(commit_q === 1'b1, "shadows changed without a commit");
+        check(loaded === 1'b1, "shadows changed without a load");
     end
     if (clk_q !== 1'b1) begin
       seed_mid = seed_before;
       reset_mid = !rst_car_n;
     end else begin
-      if (commit_q === 1'b1) begin
+      if (loaded === 1'b1) begin
         loads = loads + 1;
         load_time = $time - 1;
-        check(commit_q_before === 1'b0, "commit_q longer than one clk_q cycle");
+        check(loaded_before === 1'b0, "load in two consecutive clk_q cycles");
         check(restart_q === restart_of(shadow_before, shadow), "restart_q");
         check(seed_before === seed_of(shadow_before, shadow), "seed lanes at the loading edge");
         if (!reset_mid)
@@ -406,11 +409,11 @@ module apb_tb;
         if (seed_before != 8'd0)
           forms_seen = forms_seen + 1;
       end else begin
-        check(restart_q === 4'd0, "restart_q without commit_q");
+        check(restart_q === 4'd0, "restart_q without a load");
         if (rst_car_n && !reset_mid)
           check(seed_before === 8'd0 && seed_mid === 8'd0, "seed lanes without a load");
       end
-      commit_q_before = commit_q;
+      loaded_before = loaded;
       if (allowed_on && rst_car_n)
         check(shadow === allowed_a || shadow === allowed_b, "shadows hold a configuration never staged");
     end
