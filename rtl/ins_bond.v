@@ -55,15 +55,10 @@ module ins_bond (
   wire [3:0] member1 = member & cfg_group;
 
   // The seed lane of a forming group is announced for the clk_q cycle that
-  // ends on the loading edge, which is two clk_car edges, and we seed on the
-  // second. seed_seen has no reset, so a load held over rst_car_n still seeds
-  // on its edge after the release.
-  reg [1:0] seed_seen;
-
-  always @(posedge clk)
-    seed_seen <= {|seed_lane1, |seed_lane0};
-
-  wire [1:0] seed = {|seed_lane1, |seed_lane0} & seed_seen;
+  // ends on the loading edge, so we seed on both clk_car edges of that cycle.
+  // The first seed is overwritten by the second before any lane reads it,
+  // because the group has no members until the shadows load.
+  wire [1:0] seed = {|seed_lane1, |seed_lane0};
 
   // group sum S and integrator R
   wire [63:0] estimates;

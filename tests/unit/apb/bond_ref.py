@@ -20,7 +20,6 @@ class Bond:
 
     def __init__(self):
         self.clear()
-        self.seed_seen = [0, 0]
 
     def clear(self):
         self.te = [0] * 4
@@ -39,7 +38,7 @@ class Bond:
             group = members(config, g)
             if 1 <= len(group) <= 3:
                 s[g] = (sum(self.te[j] for j in group) * K_GROUP[len(group)]) >> 16
-            if seed_lane[g] is not None and self.seed_seen[g]:
+            if seed_lane[g] is not None:
                 r[g] = ted_int[seed_lane[g]]
             else:
                 r[g] = sat32(self.r[g] + ((self.s[g] << ki[g]) >> 8))
@@ -104,7 +103,6 @@ def generate(seed, cycles):
             bond.clear()
         else:
             bond.step(config, ki, seed_lane, ted_err, ted_valid, ted_int)
-        bond.seed_seen = [int(lane is not None) for lane in seed_lane]
 
         one_hot = [0 if lane is None else 1 << lane for lane in seed_lane]
         control = (rst_n << 31 | config[0] << 24 | config[1] << 20 | config[2] << 16
