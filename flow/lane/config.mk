@@ -1,0 +1,24 @@
+# ins_lane, hardened once and placed four times
+export DESIGN_NAME       = ins_lane
+export DESIGN_NICKNAME   = ins_lane
+export FLOW_DIR          := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(FLOW_DIR)/../lib/settings.mk
+
+include $(FLOW_DIR)/sources.mk
+export VERILOG_FILES     = $(addprefix $(FLOW_ROOT)/,$(LANE_RTL))
+export SDC_FILE          = $(FLOW_ROOT)/constraints/ins_lane_flow.sdc
+export INS_SDC           = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1818
+
+# floorplan: the outline comes from the synthesized area (floorplan.tcl)
+export CORE_UTILIZATION  = 40
+export CORE_ASPECT_RATIO = 0.625
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export INS_UTILIZATION   = 0.54
+export INS_GROWTH        = 1.25
+export INS_SCAN_CHAINS   = 4
+
+# placement
+export PLACE_DENSITY     = 0.62

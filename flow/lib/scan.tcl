@@ -1,0 +1,146 @@
+# Scan insertion by odb: flop swap to SDFH and chain stitching by location
+
+namespace eval ins {}
+
+proc ins::net_of {block term_name} {
+  set term [$block findBTerm $term_name]
+  if {$term eq "NULL"} {
+    error "no port $term_name"
+  }
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $term_name]
+    $term connect $net
+  }
+  return $net
+}
+
+proc ins::is_scan {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# DFFHQNxN becomes SDFHxN of the same Vt, with SE on scan_en and SI open until stitching.
+# OpenROAD's own scan_replace crashes on ASAP7 and swapMaster refuses a master with more pins,
+# so each flop is made again under its own name.
+proc ins::scan_swap {block scan_enable} {
+  set db [ord::get_db]
+  set enable_net [ins::net_of $block $scan_enable]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQN(x[123])(_ASAP7_75t_.*)$} $master_name -> drive suffix]} {
+      continue
+    }
+    set master [$db findMaster SDFH$drive$suffix]
+    if {$master eq "NULL"} {
+      error "no scan twin for $master_name"
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+        lappend pins [[$iterm getMTerm] getName] $net
+      }
+    }
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net} $pins {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $enable_net
+    if {$status ne "NONE" && $status ne "UNPLACED"} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus $status
+    }
+    incr count
+  }
+  puts "Scan swap: $count flops to SDFH"
+  return $count
+}
+
+# Order of a stripe of flops: up its west half and down its east half, so that a chain starts
+# and ends at the south edge.
+proc ins::stripe_order {flops} {
+  set by_x [lsort -integer -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set up [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  return [concat $up $down]
+}
+
+# Chains of equal length over vertical stripes, west to east. keep_off_end lists patterns of
+# flops that must not end a chain (synchronizer first stages).
+proc ins::scan_stitch {block chains scan_in scan_out {keep_off_end {}}} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[ins::is_scan $inst] && [[$inst findITerm SI] getNet] eq "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set total [llength $flops]
+  if {!$total} {
+    error "no flop left to stitch"
+  }
+  set by_x [lsort -integer -index 1 $flops]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set order [ins::stripe_order [lrange $by_x $first $last]]
+
+    # A synchronizer's first stage never ends a chain: the last flop that is not one takes
+    # the end place.
+    set index [llength $order]
+    while {[incr index -1] > 0 && [ins::matches [[lindex $order $index 0] getName] $keep_off_end]} {}
+    set tail [lindex $order end]
+    lset order end [lindex $order $index]
+    lset order $index $tail
+
+    set previous [ins::net_of $block [format $scan_in $chain]]
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $previous
+      }
+    }
+    ins::drive_port $block [format $scan_out $chain] $previous
+    puts "Scan chain $chain: [llength $order] flops"
+  }
+}
+
+proc ins::matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Moves an output port onto a net, removing the tie cell that held it.
+proc ins::drive_port {block term_name net} {
+  set term [$block findBTerm $term_name]
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    $term disconnect
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $term connect $net
+}
