@@ -1,0 +1,93 @@
+// Write side of one lane's queue. Every symbol from the lane is counted, gets the
+// aligned position count - holdback, and is discarded while that is negative. The rest
+// are paired into entries (even position first), and each entry goes into the SRAM on
+// the clk_car edge that captures its second symbol, or is dropped when the queue is full.
+module ins_queue_wr (
+    input             clk,
+    input             rst_n,
+    input             rst_queue_n,    // empties the queue, keeps count and pairing
+    input             restart,        // clk_q pulse, seen on two clk_car edges
+    input      [7:0]  holdback,
+    input      [11:0] sym_i,
+    input      [11:0] sym_q,
+    input             sym_valid,
+    input      [7:0]  rd_ptr,         // entries released or discarded, clk_q register
+    output            wen,
+    output     [6:0]  waddr,
+    output     [63:0] wdata,
+    output reg [7:0]  wr_ptr,         // entries written; slots below it hold their entries
+    output reg        drop            // one clk_car cycle per dropped entry
+);
+
+    reg [14:0] count;
+    reg        early;
+    reg [11:0] first_i;
+    reg [11:0] first_q;
+    reg        start_flag;
+    reg        drop_flag;
+
+    // aligned position
+    // While the count is below 256 it may still be below the hold-back (at most 240).
+    wire [14:0] aligned = count - {7'd0, holdback};
+    wire        behind = early & (count[7:0] < holdback);
+    wire        accept = sym_valid & ~behind;
+    wire        second = accept & aligned[0];
+
+    // queue state
+    // The read pointer is a clk_q register used without a synchronizer, because every
+    // clk_q edge is a clk_car edge. The queue is full at 128 entries.
+    wire open = rst_queue_n & ~restart;
+    wire full = (wr_ptr[7] != rd_ptr[7]) & (wr_ptr[6:0] == rd_ptr[6:0]);
+
+    assign wen = second & open & ~full;
+    assign waddr = wr_ptr[6:0];
+    assign wdata = {drop_flag, start_flag, aligned[14:1], sym_q, sym_i, first_q, first_i};
+
+    // sequence count
+    always @(posedge clk) begin
+        if (!rst_n || restart) begin
+            count <= 15'd0;
+            early <= 1'b1;
+        end else if (sym_valid) begin
+            count <= count + 15'd1;
+            if (count[7:0] == 8'hFF) begin
+                early <= 1'b0;
+            end
+        end
+    end
+
+    // first symbol of a pair
+    always @(posedge clk) begin
+        if (accept && !aligned[0]) begin
+            first_i <= sym_i;
+            first_q <= sym_q;
+        end
+    end
+
+    // write pointer and flags
+    // Both clk_car edges of a restart pulse empty the queue, so it is empty on the clk_q
+    // edge where ins_arbiter empties its side.
+    always @(posedge clk) begin
+        if (!rst_n || !open) begin
+            wr_ptr <= 8'd0;
+            start_flag <= 1'b1;
+            drop_flag <= 1'b0;
+        end else if (wen) begin
+            wr_ptr <= wr_ptr + 8'd1;
+            start_flag <= 1'b0;
+            drop_flag <= 1'b0;
+        end else if (second && full) begin
+            drop_flag <= 1'b1;
+        end
+    end
+
+    // overflow pulse
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            drop <= 1'b0;
+        end else begin
+            drop <= second & open & full;
+        end
+    end
+
+endmodule
