@@ -515,5 +515,5 @@ Latencies
      - 6 (limit 8)
    * - Interpolant register to mu register, through the group estimate
      - 11 (limit 12)
-   * - Queue read request to ``m_axis_tvalid``, stream idle
-     - 3 clk_q cycles
+   * - Entry written to ``m_axis_tvalid``, stream idle
+     - 2 to 4 clk_q cycles
