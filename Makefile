@@ -11,9 +11,14 @@ DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
+	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-results = $(BUILD)/$(1)/results/asap7/ins_$(1)/base
+# an own script in a stage's environment: $(call script,level,script,log,more variables)
+script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) $(4)
+
+results = $(BUILD)/$(1)/results
 
 # A stage runs again only when the content of one of its inputs or its command changes. The
 # stamp holds the hash of both.
@@ -31,54 +36,73 @@ endef
 include flow/lane/sources.mk
 include flow/top/sources.mk
 
-LIB_TCL   := $(wildcard flow/lib/*.tcl) flow/lib/settings.mk
-LANE_SET  := flow/lane/config.mk flow/lane/sources.mk $(LIB_TCL) $(wildcard constraints/ins_lane_*.sdc)
-TOP_SET   := flow/top/config.mk flow/top/sources.mk $(LIB_TCL) $(wildcard constraints/ins_top_*.sdc)
+# inputs of each stage, beside the previous stage's database
+LANE_SET  := flow/lane/config.mk flow/lane/sources.mk flow/lib/settings.mk $(wildcard constraints/ins_lane_*.sdc)
+TOP_SET   := flow/top/config.mk flow/top/sources.mk flow/lib/settings.mk $(wildcard constraints/ins_top_*.sdc)
+LANE_TCL  := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/supplies.tcl $(wildcard flow/lane/*.tcl)
+TOP_TCL   := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/supplies.tcl $(wildcard flow/top/*.tcl)
 LANE_OUT  := $(call results,lane)
 TOP_OUT   := $(call results,top)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-cts
 .PHONY: top-synth top-floorplan top-place
-.PHONY: ci-flow check-floorplan clean-flow
+.PHONY: lane-gate top-gate ci-flow check-floorplan images clean-flow
 
 # lane
 lane-synth:
 	$(call stage,lane,synth,$(LANE_RTL) $(LANE_SET),do-yosys-canonicalize do-yosys do-1_synth)
 
 lane-floorplan: lane-synth
-	$(call stage,lane,floorplan,$(LANE_OUT)/1_synth.odb $(LANE_SET) $(wildcard flow/lane/*.tcl),do-floorplan)
+	$(call stage,lane,floorplan,$(LANE_OUT)/1_synth.odb $(LANE_SET) $(LANE_TCL),do-floorplan)
 
 lane-place: lane-floorplan
-	$(call stage,lane,place,$(LANE_OUT)/2_floorplan.odb $(LANE_SET) $(wildcard flow/lane/*.tcl),do-place)
+	$(call stage,lane,place,$(LANE_OUT)/2_floorplan.odb $(LANE_SET) $(LANE_TCL),do-place)
 
 lane-cts: lane-place
-	$(call stage,lane,cts,$(LANE_OUT)/3_place.odb $(LANE_SET) $(wildcard flow/lane/*.tcl),do-cts)
+	$(call stage,lane,cts,$(LANE_OUT)/3_place.odb $(LANE_SET) $(LANE_TCL),do-cts)
 
 # Each timing view is written in a session with one corner loaded, from the SDC without the
 # driving cell; with both corners loaded the fast view takes the slow clock-to-output.
+VIEW_ARGS = VIEW_SOURCE=3_place VIEW_SDC=$(CURDIR)/constraints/ins_lane_func.sdc VIEW_DIR=$(BUILD)/lane/views
 lane-abstract: lane-place
-	$(call stage,lane,abstract_slow,$(LANE_OUT)/3_place.odb flow/lib/views.tcl,do-views CORNERS=slow VIEW_CORNER=slow)
-	$(call stage,lane,abstract_fast,$(LANE_OUT)/3_place.odb flow/lib/views.tcl,do-views CORNERS=fast VIEW_CORNER=fast)
+	$(call stage,lane,views_slow,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(VIEW_ARGS))
+	$(call stage,lane,views_fast,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(VIEW_ARGS))
 
 # top
-top-synth:
-	$(call stage,top,synth,$(TOP_RTL) $(TOP_SET),do-yosys-canonicalize do-yosys do-1_synth)
+# The top links the lanes by their abstract from the placed lane for now.
+LANE_VIEWS := $(BUILD)/lane/views/ins_lane.lef $(BUILD)/lane/views/ins_lane_slow.lib $(BUILD)/lane/views/ins_lane_fast.lib
 
-top-floorplan: top-synth lane-abstract
-	$(call stage,top,floorplan,$(TOP_OUT)/1_synth.odb $(TOP_SET) $(wildcard flow/top/*.tcl) $(LANE_OUT)/ins_lane.lef,do-floorplan)
+top-synth: lane-abstract
+	$(call stage,top,synth,$(TOP_RTL) $(TOP_SET) $(LANE_VIEWS),do-yosys-canonicalize do-yosys do-1_synth)
+
+top-floorplan: top-synth
+	$(call stage,top,floorplan,$(TOP_OUT)/1_synth.odb $(TOP_SET) $(TOP_TCL),do-floorplan)
 
 top-place: top-floorplan
-	$(call stage,top,place,$(TOP_OUT)/2_floorplan.odb $(TOP_SET) $(wildcard flow/top/*.tcl) $(LANE_OUT)/ins_lane_slow.lib,do-place)
+	$(call stage,top,place,$(TOP_OUT)/2_floorplan.odb $(TOP_SET) $(TOP_TCL),do-place)
 
-# checks
+# checks and pictures
+lane-gate: lane-place
+	$(call script,lane,flow/lib/gate.tcl,gate,GATE_SOURCE=3_place)
+
+top-gate: top-place
+	$(call script,top,flow/lib/gate.tcl,gate,GATE_SOURCE=3_place)
+
 check-floorplan:
-	openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	CHECK_LEVEL=lane openroad -exit -no_init scripts/check_floorplan.tcl
+	if [ -f $(TOP_OUT)/3_place.odb ]; then CHECK_LEVEL=top openroad -exit -no_init scripts/check_floorplan.tcl; fi
+	scripts/test_check_floorplan.sh
+
+images:
+	mkdir -p runs/images
+	$(call script,lane,flow/lib/image.tcl,image,IMAGE_SOURCE=3_place IMAGE_RESOLUTION=0.12 IMAGE_FILE=$(CURDIR)/runs/images/lane_place.png)
+	$(call script,top,flow/lib/image.tcl,image,IMAGE_SOURCE=3_place IMAGE_RESOLUTION=0.3 IMAGE_FILE=$(CURDIR)/runs/images/top_place.png)
 
 # The lane through global placement, its floorplan and scan targets, and the early sign-off of
 # both levels. The flow stops on an unconstrained endpoint, an SDC name that matches nothing,
-# an illegal macro or an unconnected supply (flow/lib/gate.tcl).
-ci-flow: lane-place
-	openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+# an illegal macro or an unconnected supply (lane-gate).
+ci-flow: lane-gate top-synth
+	CHECK_LEVEL=lane openroad -exit -no_init scripts/check_floorplan.tcl
 	signoff run signoff/ins_lane.toml --early $(LANE_OUT)/3_place.odb
 	signoff run signoff/ins_top.toml --early $(if $(wildcard $(TOP_OUT)/3_place.odb),$(TOP_OUT)/3_place.odb,$(TOP_OUT)/1_2_yosys.v)
 

@@ -13,5 +13,11 @@ foreach inst [$block getInsts] {
 if {!$placed} {
   ins::scan_swap $block scan_en
 } else {
-  ins::scan_stitch $block $::env(INS_SCAN_CHAINS) {scan_in[%d]} {scan_out[%d]}
+  set inputs {}
+  set outputs {}
+  for {set chain 0} {$chain < $::env(INS_SCAN_CHAINS)} {incr chain} {
+    lappend inputs "scan_in\[$chain\]"
+    lappend outputs "scan_out\[$chain\]"
+  }
+  ins::scan_stitch $block $::env(INS_SCAN_CHAINS) $inputs $outputs
 }

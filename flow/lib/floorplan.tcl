@@ -72,6 +72,15 @@ proc ins::middle_band {block layer_name} {
   return [list [expr {$first - $width / 2}] [expr {$last + $width / 2}]]
 }
 
+# The same band of a block of the given height, as {y_low y_high} in um from its origin. A block
+# placed on a multiple of the M6 pitch keeps its tracks on the parent's.
+proc ins::band_offsets {height} {
+  set count [ins::track_count M6 $height]
+  set first [expr {$count / 3}]
+  set last [expr {2 * $count / 3 - 1}]
+  return [list [expr {0.064 * $first}] [expr {0.064 * $last + 0.032}]]
+}
+
 proc ins::route_blockage {block layer_name x1 y1 x2 y2} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   return [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
@@ -100,6 +109,24 @@ proc ins::terms {block patterns} {
     }
   }
   return $found
+}
+
+proc ins::snap {value grid} {
+  return [expr {$grid * round($value / $grid)}]
+}
+
+proc ins::insts_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
 }
 
 # Places the pins in order along one die edge, from fraction low to fraction high of the edge,

@@ -73,8 +73,10 @@ proc ins::stripe_order {flops} {
   return [concat $up $down]
 }
 
-# Chains of equal length over vertical stripes, west to east. keep_off_end lists patterns of
-# flops that must not end a chain (synchronizer first stages).
+# Chains of equal length over vertical stripes, west to east. A chain starts on the net of port
+# scan_in and ends on port scan_out or, given an instance pin {instance pin}, on that pin, which
+# then continues the chain. keep_off_end lists patterns of flops that must not end a chain
+# (synchronizer first stages).
 proc ins::scan_stitch {block chains scan_in scan_out {keep_off_end {}}} {
   set flops {}
   foreach inst [$block getInsts] {
@@ -101,7 +103,7 @@ proc ins::scan_stitch {block chains scan_in scan_out {keep_off_end {}}} {
     lset order end [lindex $order $index]
     lset order $index $tail
 
-    set previous [ins::net_of $block [format $scan_in $chain]]
+    set previous [ins::net_of $block [lindex $scan_in $chain]]
     foreach entry $order {
       set inst [lindex $entry 0]
       [$inst findITerm SI] connect $previous
@@ -112,7 +114,14 @@ proc ins::scan_stitch {block chains scan_in scan_out {keep_off_end {}}} {
         $output connect $previous
       }
     }
-    ins::drive_port $block [format $scan_out $chain] $previous
+    set end [lindex $scan_out $chain]
+    if {[llength $end] == 2} {
+      set iterm [[$block findInst [lindex $end 0]] findITerm [lindex $end 1]]
+      $iterm disconnect
+      $iterm connect $previous
+    } else {
+      ins::drive_port $block $end $previous
+    }
     puts "Scan chain $chain: [llength $order] flops"
   }
 }

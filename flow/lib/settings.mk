@@ -31,6 +31,8 @@ export TAPCELL_TCL       = $(PLATFORM_DIR)/openRoad/tapcell.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL   = $(FLOW_LIB)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

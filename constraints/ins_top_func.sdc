@@ -1,0 +1,102 @@
+# ins_top, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# clk_s
+create_clock -name clk_s -period 909 [get_ports clk_s]
+
+# clk_car and clk_q
+# Both come out of u_clkgen's clock gates, enabled by the divider counter on every second and
+# every fourth clk_s pulse. Each gate passes whole clk_s pulses, so the divided clocks rise on a
+# clk_s rising edge and fall on the next clk_s falling edge.
+proc gate_output {instance} {
+  set icg [get_cells -hierarchical -filter "ref_name =~ ICG*" *${instance}*]
+  return [get_pins -of_objects $icg -filter "direction == output"]
+}
+create_generated_clock -name clk_car -source [get_ports clk_s] -master_clock clk_s \
+  -edges {1 2 5} [gate_output u_cg_car]
+create_generated_clock -name clk_q -source [get_ports clk_s] -master_clock clk_s \
+  -edges {1 2 9} [gate_output u_cg_q]
+
+# pclk
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 27 [get_clocks clk_s]
+set_clock_uncertainty -setup 55 [get_clocks clk_car]
+set_clock_uncertainty -setup 110 [get_clocks clk_q]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks {clk_s clk_car clk_q pclk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+# The queue SRAM has a typical view only, so it takes 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# test controls
+# The clock roots take clk_s and pclk, the clock gates follow their enables, and scan is off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+if {![info exists ::ins_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+set sample_clock [at_mean_arrival clk_s]
+set stream_clock [at_mean_arrival clk_q]
+set apb_clock [at_mean_arrival pclk]
+set lane_clock [at_mean_arrival clk_car]
+
+# sample stream, from the adjacent converter interface
+set_input_delay {*}$sample_clock -max 410 [get_ports {smp_i[*] smp_q[*] smp_valid}]
+set_input_delay {*}$sample_clock -min 0 [get_ports {smp_i[*] smp_q[*] smp_valid}]
+
+# divider reset, released by the chip's clock controller on a clk_s edge
+set_input_delay {*}$sample_clock -max 410 [get_ports rst_div_n]
+set_input_delay {*}$sample_clock -min 0 [get_ports rst_div_n]
+
+# queue stream
+set_input_delay {*}$stream_clock -max 1820 [get_ports m_axis_tready]
+set_input_delay {*}$stream_clock -min 0 [get_ports m_axis_tready]
+set stream_out [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tuser[*] m_axis_tvalid}]
+set_output_delay {*}$stream_clock -max 1820 $stream_out
+set_output_delay {*}$stream_clock -min 0 $stream_out
+
+# APB
+set apb_in [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay {*}$apb_clock -max 4000 $apb_in
+set_input_delay {*}$apb_clock -min 0 $apb_in
+set apb_out [get_ports {prdata[*] pready pslverr irq}]
+set_output_delay {*}$apb_clock -max 4000 $apb_out
+set_output_delay {*}$apb_clock -min 0 $apb_out
+
+# scan ports
+# In this mode scan_out carries the last lane flop of each chain and scan_in reaches only the
+# scan inputs; both get the lanes' clock and half of its period.
+set_input_delay {*}$lane_clock -max 909 [get_ports {scan_in[*]}]
+set_input_delay {*}$lane_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$lane_clock -max 909 [get_ports {scan_out[*]}]
+set_output_delay {*}$lane_clock -min 0 [get_ports {scan_out[*]}]
+
+# asynchronous resets
+# Each reset is asserted asynchronously and released through its synchronizer, so its port
+# is bounded by one period of its domain and has no hold check.
+foreach {port period} {rst_s_n 909 rst_car_n 1818 rst_q_n 3636 presetn 10000} {
+  set_max_delay -ignore_clock_latency $period -from [get_ports $port]
+  set_false_path -hold -from [get_ports $port]
+}
+
+# pclk crossings
+# Every crossing to or from pclk passes a synchronizer or is a word held stable while its
+# synchronized request travels. Each is bounded by the faster clock's period and has no hold
+# check.
+foreach {clock period} {clk_car 1818 clk_q 3636} {
+  set_max_delay -ignore_clock_latency $period -from [get_clocks pclk] -to [get_clocks $clock]
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks $clock]
+  set_max_delay -ignore_clock_latency $period -from [get_clocks $clock] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks $clock] -to [get_clocks pclk]
+}

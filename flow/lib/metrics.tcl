@@ -1,0 +1,50 @@
+# Figures of a run record: cells without taps, fill and decap, their area and Vt shares, and
+# setup and hold slack by clock and corner
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(METRICS_SOURCE).odb
+source $::env(INS_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set cells 0
+set area 0.0
+set vt [dict create L 0 R 0 SL 0]
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavor]} {
+    dict incr vt $flavor
+  }
+  if {[regexp {^(SDFH|DFF)} $name]} {
+    incr flops
+  }
+}
+set core [$block getCoreArea]
+puts [format "METRIC cells %d flops %d cell_area_um2 %.1f core_um2 %.1f" $cells $flops $area \
+  [expr {[$core dx] * [$core dy] / 1e6}]]
+puts [format "METRIC vt_lvt %.1f%% vt_rvt %.1f%% vt_slvt %.1f%%" \
+  [expr {100.0 * [dict get $vt L] / $cells}] [expr {100.0 * [dict get $vt R] / $cells}] \
+  [expr {100.0 * [dict get $vt SL] / $cells}]]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach corner {slow fast} {
+    set path [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1 -corner $corner]
+    set hold_path [find_timing_paths -path_group $name -delay min -sort_by_slack -group_path_count 1 -corner $corner]
+    set setup_slack [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
+    set hold_slack [expr {[llength $hold_path] ? [get_property [lindex $hold_path 0] slack] : "none"}]
+    puts "METRIC clock $name corner $corner setup $setup_slack hold $hold_slack"
+  }
+}
+foreach corner {slow fast} {
+  puts "METRIC tns $corner [total_negative_slack -corner $corner -max]"
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -format end
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1

@@ -1,0 +1,10 @@
+# Parasitics of every flow session of the top
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform's clock wire is 51 ohm/um; the tree is routed on M5 and above, about 19.
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021). The
+# resistance is the extraction rules', the capacitance M7's.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
