@@ -1,0 +1,1810 @@
+// Self-checking top-level testbench of ins_top, one run per +test=NAME
+`timescale 1ns/1ps
+
+module ins_tb;
+
+  localparam int INPUT_MAX = 1 << 17;
+  localparam int SYMBOL_MAX = 1 << 16;
+  localparam int APB_MAX = 4096;
+  localparam int POSITION_MOD = 1 << 14;
+  localparam int ERROR_PRINT_MAX = 30;
+
+  // APB register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_COMMIT = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_OVERFLOW = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_EN = 12'h010;
+  localparam logic [11:0] ADDR_BOND = 12'h014;
+  localparam logic [11:0] ADDR_LANE = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h494E_5301;
+  localparam logic [31:0] RATE_RESET = 32'h1199_999A;
+
+  // lane states of the stream checker
+  localparam int MODE_OFF = 0;
+  localparam int MODE_FRESH = 1;
+  localparam int MODE_RUN = 2;
+  localparam int MODE_EITHER = 3;
+  localparam int MODE_RECOVER = 4;
+
+  // ports
+  logic clk_s = 1'b0;
+  logic rst_div_n = 1'b0;
+  logic rst_s_n = 1'b0;
+  logic rst_car_n = 1'b0;
+  logic rst_q_n = 1'b0;
+  logic [11:0] smp_i = '0;
+  logic [11:0] smp_q = '0;
+  logic smp_valid = 1'b0;
+  wire [95:0] m_axis_tdata;
+  wire [11:0] m_axis_tkeep;
+  wire [35:0] m_axis_tuser;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire irq;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  ins_top dut (
+    .clk_s(clk_s),
+    .rst_div_n(rst_div_n),
+    .rst_s_n(rst_s_n),
+    .rst_car_n(rst_car_n),
+    .rst_q_n(rst_q_n),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .smp_valid(smp_valid),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .irq(irq),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name;
+  int seed;
+  real period_ns;
+  real clk_s_high;
+  real clk_s_low;
+  int errors = 0;
+
+  // loop bounds kept in variables, so that Verilator doesn't unroll the checker
+  int lanes = 4;
+  int groups = 6;
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    if (errors <= ERROR_PRINT_MAX)
+      $display("ERROR %0.3f ns [%s] %s", $realtime, test_name, message);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  // case data
+  string case_name;
+  logic [31:0] input_mem [INPUT_MAX];
+  int input_len;
+  logic [43:0] apb_mem [APB_MAX];
+  int apb_len;
+  logic [31:0] expect_mem [4 * SYMBOL_MAX];
+  int expect_len [4];
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    string path;
+    case_name = name;
+    dir = {"tests/cases/", name, "/"};
+    for (int n = 0; n < INPUT_MAX; n++)
+      input_mem[n] = 32'hFFFF_FFFF;
+    for (int n = 0; n < APB_MAX; n++)
+      apb_mem[n] = 44'hFFF_FFFF_FFFF;
+    for (int n = 0; n < 4 * SYMBOL_MAX; n++)
+      expect_mem[n] = 32'hFFFF_FFFF;
+
+    path = {dir, "input.hex"};
+    if (!file_exists(path)) begin
+      fail({"missing ", path});
+      finish_run();
+    end
+    $readmemh(path, input_mem);
+    input_len = 0;
+    while (input_len < INPUT_MAX && input_mem[input_len] != 32'hFFFF_FFFF)
+      input_len = input_len + 1;
+    if (input_len == 0 || input_len == INPUT_MAX)
+      fail($sformatf("%s holds %0d samples", path, input_len));
+
+    path = {dir, "apb.hex"};
+    if (!file_exists(path)) begin
+      fail({"missing ", path});
+      finish_run();
+    end
+    $readmemh(path, apb_mem);
+    apb_len = 0;
+    while (apb_len < APB_MAX && apb_mem[apb_len] != 44'hFFF_0000_0000 && apb_mem[apb_len] != 44'hFFF_FFFF_FFFF)
+      apb_len = apb_len + 1;
+    if (apb_len == APB_MAX || apb_mem[apb_len] != 44'hFFF_0000_0000)
+      fail({path, " has no FFF00000000 terminator"});
+    if (apb_len == 0 || apb_mem[apb_len - 1][43:32] != ADDR_COMMIT || apb_mem[apb_len - 1][0] != 1'b1)
+      fail({path, " does not end with a COMMIT write"});
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      path = {dir, $sformatf("expected_lane%0d.hex", lane)};
+      if (!file_exists(path)) begin
+        fail({"missing ", path});
+        finish_run();
+      end
+      $readmemh(path, expect_mem, lane * SYMBOL_MAX);
+      expect_len[lane] = 0;
+      while (expect_len[lane] < SYMBOL_MAX && expect_mem[lane * SYMBOL_MAX + expect_len[lane]] != 32'hFFFF_FFFF)
+        expect_len[lane] = expect_len[lane] + 1;
+    end
+    $display("case %s: %0d samples, %0d APB writes, symbols %0d %0d %0d %0d", name, input_len, apb_len,
+             expect_len[0], expect_len[1], expect_len[2], expect_len[3]);
+  endtask
+
+  // clocks
+  real pclk_phase_ns = 3.271;
+
+  task automatic start_clocks();
+    int period_ps;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_s_high = (period_ps / 2) / 1000.0;
+    clk_s_low = (period_ps - period_ps / 2) / 1000.0;
+    fork
+      forever begin
+        #(clk_s_low);
+        clk_s = 1'b1;
+        #(clk_s_high);
+        clk_s = 1'b0;
+      end
+      begin
+        #(pclk_phase_ns);
+        forever begin
+          pclk = 1'b1;
+          #5.0;
+          pclk = 1'b0;
+          #5.0;
+        end
+      end
+    join_none
+  endtask
+
+  // clk_s edge bookkeeping
+  // The bench derives clk_car and clk_q from its own rst_div_n release: E0 is the
+  // first clk_s edge that samples rst_div_n high, clk_q rises at E4, E8, ...
+  int edge_index = -1;
+  bit div_want = 1'b0;
+  int q_count = 0;
+  int s_count = 0;
+  bit rst_q_at_edge = 1'b0;
+  int q_assert_edges = 0;
+  int q_release_edges = 0;
+
+  always @(posedge clk_s)
+    rst_q_at_edge <= rst_q_n;
+
+  // sample feed
+  bit feed_request = 1'b0;
+  bit feeding = 1'b0;
+  int feed_index = 0;
+  int feed_limit = 0;
+  int feed_done_count = 0;
+
+  // stream handshake
+  bit ready_default = 1'b1;
+  int stall_request = 0;
+  int stall_left = 0;
+  int ready_rise_edge = 0;
+  int ready_random_pct = 0;
+
+  // stream snapshot for the stability checks
+  logic [95:0] held_tdata;
+  logic [11:0] held_tkeep;
+  logic [35:0] held_tuser;
+  bit held_valid = 1'b0;
+  bit hold_pending = 1'b0;
+  logic [95:0] last_tdata;
+  logic [11:0] last_tkeep;
+  logic [35:0] last_tuser;
+  logic last_tvalid = 1'b0;
+  bit last_edge_was_q = 1'b0;
+
+  always @(negedge clk_s) begin
+    bit next_q;
+    bit this_q;
+
+    // edge just past
+    s_count = s_count + 1;
+    edge_index = rst_div_n ? edge_index + 1 : -1;
+    this_q = (edge_index >= 4) && (edge_index % 4 == 0);
+    if (this_q) begin
+      q_count = q_count + 1;
+      if (rst_q_at_edge) begin
+        q_assert_edges = 0;
+        if (q_release_edges < 1000)
+          q_release_edges = q_release_edges + 1;
+      end else begin
+        q_release_edges = 0;
+        q_assert_edges = q_assert_edges + 1;
+      end
+      drive_ready();
+    end
+
+    // outputs move only on clk_q edges, except under the asynchronous stream reset
+    if (!this_q && rst_q_n && rst_q_at_edge && q_count > 0) begin
+      if (m_axis_tvalid !== last_tvalid || m_axis_tdata !== last_tdata || m_axis_tkeep !== last_tkeep ||
+          m_axis_tuser !== last_tuser)
+        fail($sformatf("stream outputs changed on clk_s edge %0d, not a clk_q edge", edge_index));
+    end
+    last_tvalid = m_axis_tvalid;
+    last_tdata = m_axis_tdata;
+    last_tkeep = m_axis_tkeep;
+    last_tuser = m_axis_tuser;
+
+    // divider reset, asserted only where the next edge is not a clk_car edge
+    if (!div_want && rst_div_n && ((edge_index + 1) % 2 == 0))
+      rst_div_n = 1'b1;
+    else
+      rst_div_n = div_want;
+
+    // next edge
+    next_q = rst_div_n && (edge_index + 1 >= 4) && ((edge_index + 1) % 4 == 0);
+    if (next_q)
+      sample_stream();
+
+    // sample for the next edge
+    if (!feeding && feed_request && next_q) begin
+      feeding = 1'b1;
+      feed_request = 1'b0;
+      feed_index = 0;
+    end
+    if (feeding) begin
+      smp_valid = input_mem[feed_index][24];
+      smp_q = input_mem[feed_index][23:12];
+      smp_i = input_mem[feed_index][11:0];
+      feed_index = feed_index + 1;
+      if (feed_index >= feed_limit) begin
+        feeding = 1'b0;
+        feed_done_count = feed_done_count + 1;
+      end
+    end else begin
+      smp_valid = 1'b0;
+      smp_q = 12'($urandom);
+      smp_i = 12'($urandom);
+    end
+  end
+
+  task automatic drive_ready();
+    if (stall_left > 0) begin
+      m_axis_tready = 1'b0;
+      stall_left = stall_left - 1;
+      if (stall_left == 0)
+        ready_rise_edge = q_count + 2;
+    end else if (stall_request > 0) begin
+      m_axis_tready = 1'b0;
+      stall_left = stall_request - 1;
+      stall_request = 0;
+      if (stall_left == 0)
+        ready_rise_edge = q_count + 2;
+    end else if (ready_random_pct > 0) begin
+      m_axis_tready = ($urandom % 100) >= ready_random_pct;
+    end else begin
+      m_axis_tready = ready_default;
+    end
+  endtask
+
+  // configuration as the bench models it
+  logic [31:0] reg_ctrl [4];
+  logic [31:0] reg_rate [4];
+  logic [31:0] reg_gain [4];
+  logic [31:0] reg_holdback [4];
+  logic [31:0] reg_lock [4];
+  logic [31:0] reg_bond;
+  logic [31:0] reg_irq_en;
+  real irq_en_time = 0.0;
+  logic [31:0] run_ctrl [4];
+  logic [31:0] run_rate [4];
+  logic [31:0] run_gain [4];
+  logic [31:0] run_holdback [4];
+  logic [31:0] run_lock [4];
+  logic [31:0] run_bond;
+
+  task automatic registers_reset();
+    for (int lane = 0; lane < lanes; lane++) begin
+      reg_ctrl[lane] = 0;
+      reg_rate[lane] = RATE_RESET;
+      reg_gain[lane] = 0;
+      reg_holdback[lane] = 0;
+      reg_lock[lane] = 0;
+    end
+    reg_bond = 0;
+    reg_irq_en = 0;
+    irq_en_time = $realtime;
+  endtask
+
+  // every RW register back to its reset value, through the bus
+  task automatic write_reset_values();
+    apb_write(ADDR_IRQ_EN, 32'h0);
+    apb_write(ADDR_BOND, 32'h0);
+    for (int lane = 0; lane < lanes; lane++) begin
+      logic [11:0] base;
+      base = ADDR_LANE + 12'(lane * 32);
+      apb_write(base + 12'h000, 32'h0);
+      apb_write(base + 12'h004, RATE_RESET);
+      apb_write(base + 12'h008, 32'h0);
+      apb_write(base + 12'h00C, 32'h0);
+      apb_write(base + 12'h010, 32'h0);
+    end
+  endtask
+
+  task automatic shadows_reset();
+    for (int lane = 0; lane < lanes; lane++) begin
+      run_ctrl[lane] = 0;
+      run_rate[lane] = RATE_RESET;
+      run_gain[lane] = 0;
+      run_holdback[lane] = 0;
+      run_lock[lane] = 0;
+    end
+    run_bond = 0;
+  endtask
+
+  function automatic bit lane_enabled(input int lane);
+    return run_ctrl[lane][0];
+  endfunction
+
+  // group of a lane in the running configuration: 0 or 1 when bonded, 2 + lane when alone
+  function automatic int group_of(input logic [31:0] ctrl, input int lane);
+    if (ctrl[0] && ctrl[1])
+      return ctrl[2] ? 1 : 0;
+    return 2 + lane;
+  endfunction
+
+  function automatic int run_group(input int lane);
+    return group_of(run_ctrl[lane], lane);
+  endfunction
+
+  function automatic bit same_group(input int a, input int b);
+    return lane_enabled(a) && lane_enabled(b) && run_group(a) == run_group(b);
+  endfunction
+
+  function automatic bit staged_refused();
+    int count [2];
+    count[0] = 0;
+    count[1] = 0;
+    for (int lane = 0; lane < lanes; lane++)
+      if (reg_ctrl[lane][0] && reg_ctrl[lane][1])
+        count[reg_ctrl[lane][2]] = count[reg_ctrl[lane][2]] + 1;
+    return count[0] > 3 || count[1] > 3;
+  endfunction
+
+  // stream checker state
+  int mode [4];
+  bit exact [4];
+  int last_position [4];
+  bit last_drop [4];
+  int delivered [4];
+  int grace_edge [4];
+  int either_deadline [4];
+  int drop_count [4];
+  int gap_start [4];
+  int first_drop_position [4];
+  int recover_position [6];
+  bit allow_drop = 1'b0;
+  int beats = 0;
+  int last_beat_edge = 0;
+  int window_first = -1;
+  int window_symbols = 0;
+  int window_beats = 0;
+  int stall_beats_seen = 0;
+
+  function automatic int full_position(input int lane, input int position);
+    int step;
+    if (last_position[lane] < 0)
+      return position;
+    step = (position - last_position[lane]) & (POSITION_MOD - 1);
+    return last_position[lane] + step;
+  endfunction
+
+  task automatic check_symbols(input int lane, input int position, input logic [47:0] symbols);
+    int count;
+    logic [23:0] want0;
+    logic [23:0] want1;
+    count = 2 * position + run_holdback[lane][7:0];
+    if (count + 1 >= expect_len[lane]) begin
+      fail($sformatf("lane %0d position %0d needs symbol %0d, beyond the model's %0d", lane, position,
+                     count + 1, expect_len[lane]));
+      return;
+    end
+    want0 = expect_mem[lane * SYMBOL_MAX + count][23:0];
+    want1 = expect_mem[lane * SYMBOL_MAX + count + 1][23:0];
+    if (symbols[23:0] !== want0 || symbols[47:24] !== want1)
+      fail($sformatf("lane %0d position %0d: symbols %06h %06h, model %06h %06h (counts %0d, %0d)", lane,
+                     position, symbols[23:0], symbols[47:24], want0, want1, count, count + 1));
+  endtask
+
+  task automatic check_entry(input int lane, input int position, input bit start, input bit drop,
+                             input logic [47:0] symbols);
+    int full;
+    int expected;
+    bit fresh;
+    int group;
+
+    group = run_group(lane);
+    if (mode[lane] == MODE_OFF) begin
+      if (q_count > grace_edge[lane])
+        fail($sformatf("entry of disabled or reset lane %0d at position %0d", lane, position));
+      last_position[lane] = full_position(lane, position);
+      return;
+    end
+
+    fresh = (position == 0) && start;
+    full = full_position(lane, position);
+    expected = last_position[lane] + 1;
+
+    case (mode[lane])
+      MODE_FRESH: begin
+        if (!fresh)
+          fail($sformatf("lane %0d: first entry after restart at position %0d start %0b, expected 0 with start", lane,
+                         position, start));
+        full = position;
+        mode[lane] = MODE_RUN;
+      end
+      MODE_EITHER: begin
+        if (fresh) begin
+          full = 0;
+          mode[lane] = MODE_RUN;
+        end else begin
+          if (q_count > either_deadline[lane])
+            fail($sformatf("lane %0d: old entry at position %0d after its restart took effect", lane, position));
+          if (last_position[lane] >= 0 && full != expected)
+            fail($sformatf("lane %0d: position %0d before restart, expected %0d", lane, position, expected));
+        end
+      end
+      MODE_RECOVER: begin
+        if (last_position[lane] >= 0 && (full <= last_position[lane] || full - last_position[lane] > POSITION_MOD / 2))
+          fail($sformatf("lane %0d: position %0d after reset does not follow %0d", lane, position,
+                         last_position[lane]));
+        if (recover_position[group] < 0)
+          recover_position[group] = full;
+        else if (full != recover_position[group])
+          fail($sformatf("lane %0d: first position %0d after reset, group's first is %0d", lane, full,
+                         recover_position[group]));
+        mode[lane] = MODE_RUN;
+      end
+      default: begin
+        if (start)
+          fail($sformatf("lane %0d: start flag at position %0d in running traffic", lane, position));
+        if (full == expected) begin
+          if (drop)
+            fail($sformatf("lane %0d: drop flag at position %0d without a gap", lane, position));
+        end else if (full > expected && full - expected < POSITION_MOD / 2) begin
+          if (!drop)
+            fail($sformatf("lane %0d: positions %0d to %0d lost without drop flag", lane, expected, full - 1));
+          else if (!allow_drop)
+            fail($sformatf("lane %0d: positions %0d to %0d dropped where no loss is allowed", lane, expected,
+                           full - 1));
+        end else begin
+          fail($sformatf("lane %0d: position %0d does not increase from %0d", lane, position, last_position[lane]));
+        end
+      end
+    endcase
+
+    if (drop) begin
+      gap_start[lane] = last_position[lane] + 1;
+      drop_count[lane] = drop_count[lane] + 1;
+      if (first_drop_position[lane] < 0)
+        first_drop_position[lane] = full;
+    end
+
+    // members delivered at one position carry the same drop flag
+    for (int other = 0; other < lanes; other++)
+      if (other != lane && same_group(lane, other) && mode[other] == MODE_RUN && mode[lane] == MODE_RUN &&
+          last_position[other] == full && last_drop[other] != drop)
+        fail($sformatf("lanes %0d and %0d differ in drop flag at position %0d", lane, other, full));
+
+    if (exact[lane])
+      check_symbols(lane, full, symbols);
+
+    last_position[lane] = full;
+    last_drop[lane] = drop;
+    delivered[lane] = delivered[lane] + 1;
+  endtask
+
+  // A lane whose last entry carries the drop flag has read every position from the
+  // start of its gap, so its read position counts from there.
+  task automatic check_group_spread();
+    for (int a = 0; a < lanes; a++)
+      for (int b = 0; b < lanes; b++)
+        if (a != b && same_group(a, b) && mode[a] == MODE_RUN && mode[b] == MODE_RUN && last_position[a] >= 0 &&
+            last_position[b] >= 0 && last_position[a] - last_position[b] > 1 &&
+            !(last_drop[a] && gap_start[a] <= last_position[b] + 1))
+          fail($sformatf("members %0d and %0d read positions %0d and %0d, more than one apart", a, b,
+                         last_position[a], last_position[b]));
+  endtask
+
+  function automatic int member_rank(input int lane);
+    int rank;
+    rank = 0;
+    for (int other = 0; other < lane; other++)
+      if (same_group(lane, other))
+        rank = rank + 1;
+    return rank;
+  endfunction
+
+  function automatic int group_size(input int lane);
+    int size;
+    size = 0;
+    for (int other = 0; other < lanes; other++)
+      if (same_group(lane, other))
+        size = size + 1;
+    return size;
+  endfunction
+
+  function automatic bit group_running(input int lane);
+    for (int other = 0; other < lanes; other++)
+      if (same_group(lane, other) && mode[other] != MODE_RUN)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_beat(input logic [95:0] tdata, input logic [11:0] tkeep, input logic [35:0] tuser);
+    int count;
+    int lane [2];
+    int position [2];
+    int mode_before [2];
+    bit running [2];
+
+    if (tkeep == 12'hFFF)
+      count = 2;
+    else if (tkeep == 12'h03F)
+      count = 1;
+    else begin
+      fail($sformatf("tkeep %03h", tkeep));
+      count = 1;
+    end
+    if (count == 1 && (tdata[95:48] != 0 || tuser[35:18] != 0))
+      fail($sformatf("one-entry beat with second half tdata %012h tuser %05h", tdata[95:48], tuser[35:18]));
+
+    for (int e = 0; e < count; e++) begin
+      lane[e] = int'(tuser[18 * e + 14 +: 2]);
+      position[e] = int'(tuser[18 * e +: 14]);
+      mode_before[e] = mode[lane[e]];
+      running[e] = group_running(lane[e]);
+      check_entry(lane[e], position[e], tuser[18 * e + 16], tuser[18 * e + 17], tdata[48 * e +: 48]);
+    end
+
+    // two members of one group in a beat share a position, once both run in it
+    if (count == 2 && lane[0] != lane[1] && same_group(lane[0], lane[1]) && position[0] != position[1] &&
+        mode[lane[0]] == MODE_RUN && mode[lane[1]] == MODE_RUN && mode_before[0] != MODE_OFF &&
+        mode_before[1] != MODE_OFF)
+      fail($sformatf("beat carries members %0d and %0d at positions %0d and %0d", lane[0], lane[1], position[0],
+                     position[1]));
+
+    // the lower two members of a group are read into one beat
+    for (int e = 0; e < count; e++)
+      if (mode_before[e] == MODE_RUN && running[e] && group_size(lane[e]) >= 2 && member_rank(lane[e]) < 2) begin
+        bit partner;
+        partner = 1'b0;
+        for (int f = 0; f < count; f++)
+          if (f != e && lane[f] != lane[e] && same_group(lane[e], lane[f]) && member_rank(lane[f]) < 2)
+            partner = 1'b1;
+        if (!partner)
+          fail($sformatf("lane %0d position %0d left its group's lower pair in a beat of its own", lane[e],
+                         position[e]));
+      end
+
+    check_group_spread();
+    beats = beats + 1;
+    last_beat_edge = q_count + 1;
+
+    if (window_first >= 0 && q_count + 1 >= window_first && q_count + 1 < window_first + 256) begin
+      window_symbols = window_symbols + 2 * count;
+      window_beats = window_beats + 1;
+    end
+  endtask
+
+  task automatic sample_stream();
+    // values presented at the coming clk_q edge
+    if (!rst_q_n) begin
+      if (q_assert_edges >= 1 && m_axis_tvalid)
+        fail("m_axis_tvalid high while the stream is in reset");
+      hold_pending = 1'b0;
+      return;
+    end
+    if (q_release_edges <= 2) begin
+      if (m_axis_tvalid)
+        fail($sformatf("m_axis_tvalid high %0d clk_q edges after rst_q_n release", q_release_edges));
+      hold_pending = 1'b0;
+      return;
+    end
+    if (hold_pending && (!m_axis_tvalid || m_axis_tdata !== held_tdata || m_axis_tkeep !== held_tkeep ||
+                         m_axis_tuser !== held_tuser))
+      fail("beat changed or withdrawn while m_axis_tready was low");
+    hold_pending = m_axis_tvalid && !m_axis_tready;
+    held_tdata = m_axis_tdata;
+    held_tkeep = m_axis_tkeep;
+    held_tuser = m_axis_tuser;
+    if (m_axis_tvalid && m_axis_tready)
+      check_beat(m_axis_tdata, m_axis_tkeep, m_axis_tuser);
+  endtask
+
+  // stream checker control
+  task automatic checker_reset();
+    for (int lane = 0; lane < lanes; lane++) begin
+      mode[lane] = MODE_OFF;
+      exact[lane] = 1'b0;
+      last_position[lane] = -1;
+      last_drop[lane] = 1'b0;
+      delivered[lane] = 0;
+      grace_edge[lane] = 0;
+      either_deadline[lane] = 0;
+      drop_count[lane] = 0;
+      gap_start[lane] = 0;
+      first_drop_position[lane] = -1;
+    end
+    for (int g = 0; g < groups; g++)
+      recover_position[g] = -1;
+  endtask
+
+  task automatic clear_drop_record();
+    for (int lane = 0; lane < lanes; lane++) begin
+      drop_count[lane] = 0;
+      first_drop_position[lane] = -1;
+    end
+  endtask
+
+  // APB master
+  int p_release_edges = 0;
+  int p_assert_edges = 0;
+  real apb_done_time = 0.0;
+
+  always @(posedge pclk) begin
+    if (presetn) begin
+      p_assert_edges <= 0;
+      if (p_release_edges < 1000)
+        p_release_edges <= p_release_edges + 1;
+    end else begin
+      p_release_edges <= 0;
+      p_assert_edges <= p_assert_edges + 1;
+    end
+  end
+
+  // APB transactor, one process so that the register model is updated in one place
+  bit apb_go = 1'b0;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  int apb_request_wait;
+  logic [31:0] apb_reply_data;
+  bit apb_reply_error;
+  bit apb_reply_accepted;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (apb_go == 1'b1);
+      @(negedge pclk);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = apb_request_write;
+      paddr = apb_request_address;
+      pwdata = apb_request_write ? apb_request_data : $urandom;
+      @(negedge pclk);
+      penable = 1'b1;
+      waited = 0;
+      apb_reply_accepted = 1'b0;
+      apb_reply_data = 32'h0;
+      apb_reply_error = 1'b0;
+      forever begin
+        #4.0;
+        if (!presetn) begin
+          if (p_assert_edges >= 1 && pready)
+            fail("pready high while presetn is low");
+        end else if (p_release_edges <= 1) begin
+          if (pready)
+            fail($sformatf("pready high %0d pclk edges after presetn release", p_release_edges));
+        end else if (!pready) begin
+          fail($sformatf("pready low at %03h with the APB side out of reset", apb_request_address));
+        end
+        if (pready) begin
+          apb_reply_accepted = 1'b1;
+          apb_reply_data = prdata;
+          apb_reply_error = pslverr;
+        end
+        @(posedge pclk);
+        if (apb_reply_accepted || waited >= apb_request_wait)
+          break;
+        waited = waited + 1;
+        @(negedge pclk);
+      end
+      apb_done_time = $realtime;
+      if (apb_request_write && apb_reply_accepted && !apb_reply_error)
+        model_write(apb_request_address, apb_request_data);
+      @(negedge pclk);
+      psel = 1'b0;
+      penable = 1'b0;
+      pwrite = 1'b0;
+      apb_go = 1'b0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit accepted, input int max_wait = 2);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = wdata;
+    apb_request_wait = max_wait;
+    apb_go = 1'b1;
+    wait (apb_go == 1'b0);
+    rdata = apb_reply_data;
+    error = apb_reply_error;
+    accepted = apb_reply_accepted;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit error;
+    bit accepted;
+    bit refused;
+    refused = (address == ADDR_COMMIT && data[0] && staged_refused());
+    apb_access(1'b1, address, data, rdata, error, accepted);
+    if (!accepted) begin
+      fail($sformatf("write %03h not accepted", address));
+      return;
+    end
+    if (error != (expect_error || refused))
+      fail($sformatf("write %03h = %08h: pslverr %0b, expected %0b", address, data, error, expect_error || refused));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    bit accepted;
+    apb_access(1'b0, address, 32'h0, data, error, accepted);
+    if (!accepted)
+      fail($sformatf("read %03h not accepted", address));
+    else if (error != expect_error)
+      fail($sformatf("read %03h: pslverr %0b, expected %0b", address, error, expect_error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] want, input string what = "");
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== want)
+      fail($sformatf("read %03h %s: %08h, expected %08h", address, what, data, want));
+  endtask
+
+  // register file model and commit bookkeeping
+  int commit_edge = 0;
+
+  task automatic model_write(input logic [11:0] address, input logic [31:0] data);
+    int lane;
+    lane = (address - ADDR_LANE) >> 5;
+    if (address == ADDR_COMMIT) begin
+      if (data[0])
+        model_commit();
+    end else if (address == ADDR_IRQ_EN) begin
+      reg_irq_en = data & 32'h0000_000F;
+      irq_en_time = $realtime;
+    end else if (address == ADDR_BOND) begin
+      reg_bond = data & 32'h0000_00FF;
+    end else if (address >= ADDR_LANE && address < ADDR_LANE + 12'h080) begin
+      case (address[4:0])
+        5'h00: reg_ctrl[lane] = data & 32'h0000_0007;
+        5'h04: reg_rate[lane] = data;
+        5'h08: reg_gain[lane] = data & 32'h0000_0F0F;
+        5'h0C: reg_holdback[lane] = data & 32'h0000_00FF;
+        5'h10: reg_lock[lane] = data & 32'h0000_FFFF;
+        default: ;
+      endcase
+    end
+  endtask
+
+  function automatic bit lane_config_same(input int lane);
+    return reg_ctrl[lane] == run_ctrl[lane] && reg_rate[lane] == run_rate[lane] && reg_gain[lane] == run_gain[lane] &&
+           reg_holdback[lane] == run_holdback[lane] && reg_lock[lane] == run_lock[lane];
+  endfunction
+
+  function automatic bit members_same(input int group);
+    for (int lane = 0; lane < lanes; lane++)
+      if ((group_of(reg_ctrl[lane], lane) == group && reg_ctrl[lane][0]) !=
+          (group_of(run_ctrl[lane], lane) == group && run_ctrl[lane][0]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A commit restarts every member of a group whose membership changes, and every
+  // lane whose enable changes. Other lanes keep running and keep their exact check
+  // only while nothing in their group changes.
+  task automatic model_commit();
+    bit restart [4];
+    bit changed [4];
+    int old_group;
+    int new_group;
+    commit_edge = q_count;
+    for (int lane = 0; lane < lanes; lane++) begin
+      old_group = group_of(run_ctrl[lane], lane);
+      new_group = group_of(reg_ctrl[lane], lane);
+      restart[lane] = (reg_ctrl[lane][0] != run_ctrl[lane][0]) ||
+                      (run_ctrl[lane][0] && old_group < 2 && !members_same(old_group)) ||
+                      (reg_ctrl[lane][0] && new_group < 2 && !members_same(new_group)) ||
+                      (old_group != new_group && (run_ctrl[lane][0] || reg_ctrl[lane][0]));
+      changed[lane] = !lane_config_same(lane) || restart[lane];
+    end
+    for (int lane = 0; lane < lanes; lane++)
+      for (int other = 0; other < lanes; other++)
+        if (changed[other] && run_ctrl[lane][0] && run_ctrl[other][0] && group_of(run_ctrl[lane], lane) ==
+            group_of(run_ctrl[other], other))
+          changed[lane] = 1'b1;
+    for (int lane = 0; lane < lanes; lane++)
+      if (run_ctrl[lane][0] && run_ctrl[lane][1] && reg_bond[4 * group_of(run_ctrl[lane], lane) % 8 +: 4] !=
+          run_bond[4 * group_of(run_ctrl[lane], lane) % 8 +: 4])
+        changed[lane] = 1'b1;
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (changed[lane])
+        exact[lane] = 1'b0;
+      if (restart[lane]) begin
+        if (reg_ctrl[lane][0]) begin
+          mode[lane] = (mode[lane] == MODE_OFF) ? MODE_FRESH : MODE_EITHER;
+          either_deadline[lane] = q_count + 40;
+        end else begin
+          mode[lane] = MODE_OFF;
+          grace_edge[lane] = q_count + 40;
+        end
+      end
+    end
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      run_ctrl[lane] = reg_ctrl[lane];
+      run_rate[lane] = reg_rate[lane];
+      run_gain[lane] = reg_gain[lane];
+      run_holdback[lane] = reg_holdback[lane];
+      run_lock[lane] = reg_lock[lane];
+    end
+    run_bond = reg_bond;
+    for (int g = 0; g < groups; g++)
+      recover_position[g] = -1;
+  endtask
+
+  task automatic wait_q(input int count);
+    int target;
+    target = q_count + count;
+    wait (q_count >= target);
+  endtask
+
+  task automatic wait_s(input int count);
+    repeat (count) @(negedge clk_s);
+  endtask
+
+  task automatic wait_pclk(input int count);
+    repeat (count) @(posedge pclk);
+    #1.0;
+  endtask
+
+  // time within the current clk_q cycle, away from every clk_s edge
+  task automatic wait_async_point();
+    wait_q(1);
+    #(clk_s_high * 0.3 + ($urandom % 1000) * 0.002 * period_ns);
+  endtask
+
+  task automatic wait_commit_idle(input int max_reads = 12);
+    logic [31:0] data;
+    int reads;
+    reads = 0;
+    do begin
+      apb_read(ADDR_COMMIT, data);
+      reads = reads + 1;
+    end while (data[0] && reads < max_reads);
+    if (data[0])
+      fail($sformatf("COMMIT still busy after %0d reads", reads));
+    if (data[31:1] != 0)
+      fail($sformatf("COMMIT reads %08h", data));
+  endtask
+
+  task automatic commit(input bit expect_error = 1'b0);
+    apb_write(ADDR_COMMIT, 32'h1, expect_error);
+    wait_commit_idle();
+    wait_q(16);
+  endtask
+
+  // replays the case's writes, the last one being the commit
+  task automatic configure(input bit with_commit = 1'b1);
+    for (int n = 0; n < apb_len; n++) begin
+      if (apb_mem[n][43:32] == ADDR_COMMIT) begin
+        if (with_commit)
+          commit();
+      end else begin
+        apb_write(apb_mem[n][43:32], apb_mem[n][31:0]);
+      end
+    end
+  endtask
+
+  // Starts the case's samples with x[0] on a clk_q edge. Lanes must be in their
+  // reset loop state, so every enabled lane is then checked bit for bit.
+  task automatic start_segment(input int limit = 0);
+    for (int lane = 0; lane < lanes; lane++) begin
+      exact[lane] = lane_enabled(lane);
+      if (lane_enabled(lane)) begin
+        if (mode[lane] != MODE_FRESH && mode[lane] != MODE_OFF && delivered[lane] != 0)
+          fail($sformatf("lane %0d not fresh at segment start", lane));
+        mode[lane] = MODE_FRESH;
+      end
+      last_position[lane] = -1;
+      delivered[lane] = 0;
+    end
+    feed_limit = (limit > 0 && limit < input_len) ? limit : input_len;
+    feed_request = 1'b1;
+    wait (feeding == 1'b1);
+  endtask
+
+  task automatic wait_feed_done();
+    wait (feeding == 1'b0);
+  endtask
+
+  task automatic drain(input int quiet = 60);
+    while (q_count + 1 - last_beat_edge < quiet)
+      wait_q(1);
+  endtask
+
+  // every position that all members wrote has been delivered
+  task automatic check_complete();
+    for (int lane = 0; lane < lanes; lane++) begin
+      int last_full;
+      if (!lane_enabled(lane) || !exact[lane])
+        continue;
+      last_full = 1 << 30;
+      for (int other = 0; other < lanes; other++)
+        if (same_group(lane, other)) begin
+          int top;
+          top = (expect_len[other] - int'(run_holdback[other][7:0])) / 2 - 1;
+          if (top < last_full)
+            last_full = top;
+        end
+      if (last_position[lane] != last_full)
+        fail($sformatf("lane %0d delivered up to position %0d, the model gives %0d", lane, last_position[lane],
+                       last_full));
+      else
+        $display("lane %0d: %0d entries, last position %0d, %0d with drop flag", lane, delivered[lane],
+                 last_position[lane], drop_count[lane]);
+    end
+  endtask
+
+  task automatic wait_entries(input int lane, input int count, input int max_edges = 4000);
+    int limit;
+    limit = q_count + max_edges;
+    while (delivered[lane] < count && q_count < limit)
+      wait_q(1);
+    if (delivered[lane] < count)
+      fail($sformatf("lane %0d delivered %0d entries, waited for %0d", lane, delivered[lane], count));
+  endtask
+
+  task automatic wait_progress(input int count, input int max_edges = 2000);
+    int start [4];
+    int limit;
+    bit short;
+    for (int lane = 0; lane < lanes; lane++)
+      start[lane] = delivered[lane];
+    limit = q_count + max_edges;
+    do begin
+      wait_q(1);
+      short = 1'b0;
+      for (int lane = 0; lane < lanes; lane++)
+        if (lane_enabled(lane) && delivered[lane] - start[lane] < count)
+          short = 1'b1;
+    end while (short && q_count < limit);
+    if (short)
+      for (int lane = 0; lane < lanes; lane++)
+        if (lane_enabled(lane) && delivered[lane] - start[lane] < count)
+          fail($sformatf("lane %0d delivered %0d entries in %0d clk_q cycles, expected %0d", lane,
+                         delivered[lane] - start[lane], max_edges, count));
+  endtask
+
+  function automatic logic [3:0] enabled_mask();
+    logic [3:0] mask;
+    for (int lane = 0; lane < lanes; lane++)
+      mask[lane] = lane_enabled(lane);
+    return mask;
+  endfunction
+
+  task automatic wait_lock(input logic [3:0] mask, input int max_reads = 400);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      reads = reads + 1;
+      if ((status[3:0] & mask) != mask)
+        wait_q(8);
+    end while ((status[3:0] & mask) != mask && reads < max_reads);
+    if ((status[3:0] & mask) != mask)
+      fail($sformatf("lanes %04b not locked, STATUS %08h", mask, status));
+    else
+      $display("lock %04b after %0d clk_q cycles", status[3:0], q_count);
+  endtask
+
+  // Lock kept: at the case's lock level of 768 a carrier beside three others reads
+  // locked 83 to 92% of the time in the model, with outages of 32 symbols or more,
+  // while a lane that lost its carrier needs hundreds of symbols to lock again. So
+  // each lane of mask must read locked in at least a quarter of the reads, and no
+  // lane may show a clamp.
+  task automatic watch_lock(input logic [3:0] mask, input int reads, input string what);
+    logic [31:0] status;
+    int locked [4];
+    for (int lane = 0; lane < lanes; lane++)
+      locked[lane] = 0;
+    for (int n = 0; n < reads; n++) begin
+      apb_read(ADDR_STATUS, status);
+      for (int lane = 0; lane < lanes; lane++)
+        if (status[lane])
+          locked[lane] = locked[lane] + 1;
+      if (status[11:8] != 0)
+        fail($sformatf("%s: clamp, STATUS %08h", what, status));
+      if ((status & ~32'h0000_0F0F) != 0)
+        fail($sformatf("STATUS reserved bits %08h", status));
+      wait_q(1);
+    end
+    for (int lane = 0; lane < lanes; lane++)
+      if (mask[lane] && 4 * locked[lane] < reads)
+        fail($sformatf("%s: lane %0d locked in %0d of %0d STATUS reads", what, lane, locked[lane], reads));
+    $display("%s: lock reads %0d %0d %0d %0d of %0d, clk_q edge %0d", what, locked[0], locked[1], locked[2], locked[3],
+             reads, q_count);
+  endtask
+
+  task automatic stall(input int edges);
+    stall_request = edges;
+    wait (stall_request == 0);
+    wait (stall_left == 0);
+  endtask
+
+  // resets
+  task automatic startup();
+    registers_reset();
+    shadows_reset();
+    checker_reset();
+    rst_s_n = 1'b0;
+    rst_car_n = 1'b0;
+    rst_q_n = 1'b0;
+    presetn = 1'b0;
+    div_want = 1'b0;
+    wait_s(12);
+    #0.2;
+    rst_s_n = 1'b1;
+    wait_s(2);
+    div_want = 1'b1;
+    wait_q(6);
+    #0.3;
+    rst_car_n = 1'b1;
+    wait_s(1);
+    #0.25;
+    rst_q_n = 1'b1;
+    #(1.0 + ($urandom % 5000) * 0.001);
+    presetn = 1'b1;
+    wait_q(8);
+    if (m_axis_tvalid)
+      fail("m_axis_tvalid high after reset");
+  endtask
+
+  task automatic begin_case(input string name);
+    load_case(name);
+    startup();
+    configure();
+    start_segment();
+  endtask
+
+  task automatic finish_case();
+    wait_feed_done();
+    drain();
+    check_complete();
+    if (errors == 0)
+      check_no_irq();
+  endtask
+
+  task automatic check_no_irq();
+    if (irq)
+      fail("irq high with IRQ_EN clear");
+  endtask
+
+  // watch irq whenever no interrupt is enabled
+  always @(negedge pclk)
+    if (presetn && p_release_edges > 3 && reg_irq_en == 0 && $realtime > irq_en_time + 30.0 && irq)
+      fail("irq high with IRQ_EN clear");
+
+  // runs
+  task automatic test_workload();
+    // Pre-fill. In 256 clk_q cycles the arbiter reads one entry of each queue every
+    // other cycle (128 entries), while a lane at 250 Mbaud writes one entry every
+    // 2.2 clk_q cycles (116.4 entries), so each queue needs about 12 releasable
+    // entries when counting starts. A stall of 28 cycles stores 28 / 2.2 = 12.7
+    // per lane, and takes the lead queue from its 113 entries of skew to about 126
+    // of 128: the longest stall the specification allows without a drop.
+    localparam int PREFILL_EDGES = 28;
+    begin_case("workload");
+    wait_lock(enabled_mask());
+    wait_progress(40);
+    stall(PREFILL_EDGES);
+    window_first = ready_rise_edge + 3;
+    wait (q_count >= window_first + 256);
+    $display("window: %0d beats, %0d symbols in 256 clk_q cycles from edge %0d", window_beats, window_symbols,
+             window_first);
+    $display("FIGURE symbols_per_q_cycle %0.4f", window_symbols / 256.0);
+    for (int lane = 0; lane < lanes; lane++)
+      if (drop_count[lane] != 0)
+        fail($sformatf("lane %0d lost symbols", lane));
+    finish_case();
+  endtask
+
+  task automatic test_static(input string name);
+    begin_case(name);
+    finish_case();
+  endtask
+
+  // stalls of 28 (lossless) and 40 clk_q cycles (aligned drops)
+  task automatic test_stall();
+    logic [31:0] data;
+    int lead;
+    int edge_at;
+    begin_case("workload");
+    apb_write(ADDR_IRQ_EN, 32'hF);
+    wait_lock(enabled_mask());
+    wait_progress(40);
+    stall(28);
+    wait_progress(60);
+    for (int lane = 0; lane < lanes; lane++)
+      if (drop_count[lane] != 0)
+        fail($sformatf("lane %0d dropped in a stall of 28 clk_q cycles", lane));
+    apb_expect(ADDR_OVERFLOW, 32'h0, "after a 28-cycle stall");
+    if (irq)
+      fail("irq after a 28-cycle stall");
+
+    allow_drop = 1'b1;
+    lead = -1;
+    for (int lane = 0; lane < lanes; lane++)
+      if (lane_enabled(lane) && group_size(lane) > 1 && run_holdback[lane] == 0)
+        lead = lane;
+    if (lead < 0) begin
+      fail("no bonded lead lane in the case");
+      lead = 0;
+    end
+    $display("stall of 40 from clk_q edge %0d, positions %0d %0d %0d %0d", q_count, last_position[0],
+             last_position[1], last_position[2], last_position[3]);
+    stall(40);
+    $display("stall ends at clk_q edge %0d, positions %0d %0d %0d %0d", q_count, last_position[0],
+             last_position[1], last_position[2], last_position[3]);
+
+    // dropped positions reach the stream after the queue's content ahead of them
+    edge_at = q_count;
+    while (drop_count[lead] == 0 && q_count < edge_at + 600)
+      wait_q(1);
+    if (drop_count[lead] == 0)
+      fail($sformatf("no drop on lead lane %0d after a stall of 40 clk_q cycles", lead));
+    wait_progress(20);
+    for (int lane = 0; lane < lanes; lane++)
+      if (lead >= 0 && same_group(lane, lead) && first_drop_position[lane] != first_drop_position[lead])
+        fail($sformatf("lane %0d first drop at position %0d, lead lane %0d at %0d", lane, first_drop_position[lane],
+                       lead, first_drop_position[lead]));
+      else if (lead >= 0 && !same_group(lane, lead) && drop_count[lane] != 0)
+        fail($sformatf("lane %0d outside the group dropped", lane));
+    $display("lead lane %0d: positions %0d to %0d dropped", lead, gap_start[lead], first_drop_position[lead] - 1);
+    for (int lane = 0; lane < lanes; lane++)
+      $display("lane %0d: %0d drop flags, first at position %0d", lane, drop_count[lane], first_drop_position[lane]);
+
+    apb_read(ADDR_OVERFLOW, data);
+    if (lead >= 0 && !data[lead])
+      fail($sformatf("OVERFLOW %08h lacks lead queue %0d", data, lead));
+    for (int lane = 0; lane < lanes; lane++)
+      if (lead >= 0 && !same_group(lane, lead) && data[lane])
+        fail($sformatf("OVERFLOW %08h flags queue %0d, which did not drop", data, lane));
+    if (data[31:4] != 0)
+      fail($sformatf("OVERFLOW reserved bits %08h", data));
+    wait_pclk(2);
+    if (!irq)
+      fail("irq low with OVERFLOW and IRQ_EN set");
+    check_overflow_clear(data[3:0]);
+    wait_pclk(2);
+    if (irq)
+      fail("irq high after OVERFLOW cleared");
+    finish_case();
+  endtask
+
+  // W1C of the given flags, each read back clear within 8 pclk cycles
+  task automatic check_overflow_clear(input logic [3:0] flags);
+    logic [31:0] data;
+    real written;
+    bit cleared;
+    apb_write(ADDR_OVERFLOW, {28'h0, flags});
+    written = apb_done_time;
+    cleared = 1'b0;
+    while (!cleared && $realtime < written + 80.0) begin
+      apb_read(ADDR_OVERFLOW, data);
+      if (apb_done_time <= written + 80.0 && (data[3:0] & flags) == 0)
+        cleared = 1'b1;
+    end
+    if (!cleared)
+      fail($sformatf("OVERFLOW %08h not clear 8 pclk cycles after the W1C of %04b", data, flags));
+  endtask
+
+  // traffic runs on without loss through a reset of the given kind
+  task automatic reset_pulse(input string which, input int length);
+    $display("%s low for %0d cycles at clk_q edge %0d", which, length, q_count);
+    if (which == "rst_div_n") begin
+      wait_q(1);
+      div_want = 1'b0;
+      wait_s(length);
+      div_want = 1'b1;
+    end else if (which == "rst_s_n") begin
+      wait_async_point();
+      rst_s_n = 1'b0;
+      wait_s(length);
+      #(0.05 + ($urandom % 800) * 0.001);
+      rst_s_n = 1'b1;
+    end else if (which == "rst_car_n") begin
+      wait_async_point();
+      rst_car_n = 1'b0;
+      wait_q(length);
+      #(0.05 + ($urandom % 800) * 0.001);
+      rst_car_n = 1'b1;
+    end else if (which == "rst_q_n") begin
+      wait_async_point();
+      rst_q_n = 1'b0;
+      wait_q(length);
+      #(0.05 + ($urandom % 3000) * 0.001);
+      rst_q_n = 1'b1;
+    end
+  endtask
+
+  task automatic test_reset_div();
+    begin_case("workload");
+    wait_lock(enabled_mask());
+    wait_progress(30);
+    for (int lane = 0; lane < lanes; lane++)
+      exact[lane] = 1'b0;
+    reset_pulse("rst_div_n", 4);
+    wait_progress(30);
+    reset_pulse("rst_div_n", 4 + $urandom % 40);
+    wait_progress(60);
+    stall(10);
+    wait_q(2);
+    reset_pulse("rst_div_n", 4 + $urandom % 20);
+    wait_progress(60);
+  endtask
+
+  task automatic test_reset_s();
+    begin_case("workload");
+    wait_lock(enabled_mask());
+    wait_progress(30);
+    for (int lane = 0; lane < lanes; lane++)
+      exact[lane] = 1'b0;
+    reset_pulse("rst_s_n", 8);
+    wait_progress(40);
+    reset_pulse("rst_s_n", 8 + $urandom % 40);
+    wait_progress(60);
+    wait_lock(enabled_mask());
+  endtask
+
+  // rst_car_n: lanes disabled until a commit, which may be written during the reset
+  task automatic test_reset_car();
+    logic [31:0] data;
+    logic [3:0] mask;
+    int edge_at;
+    begin_case("workload");
+    mask = enabled_mask();
+    wait_lock(mask);
+    wait_progress(30);
+
+    wait_async_point();
+    rst_car_n = 1'b0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      mode[lane] = MODE_OFF;
+      grace_edge[lane] = q_count + 8;
+      exact[lane] = 1'b0;
+    end
+    shadows_reset();
+    wait_q(4);
+    #0.3;
+    rst_car_n = 1'b1;
+    edge_at = q_count;
+    wait_q(200);
+    if (last_beat_edge > edge_at)
+      fail("beats after rst_car_n without a commit");
+    apb_read(ADDR_STATUS, data);
+    if (data[3:0] != 0)
+      fail($sformatf("STATUS %08h shows lock of disabled lanes", data));
+    apb_expect(ADDR_COMMIT, 32'h0, "after rst_car_n");
+
+    // commit in flight across the reset, taken after release
+    wait_async_point();
+    rst_car_n = 1'b0;
+    wait_q(1);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_read(ADDR_COMMIT, data);
+    if (!data[0])
+      fail("COMMIT not busy while rst_car_n holds the clk_car side");
+    wait_q(2);
+    #0.4;
+    rst_car_n = 1'b1;
+    wait_commit_idle();
+    for (int lane = 0; lane < lanes; lane++)
+      exact[lane] = 1'b0;
+    wait_progress(30, 3000);
+    wait_lock(mask);
+  endtask
+
+  // rst_q_n: stream restarts, lanes untouched, so symbols stay bit-exact
+  task automatic test_reset_q();
+    begin_case("workload");
+    wait_lock(enabled_mask());
+    wait_progress(30);
+    for (int pass = 0; pass < 3; pass++) begin
+      int released;
+      int length;
+      length = (pass == 0) ? 4 : 4 + $urandom % 12;
+      if (pass == 2)
+        stall_request = 20;
+      wait_async_point();
+      rst_q_n = 1'b0;
+      for (int lane = 0; lane < lanes; lane++)
+        if (lane_enabled(lane))
+          mode[lane] = MODE_RECOVER;
+      for (int g = 0; g < groups; g++)
+        recover_position[g] = -1;
+      wait_q(length);
+      #(0.05 + ($urandom % 3000) * 0.001);
+      rst_q_n = 1'b1;
+      released = q_count;
+      wait_progress(1, 400);
+      $display("rst_q_n pass %0d: %0d clk_q cycles, first beat %0d cycles after release", pass, length,
+               last_beat_edge - released);
+      wait_progress(40);
+    end
+    finish_case();
+  endtask
+
+  // presetn alone: registers reset, traffic and exact symbols continue
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit error;
+    bit accepted;
+    begin_case("workload");
+    wait_lock(enabled_mask());
+    wait_progress(30);
+
+    apb_write(ADDR_IRQ_EN, 32'h1);
+    allow_drop = 1'b1;
+    stall(45);
+    wait_progress(20);
+    apb_read(ADDR_OVERFLOW, data);
+    if (data[3:0] == 0)
+      fail("no overflow flag after a stall of 45 clk_q cycles");
+    wait_pclk(2);
+    if (!irq)
+      fail("irq low with an enabled overflow flag");
+
+    // access during the reset is not accepted
+    @(posedge pclk);
+    #1.3;
+    presetn = 1'b0;
+    registers_reset();
+    apb_access(1'b0, ADDR_ID, 32'h0, data, error, accepted, 3);
+    if (accepted)
+      fail("APB access accepted while presetn is low");
+    if (irq)
+      fail("irq high while presetn is low");
+    @(posedge pclk);
+    #1.7;
+    presetn = 1'b1;
+
+    // write in the first pclk cycle after the synchronized release
+    apb_access(1'b1, ADDR_LANE + 12'h010, 32'h0000_5A5A, data, error, accepted, 4);
+    if (!accepted || error)
+      fail("first write after presetn release not taken");
+    apb_expect(ADDR_LANE + 12'h010, 32'h0000_5A5A, "written right after presetn");
+    check_register_resets(1'b1);
+    if (irq)
+      fail("irq high after presetn");
+
+    // presetn in each pclk cycle of a commit handshake
+    apb_write(ADDR_LANE + 12'h010, 32'h0);
+    for (int offset = 0; offset < 8; offset++) begin
+      configure(1'b0);
+      apb_write(ADDR_COMMIT, 32'h1);
+      #((offset * 10.0) + 0.7 + ($urandom % 1000) * 0.005);
+      presetn = 1'b0;
+      registers_reset();
+      #(40.0 + ($urandom % 1000) * 0.01);
+      presetn = 1'b1;
+      wait_q(4);
+      apb_expect(ADDR_COMMIT, 32'h0, $sformatf("after presetn %0d pclk cycles into a commit", offset));
+      wait_progress(20);
+    end
+    finish_case();
+  endtask
+
+  // reset values of the APB registers, with the ones the caller has written excluded
+  task automatic check_register_resets(input bit after_lock_write);
+    apb_expect(ADDR_ID, ID_VALUE, "ID");
+    apb_expect(ADDR_COMMIT, 32'h0, "COMMIT reset");
+    apb_expect(ADDR_OVERFLOW, 32'h0, "OVERFLOW reset");
+    apb_expect(ADDR_IRQ_EN, 32'h0, "IRQ_EN reset");
+    apb_expect(ADDR_BOND, 32'h0, "BOND reset");
+    for (int lane = 0; lane < lanes; lane++) begin
+      logic [11:0] base;
+      base = ADDR_LANE + 12'(lane * 32);
+      apb_expect(base + 12'h000, 32'h0, "LANE_CTRL reset");
+      apb_expect(base + 12'h004, RATE_RESET, "LANE_RATE reset");
+      apb_expect(base + 12'h008, 32'h0, "LANE_GAIN reset");
+      apb_expect(base + 12'h00C, 32'h0, "LANE_HOLDBACK reset");
+      if (!(after_lock_write && lane == 0))
+        apb_expect(base + 12'h010, 32'h0, "LANE_LOCK reset");
+    end
+  endtask
+
+  // all resets at their minimum length, from a random point and in each clk_q cycle
+  // of a commit handshake, then the case again from its first sample
+  task automatic reset_all_together(input int delay_edges, input bit with_commit);
+    real asserted;
+    if (with_commit)
+      apb_write(ADDR_COMMIT, 32'h1);
+    wait_q(delay_edges);
+    #(clk_s_high * 0.3 + ($urandom % 1000) * 0.002 * period_ns);
+    asserted = $realtime;
+    feeding = 1'b0;
+    rst_s_n = 1'b0;
+    rst_car_n = 1'b0;
+    rst_q_n = 1'b0;
+    presetn = 1'b0;
+    div_want = 1'b0;
+    registers_reset();
+    shadows_reset();
+    for (int lane = 0; lane < lanes; lane++) begin
+      mode[lane] = MODE_OFF;
+      grace_edge[lane] = q_count;
+      exact[lane] = 1'b0;
+    end
+    wait (rst_div_n == 1'b0);
+    wait_s(4);
+    div_want = 1'b1;
+    wait (rst_div_n == 1'b1);
+    wait_s(3);
+    #0.2;
+    rst_s_n = 1'b1;
+    wait_q(3);
+    #(clk_s_high * 0.5 + period_ns * 2);
+    rst_car_n = 1'b1;
+    #0.1;
+    rst_q_n = 1'b1;
+    if ($realtime < asserted + 40.3)
+      #(asserted + 40.3 - $realtime);
+    presetn = 1'b1;
+  endtask
+
+  task automatic test_reset_all();
+    logic [31:0] data;
+    int edge_at;
+    begin_case("singles");
+    wait_progress(10 + $urandom % 30);
+    ready_random_pct = 20;
+    wait_q($urandom % 50);
+    reset_all_together(0, 1'b0);
+    ready_random_pct = 0;
+
+    for (int offset = 0; offset < 24; offset++) begin
+      edge_at = q_count;
+      wait_q(30);
+      if (last_beat_edge > edge_at)
+        fail("beats after all resets without a commit");
+      apb_expect(ADDR_COMMIT, 32'h0, "after all resets");
+      apb_expect(ADDR_LANE, 32'h0, "LANE_CTRL after all resets");
+      configure();
+      start_segment(600);
+      for (int lane = 0; lane < lanes; lane++)
+        if (lane_enabled(lane))
+          wait_entries(lane, 8);
+      wait_feed_done();
+      reset_all_together(offset, 1'b1);
+    end
+    edge_at = q_count;
+    wait_q(40);
+    if (last_beat_edge > edge_at)
+      fail("beats after all resets without a commit");
+    configure();
+    start_segment();
+    finish_case();
+  endtask
+
+  // rate and gain commits, membership changes and a disabled member in traffic
+  task automatic test_config();
+    logic [31:0] data;
+    logic [3:0] mask;
+    logic [31:0] bonded1;
+    logic [31:0] bonded3;
+    begin_case("pair_0_2");
+    mask = enabled_mask();
+    wait_lock(mask);
+    wait_progress(20);
+
+    // rate and gain of every lane
+    for (int lane = 0; lane < lanes; lane++) begin
+      apb_write(ADDR_LANE + 12'(lane * 32) + 12'h004, reg_rate[lane] + 32'h0000_1000);
+      apb_write(ADDR_LANE + 12'(lane * 32) + 12'h008, reg_gain[lane]);
+    end
+    commit();
+    watch_lock(mask, 8, "rate commit");
+    wait_progress(20);
+    for (int lane = 0; lane < lanes; lane++)
+      if (reg_gain[lane][3:0] != 0)
+        apb_write(ADDR_LANE + 12'(lane * 32) + 12'h008, reg_gain[lane] - 32'h1);
+    commit();
+    watch_lock(mask, 8, "gain commit");
+    wait_progress(20);
+
+    // lanes 1 and 3 leave their group, then form it again, then 3 leaves and joins alone
+    bonded1 = reg_ctrl[1];
+    bonded3 = reg_ctrl[3];
+    if (!bonded1[1] || !bonded3[1] || bonded1[2] != bonded3[2])
+      fail("case pair_0_2 does not bond lanes 1 and 3");
+    for (int step = 0; step < lanes; step++) begin
+      logic [31:0] ctrl1;
+      logic [31:0] ctrl3;
+      ctrl1 = bonded1;
+      ctrl3 = bonded3;
+      if (step == 0) begin
+        ctrl1[1] = 1'b0;
+        ctrl3[1] = 1'b0;
+      end else if (step == 2) begin
+        ctrl3[1] = 1'b0;
+      end
+      apb_write(ADDR_LANE + 12'h020, ctrl1);
+      apb_write(ADDR_LANE + 12'h060, ctrl3);
+      commit();
+      watch_lock(mask, 8, $sformatf("membership step %0d", step));
+      wait_progress(20, 3000);
+    end
+
+    // a bonded member disabled, then enabled again
+    apb_write(ADDR_LANE + 12'h040, reg_ctrl[2] & ~32'h1);
+    commit();
+    wait_progress(20, 3000);
+    apb_read(ADDR_STATUS, data);
+    if (data[2])
+      fail($sformatf("STATUS %08h shows lock on disabled lane 2", data));
+    watch_lock(mask & 4'b1011, 8, "lane 2 disabled");
+    apb_write(ADDR_LANE + 12'h040, reg_ctrl[2] | 32'h1);
+    commit();
+    wait_progress(20, 3000);
+    watch_lock(mask & 4'b1011, 8, "lane 2 enabled again");
+    if (!feeding)
+      fail("the case's samples ended before the last step");
+  endtask
+
+  // register map, reset values, errors, busy, W1C and irq
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] patterns [3];
+    bit error;
+    bit accepted;
+    load_case("singles");
+    startup();
+    check_register_resets(1'b0);
+    apb_expect(ADDR_STATUS, 32'h0, "STATUS with lanes disabled");
+    if (irq)
+      fail("irq high after reset");
+
+    // read and write of each field
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'hA5A5_5A5A;
+    patterns[2] = 32'h5A5A_A5A5;
+    for (int n = 0; n < 3; n++) begin
+      apb_write(ADDR_IRQ_EN, patterns[n]);
+      apb_expect(ADDR_IRQ_EN, patterns[n] & 32'h0000_000F, "IRQ_EN");
+      apb_write(ADDR_BOND, patterns[n]);
+      apb_expect(ADDR_BOND, patterns[n] & 32'h0000_00FF, "BOND");
+      for (int lane = 0; lane < lanes; lane++) begin
+        logic [11:0] base;
+        base = ADDR_LANE + 12'(lane * 32);
+        apb_write(base + 12'h000, patterns[n] ^ lane);
+        apb_write(base + 12'h004, patterns[n] ^ (lane << 8));
+        apb_write(base + 12'h008, patterns[n] ^ (lane << 4));
+        apb_write(base + 12'h010, patterns[n] ^ (lane << 12));
+      end
+      for (int lane = 0; lane < lanes; lane++) begin
+        logic [11:0] base;
+        base = ADDR_LANE + 12'(lane * 32);
+        apb_expect(base + 12'h000, (patterns[n] ^ lane) & 32'h7, "LANE_CTRL");
+        apb_expect(base + 12'h004, patterns[n] ^ (lane << 8), "LANE_RATE");
+        apb_expect(base + 12'h008, (patterns[n] ^ (lane << 4)) & 32'h0F0F, "LANE_GAIN");
+        apb_expect(base + 12'h010, (patterns[n] ^ (lane << 12)) & 32'hFFFF, "LANE_LOCK");
+      end
+    end
+
+    // hold-back limit
+    for (int lane = 0; lane < lanes; lane++) begin
+      logic [11:0] address;
+      address = ADDR_LANE + 12'(lane * 32) + 12'h00C;
+      apb_write(address, 32'd240);
+      apb_expect(address, 32'd240, "LANE_HOLDBACK at 240");
+      apb_write(address, 32'd241, 1'b1);
+      apb_expect(address, 32'd240, "LANE_HOLDBACK after a refused 241");
+      apb_write(address, 32'd255, 1'b1);
+      apb_write(address, 32'd17 + lane);
+      apb_expect(address, 32'd17 + lane, "LANE_HOLDBACK");
+    end
+
+    // unlisted addresses and read-only registers
+    for (int n = 0; n < 9; n++) begin
+      logic [11:0] address;
+      case (n)
+        0: address = 12'h018;
+        1: address = 12'h0FC;
+        2: address = 12'h114;
+        3: address = 12'h11C;
+        4: address = 12'h180;
+        5: address = 12'h200;
+        6: address = 12'hFFC;
+        7: address = 12'h001;
+        default: address = 12'h106;
+      endcase
+      apb_access(1'b0, address, 32'h0, data, error, accepted);
+      if (!accepted || !error || data != 0)
+        fail($sformatf("read of unlisted %03h: accepted %0b pslverr %0b data %08h", address, accepted, error, data));
+      apb_write(address, 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_expect(ADDR_BOND, patterns[2] & 32'h0000_00FF, "BOND after unlisted writes");
+    apb_expect(ADDR_LANE + 12'h004, patterns[2], "LANE_RATE 0 after unlisted writes");
+    apb_write(ADDR_ID, 32'h0);
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h0, "STATUS after a write");
+    apb_write(ADDR_COMMIT, 32'h0);
+    apb_expect(ADDR_COMMIT, 32'h0, "COMMIT after writing 0");
+
+    // refused commit: four bonded lanes in group 0
+    for (int lane = 0; lane < lanes; lane++)
+      apb_write(ADDR_LANE + 12'(lane * 32), 32'h3);
+    apb_write(ADDR_COMMIT, 32'h1, 1'b1);
+    apb_expect(ADDR_COMMIT, 32'h0, "COMMIT after a refused commit");
+    wait_q(30);
+    if (last_beat_edge != 0)
+      fail("traffic after a refused commit");
+
+    // the case's configuration; a second commit while busy is refused
+    write_reset_values();
+    configure(1'b0);
+    apb_write(ADDR_COMMIT, 32'h1);
+    apb_write(ADDR_COMMIT, 32'h1, 1'b1);
+    apb_read(ADDR_COMMIT, data);
+    wait_commit_idle();
+    wait_q(16);
+    start_segment();
+    wait_progress(20);
+
+    // clamp at the lower interval limit shows in STATUS
+    apb_write(ADDR_LANE + 12'h064, 32'h0800_0000);
+    commit();
+    wait_q(20);
+    apb_read(ADDR_STATUS, data);
+    if (data[11:8] != 4'b1000)
+      fail($sformatf("STATUS %08h, expected clamp of lane 3 alone", data));
+    apb_write(ADDR_LANE + 12'h064, RATE_RESET);
+    commit();
+
+    // overflow of every queue, irq per enable, W1C per flag
+    allow_drop = 1'b1;
+    apb_write(ADDR_IRQ_EN, 32'h0);
+    // 400 cycles fill even the 200 Mbaud lane's queue (0.36 entries a cycle)
+    stall(400);
+    wait_progress(5);
+    apb_read(ADDR_OVERFLOW, data);
+    if (data != 32'hF)
+      fail($sformatf("OVERFLOW %08h after a stall of 400 clk_q cycles", data));
+    if (irq)
+      fail("irq with IRQ_EN clear");
+    for (int lane = 0; lane < lanes; lane++) begin
+      apb_write(ADDR_IRQ_EN, 32'h1 << lane);
+      wait_pclk(2);
+      if (!irq)
+        fail($sformatf("irq low with OVERFLOW %08h and IRQ_EN bit %0d", data, lane));
+    end
+    apb_write(ADDR_IRQ_EN, 32'h1);
+    apb_write(ADDR_OVERFLOW, 32'h0);
+    apb_expect(ADDR_OVERFLOW, 32'hF, "OVERFLOW after writing 0");
+    check_overflow_clear(4'b0001);
+    wait_pclk(2);
+    if (irq)
+      fail("irq high after its flag was cleared");
+    apb_expect(ADDR_OVERFLOW, 32'hE, "OVERFLOW after clearing bit 0");
+    check_overflow_clear(4'b1110);
+    apb_write(ADDR_IRQ_EN, 32'h0);
+    finish_case();
+  endtask
+
+  // run selection
+  initial begin
+    real watchdog_ns;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    void'($urandom(seed));
+    registers_reset();
+    shadows_reset();
+    checker_reset();
+    start_clocks();
+
+    watchdog_ns = 400000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    $display("test %s, seed %0d, clk_s period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "holdback": test_static("holdback_224_225");
+      "pair": test_static("pair_0_2");
+      "singles": test_static("singles");
+      "stall": test_stall();
+      "reset_div": test_reset_div();
+      "reset_s": test_reset_s();
+      "reset_car": test_reset_car();
+      "reset_q": test_reset_q();
+      "reset_apb": test_reset_apb();
+      "reset_all": test_reset_all();
+      "config": test_config();
+      "apb": test_apb();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("%0d beats, %0d clk_q cycles, %0.1f ns", beats, q_count, $realtime);
+    finish_run();
+  end
+
+endmodule
