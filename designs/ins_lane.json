@@ -46,18 +46,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=holdback",
-      "+test=pair",
-      "+test=stall",
-      "+test=reset_div",
-      "+test=reset_s",
-      "+test=reset_car",
-      "+test=reset_q",
-      "+test=reset_apb",
-      "+test=reset_all +seed=1",
-      "+test=config",
-      "+test=apb"
+      "+test=workload +period_of=clk_car",
+      "+test=holdback +period_of=clk_car",
+      "+test=pair +period_of=clk_car",
+      "+test=stall +period_of=clk_car",
+      "+test=reset_div +period_of=clk_car",
+      "+test=reset_s +period_of=clk_car",
+      "+test=reset_car +period_of=clk_car",
+      "+test=reset_q +period_of=clk_car",
+      "+test=reset_apb +period_of=clk_car",
+      "+test=reset_all +seed=1 +period_of=clk_car",
+      "+test=config +period_of=clk_car",
+      "+test=apb +period_of=clk_car"
     ]
   },
   "spec": "doc/plan.rst",
