@@ -205,8 +205,8 @@ The channelizer's decimation phase is tied to the same edges. Sample
 Channel output ``m`` uses ``x[2m]`` as its newest sample, so its newest
 sample is captured on a clk_car edge, and ``m`` is even exactly when
 ``x[2m]`` is captured on a clk_q edge. E0 is that of the latest release of
-``rst_div_n``. Samples captured with ``smp_valid`` low, or while clk_s is in
-reset, enter the bank as zero.
+``rst_div_n``. Samples captured before E0, with ``smp_valid`` low, or while
+clk_s is in reset, enter the bank as zero.
 
 Resets
 ------
@@ -231,9 +231,11 @@ length with every clock running (clk_car and clk_q run only while
    * - ``rst_div_n``
      - 4 clk_s cycles
      - Clears the divider counter and stops clk_car and clk_q, so those
-       domains freeze with their state. After release the edges follow E0
-       as above. The channelizer keeps running, and the lanes resume with
-       the samples that arrive once clk_car runs.
+       domains freeze with their state. It also holds the filter bank in
+       reset, so the bank restarts on the decimation phase that E0 sets.
+       After release the edges follow E0 as above, ``ch_valid`` returns
+       with the first output whose newest sample was captured at or after
+       E0, and the lanes resume from the state they froze in.
    * - ``rst_s_n``
      - 8 clk_s cycles
      - Clears the filter bank's delay line and pipeline and the DFT output
