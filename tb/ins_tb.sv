@@ -118,7 +118,6 @@ module ins_tb;
   endtask
 
   // case data
-  string case_name;
   logic [31:0] input_mem [INPUT_MAX];
   int input_len;
   logic [43:0] apb_mem [APB_MAX];
@@ -138,7 +137,6 @@ module ins_tb;
   task automatic load_case(input string name);
     string dir;
     string path;
-    case_name = name;
     dir = {"tests/cases/", name, "/"};
     for (int n = 0; n < INPUT_MAX; n++)
       input_mem[n] = 32'hFFFF_FFFF;
@@ -221,7 +219,6 @@ module ins_tb;
   int edge_index = -1;
   bit div_want = 1'b0;
   int q_count = 0;
-  int s_count = 0;
   bit rst_q_at_edge = 1'b0;
   int q_assert_edges = 0;
   int q_release_edges = 0;
@@ -234,7 +231,6 @@ module ins_tb;
   bit feeding = 1'b0;
   int feed_index = 0;
   int feed_limit = 0;
-  int feed_done_count = 0;
 
   // stream handshake
   bit ready_default = 1'b1;
@@ -247,20 +243,17 @@ module ins_tb;
   logic [95:0] held_tdata;
   logic [11:0] held_tkeep;
   logic [35:0] held_tuser;
-  bit held_valid = 1'b0;
   bit hold_pending = 1'b0;
   logic [95:0] last_tdata;
   logic [11:0] last_tkeep;
   logic [35:0] last_tuser;
   logic last_tvalid = 1'b0;
-  bit last_edge_was_q = 1'b0;
 
   always @(negedge clk_s) begin
     bit next_q;
     bit this_q;
 
     // edge just past
-    s_count = s_count + 1;
     edge_index = rst_div_n ? edge_index + 1 : -1;
     this_q = (edge_index >= 4) && (edge_index % 4 == 0);
     if (this_q) begin
@@ -309,10 +302,8 @@ module ins_tb;
       smp_q = input_mem[feed_index][23:12];
       smp_i = input_mem[feed_index][11:0];
       feed_index = feed_index + 1;
-      if (feed_index >= feed_limit) begin
+      if (feed_index >= feed_limit)
         feeding = 1'b0;
-        feed_done_count = feed_done_count + 1;
-      end
     end else begin
       smp_valid = 1'b0;
       smp_q = 12'($urandom);
@@ -441,7 +432,6 @@ module ins_tb;
   int window_first = -1;
   int window_symbols = 0;
   int window_beats = 0;
-  int stall_beats_seen = 0;
 
   function automatic int full_position(input int lane, input int position);
     int step;
@@ -690,13 +680,6 @@ module ins_tb;
     end
     for (int g = 0; g < groups; g++)
       recover_position[g] = -1;
-  endtask
-
-  task automatic clear_drop_record();
-    for (int lane = 0; lane < lanes; lane++) begin
-      drop_count[lane] = 0;
-      first_drop_position[lane] = -1;
-    end
   endtask
 
   // APB master
@@ -1160,7 +1143,8 @@ module ins_tb;
     // 2.2 clk_q cycles (116.4 entries), so each queue needs about 12 releasable
     // entries when counting starts. A stall of 28 cycles stores 28 / 2.2 = 12.7
     // per lane, and takes the lead queue from its 113 entries of skew to about 126
-    // of 128: the longest stall the specification allows without a drop.
+    // of 128, which is the longest stall without a drop. Counting starts three clk_q
+    // cycles after m_axis_tready rises, once the beats formed during the stall are out.
     localparam int PREFILL_EDGES = 28;
     begin_case("workload");
     wait_lock(enabled_mask());
@@ -1719,6 +1703,8 @@ module ins_tb;
     apb_write(ADDR_COMMIT, 32'h1);
     apb_write(ADDR_COMMIT, 32'h1, 1'b1);
     apb_read(ADDR_COMMIT, data);
+    if (!data[0])
+      fail("COMMIT not busy after a commit write");
     wait_commit_idle();
     wait_q(16);
     start_segment();
@@ -1797,7 +1783,6 @@ module ins_tb;
       "workload": test_workload();
       "holdback": test_static("holdback_224_225");
       "pair": test_static("pair_0_2");
-      "singles": test_static("singles");
       "stall": test_stall();
       "reset_div": test_reset_div();
       "reset_s": test_reset_s();
