@@ -1,7 +1,6 @@
 # Insolation-STR build: physical flow of ins_lane and ins_top on OpenROAD-flow-scripts
 
 FLOW_HOME ?= /opt/orfs/flow
-PYTHON_EXE ?= python3
 BUILD     := $(CURDIR)/build/flow
 NUM_CORES ?= 8
 
@@ -46,7 +45,7 @@ TOP_OUT   := $(call results,top)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-cts
 .PHONY: top-synth top-floorplan top-place
-.PHONY: lane-gate top-gate ci-flow check-floorplan images clean-flow
+.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images clean-flow
 
 # lane
 lane-synth:
@@ -67,10 +66,12 @@ VIEW_ARGS = VIEW_SOURCE=3_place VIEW_SDC=$(CURDIR)/constraints/ins_lane_func.sdc
 lane-abstract: lane-place
 	$(call stage,lane,views_slow,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(VIEW_ARGS))
 	$(call stage,lane,views_fast,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(VIEW_ARGS))
+	$(call stage,lane,views_typ,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)' $(VIEW_ARGS))
 
 # top
-# The top links the lanes by their abstract from the placed lane for now.
-LANE_VIEWS := $(BUILD)/lane/views/ins_lane.lef $(BUILD)/lane/views/ins_lane_slow.lib $(BUILD)/lane/views/ins_lane_fast.lib
+# The top links the lanes by their abstract from the placed lane for now. The typical view is
+# written for sign-off only.
+LANE_VIEWS := $(addprefix $(BUILD)/lane/views/,ins_lane.lef ins_lane_slow.lib ins_lane_fast.lib)
 
 top-synth: lane-abstract
 	$(call stage,top,synth,$(TOP_RTL) $(TOP_SET) $(LANE_VIEWS),do-yosys-canonicalize do-yosys do-1_synth)
@@ -88,15 +89,24 @@ lane-gate: lane-place
 top-gate: top-place
 	$(call script,top,flow/lib/gate.tcl,gate,GATE_SOURCE=3_place)
 
+# cell counts, Vt shares and worst paths for the run records
+lane-metrics: lane-place
+	$(call script,lane,flow/lib/metrics.tcl,metrics,METRICS_SOURCE=3_place)
+
+top-metrics: top-place
+	$(call script,top,flow/lib/metrics.tcl,metrics,METRICS_SOURCE=3_place)
+
 check-floorplan:
 	CHECK_LEVEL=lane openroad -exit -no_init scripts/check_floorplan.tcl
 	if [ -f $(TOP_OUT)/3_place.odb ]; then CHECK_LEVEL=top openroad -exit -no_init scripts/check_floorplan.tcl; fi
 	scripts/test_check_floorplan.sh
 
+# Committed pictures are cut to 16 colours to stay small.
 images:
 	mkdir -p runs/images
 	$(call script,lane,flow/lib/image.tcl,image,IMAGE_SOURCE=3_place IMAGE_RESOLUTION=0.12 IMAGE_FILE=$(CURDIR)/runs/images/lane_place.png)
 	$(call script,top,flow/lib/image.tcl,image,IMAGE_SOURCE=3_place IMAGE_RESOLUTION=0.3 IMAGE_FILE=$(CURDIR)/runs/images/top_place.png)
+	for image in runs/images/lane_place.png runs/images/top_place.png; do magick $$image -colors 16 PNG8:$$image; done
 
 # The lane through global placement, its floorplan and scan targets, and the early sign-off of
 # both levels. The flow stops on an unconstrained endpoint, an SDC name that matches nothing,

@@ -1,8 +1,14 @@
 # ins_lane, constraints of the physical flow
-# The functional mode with scan_en left free, so that the shift paths are repaired for hold
-# at the functional period.
+# The functional mode with scan_en left free, so that the shift paths (SI) are repaired for
+# hold at the functional periods.
 source $::env(FLOW_ROOT)/constraints/ins_lane_func.sdc
 
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$lane_clock -max 600 [get_ports scan_en]
-set_input_delay {*}$lane_clock -min 0 [get_ports scan_en]
+
+# scan_en is static while the chains shift and is timed at scan_clk by the shift mode; here it
+# only drives the tree that repair_design builds by slew and fanout.
+set_false_path -from [get_ports scan_en]
+
+# scan_in reaches only the first SI of each chain, which shifts at scan_clk; only its hold is
+# kept here.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -4,16 +4,19 @@ source /opt/signoff/sdc.tcl
 # clk_s
 create_clock -name clk_s -period 909 [get_ports clk_s]
 
-# clk_car and clk_q
-# Both come out of u_clkgen's clock gates, enabled by the divider counter on every second and
-# every fourth clk_s pulse. Each gate passes whole clk_s pulses, so the divided clocks rise on a
-# clk_s rising edge and fall on the next clk_s falling edge.
+# output pin of the ICG cell inside a clock-gate wrapper
 proc gate_output {instance} {
   set icg [get_cells -hierarchical -filter "ref_name =~ ICG*" *${instance}*]
   return [get_pins -of_objects $icg -filter "direction == output"]
 }
+
+# clk_car and clk_q
+# Both come out of u_clkgen's clock gates, enabled by the divider counter on every second and
+# every fourth clk_s pulse. Each gate passes whole clk_s pulses, so clk_car rises on every
+# second clk_s rising edge and falls on the next clk_s falling edge.
 create_generated_clock -name clk_car -source [get_ports clk_s] -master_clock clk_s \
   -edges {1 2 5} [gate_output u_cg_car]
+# clk_q rises on every fourth clk_s rising edge, each of them also a clk_car edge.
 create_generated_clock -name clk_q -source [get_ports clk_s] -master_clock clk_s \
   -edges {1 2 9} [gate_output u_cg_q]
 

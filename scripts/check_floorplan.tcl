@@ -104,6 +104,26 @@ proc layer_number {name} {
   return $number
 }
 
+# The nets that a net reaches through the buffers and inverters of placement and repair
+proc buffered {net} {
+  set found [list $net]
+  set index 0
+  while {$index < [llength $found] && [llength $found] < 200} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend found [$output getNet]
+          }
+        }
+      }
+    }
+    incr index
+  }
+  return $found
+}
+
 # Scan chains: from each scan_in port along SI and QN to a scan_out port
 proc check_chains {block chains label {lane_pins 0}} {
   set on_chain {}
@@ -118,23 +138,22 @@ proc check_chains {block chains label {lane_pins 0}} {
     set ended 0
     while {$length < 100000} {
       set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
+      foreach branch [buffered $net] {
+        foreach iterm [$branch getITerms] {
+          set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            set next [$iterm getInst]
+          } elseif {$lane_pins && $pin eq "u_lane[expr {$chain / 4}]/scan_in\[[expr {$chain % 4}]\]"} {
+            set ended 1
+          }
         }
-      }
-      if {$next eq ""} {
-        foreach bterm [$net getBTerms] {
+        foreach bterm [$branch getBTerms] {
           if {!$lane_pins && [$bterm getName] eq "scan_out\[$chain\]"} {
             set ended 1
           }
         }
-        foreach iterm [$net getITerms] {
-          set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-          if {$lane_pins && $pin eq "u_lane[expr {$chain / 4}]/scan_in\[[expr {$chain % 4}]\]"} {
-            set ended 1
-          }
-        }
+      }
+      if {$next eq "" || $ended} {
         break
       }
       lappend on_chain [$next getName]
@@ -406,9 +425,14 @@ if {[file readable $database] && $level eq "top"} {
       set lane [string index $name end]
       for {set chain 0} {$chain < 4} {incr chain} {
         set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
-        foreach bterm [expr {$net eq "NULL" ? {} : [$net getBTerms]}] {
-          if {[$bterm getName] eq "scan_out\[[expr {4 * $lane + $chain}]\]"} {
-            incr joined
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach branch [buffered $net] {
+          foreach bterm [$branch getBTerms] {
+            if {[$bterm getName] eq "scan_out\[[expr {4 * $lane + $chain}]\]"} {
+              incr joined
+            }
           }
         }
       }

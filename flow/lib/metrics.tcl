@@ -33,18 +33,17 @@ puts [format "METRIC cells %d flops %d cell_area_um2 %.1f core_um2 %.1f" $cells 
 puts [format "METRIC vt_lvt %.1f%% vt_rvt %.1f%% vt_slvt %.1f%%" \
   [expr {100.0 * [dict get $vt L] / $cells}] [expr {100.0 * [dict get $vt R] / $cells}] \
   [expr {100.0 * [dict get $vt SL] / $cells}]]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  foreach corner {slow fast} {
-    set path [find_timing_paths -path_group $name -sort_by_slack -group_path_count 1 -corner $corner]
-    set hold_path [find_timing_paths -path_group $name -delay min -sort_by_slack -group_path_count 1 -corner $corner]
-    set setup_slack [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
-    set hold_slack [expr {[llength $hold_path] ? [get_property [lindex $hold_path 0] slack] : "none"}]
-    puts "METRIC clock $name corner $corner setup $setup_slack hold $hold_slack"
+foreach corner {slow fast} {
+  foreach clock [all_clocks] {
+    puts "METRIC worst paths of [get_name $clock] at $corner"
+    report_checks -path_delay min_max -path_group [get_name $clock] -scenes $corner -format end
   }
 }
-foreach corner {slow fast} {
-  puts "METRIC tns $corner [total_negative_slack -corner $corner -max]"
-}
-report_checks -path_delay max -corner slow -group_path_count 3 -format end
-report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
+report_tns -max
+report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
+puts "METRIC worst register to register path"
+report_checks -path_delay max -scenes slow -from [all_registers] -to [all_registers] \
+  -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow -from [all_registers] -to [all_registers] -digits 1

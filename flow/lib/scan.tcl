@@ -2,6 +2,7 @@
 
 namespace eval ins {}
 
+# The net that an input port drives, after the buffer that buffer_ports put behind it
 proc ins::net_of {block term_name} {
   set term [$block findBTerm $term_name]
   if {$term eq "NULL"} {
@@ -11,6 +12,16 @@ proc ins::net_of {block term_name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $term_name]
     $term connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          return [$output getNet]
+        }
+      }
+    }
   }
   return $net
 }
