@@ -1251,6 +1251,21 @@ module ins_tb;
       fail($sformatf("OVERFLOW %08h not clear 8 pclk cycles after the W1C of %04b", data, flags));
   endtask
 
+  // a stall past the lossless limit, so that the lead queue's overflow flag is set
+  task automatic set_overflow(output logic [31:0] flags);
+    int reads;
+    allow_drop = 1'b1;
+    stall(45);
+    reads = 0;
+    do begin
+      wait_q(40);
+      apb_read(ADDR_OVERFLOW, flags);
+      reads = reads + 1;
+    end while (flags[3:0] == 0 && reads < 10);
+    if (flags[3:0] == 0)
+      fail("no overflow flag after a stall of 45 clk_q cycles");
+  endtask
+
   // traffic runs on without loss through a reset of the given kind
   task automatic reset_pulse(input string which, input int length);
     $display("%s low for %0d cycles at clk_q edge %0d", which, length, q_count);
@@ -1312,12 +1327,14 @@ module ins_tb;
   // rst_car_n: lanes disabled until a commit, which may be written during the reset
   task automatic test_reset_car();
     logic [31:0] data;
+    logic [31:0] flags;
     logic [3:0] mask;
     int edge_at;
     begin_case("workload");
     mask = enabled_mask();
     wait_lock(mask);
     wait_progress(30);
+    set_overflow(flags);
 
     wait_async_point();
     rst_car_n = 1'b0;
@@ -1338,6 +1355,7 @@ module ins_tb;
     if (data[3:0] != 0)
       fail($sformatf("STATUS %08h shows lock of disabled lanes", data));
     apb_expect(ADDR_COMMIT, 32'h0, "after rst_car_n");
+    apb_expect(ADDR_OVERFLOW, flags, "kept through rst_car_n");
 
     // commit in flight across the reset, taken after release
     wait_async_point();
@@ -1359,9 +1377,11 @@ module ins_tb;
 
   // rst_q_n: stream restarts, lanes untouched, so symbols stay bit-exact
   task automatic test_reset_q();
+    logic [31:0] flags;
     begin_case("workload");
     wait_lock(enabled_mask());
     wait_progress(30);
+    set_overflow(flags);
     for (int pass = 0; pass < 3; pass++) begin
       int released;
       int length;
@@ -1384,6 +1404,7 @@ module ins_tb;
                last_beat_edge - released);
       wait_progress(40);
     end
+    apb_expect(ADDR_OVERFLOW, flags, "kept through rst_q_n");
     finish_case();
   endtask
 
