@@ -173,6 +173,7 @@ module ins_apb (
   end
 
   // writes
+  integer lane;
   wire write = complete && pwrite && !pslverr;
 
   always @(posedge pclk) begin
@@ -190,18 +191,24 @@ module ins_apb (
         irq_en <= pwdata[3:0];
       if (hit_bond)
         bond_word <= pwdata[7:0];
-      if (hit_ctrl)
-        ctrl_word[3*lane_sel +: 3] <= pwdata[2:0];
-      if (hit_rate)
-        rate_word[32*lane_sel +: 32] <= pwdata;
-      if (hit_gain) begin
-        kp_word[4*lane_sel +: 4] <= pwdata[3:0];
-        ki_word[4*lane_sel +: 4] <= pwdata[11:8];
-      end
-      if (hit_holdback)
-        holdback_word[8*lane_sel +: 8] <= pwdata[7:0];
-      if (hit_lock)
-        lock_word[16*lane_sel +: 16] <= pwdata[15:0];
+      // Each lane's field is written under a constant index, because a part
+      // select with a variable base on the left loses its write in Verilator's
+      // reading of the netlist that Yosys writes.
+      for (lane = 0; lane < 4; lane = lane + 1)
+        if (lane_sel == lane) begin
+          if (hit_ctrl)
+            ctrl_word[3*lane +: 3] <= pwdata[2:0];
+          if (hit_rate)
+            rate_word[32*lane +: 32] <= pwdata;
+          if (hit_gain) begin
+            kp_word[4*lane +: 4] <= pwdata[3:0];
+            ki_word[4*lane +: 4] <= pwdata[11:8];
+          end
+          if (hit_holdback)
+            holdback_word[8*lane +: 8] <= pwdata[7:0];
+          if (hit_lock)
+            lock_word[16*lane +: 16] <= pwdata[15:0];
+        end
     end
   end
 
