@@ -28,7 +28,7 @@ module ins_arbiter (
     integer group;
 
     // first set bit at or after start, in round-robin order
-    function [2:0] pick;
+    function automatic [2:0] pick;
         input [3:0] request;
         input [1:0] start;
         reg   [7:0] twice;
@@ -42,14 +42,14 @@ module ins_arbiter (
         end
     endfunction
 
-    function [1:0] lowest;
+    function automatic [1:0] lowest;
         input [3:0] mask;
         begin
             lowest = mask[0] ? 2'd0 : mask[1] ? 2'd1 : mask[2] ? 2'd2 : 2'd3;
         end
     endfunction
 
-    function [1:0] highest;
+    function automatic [1:0] highest;
         input [3:0] mask;
         begin
             highest = mask[3] ? 2'd3 : mask[2] ? 2'd2 : mask[1] ? 2'd1 : 2'd0;
