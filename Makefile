@@ -66,7 +66,7 @@ VIEW_ARGS = VIEW_SOURCE=3_place VIEW_SDC=$(CURDIR)/constraints/ins_lane_func.sdc
 lane-abstract: lane-place
 	$(call stage,lane,views_slow,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(VIEW_ARGS))
 	$(call stage,lane,views_fast,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(VIEW_ARGS))
-	$(call stage,lane,views_typ,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)' $(VIEW_ARGS))
+	$(call stage,lane,views_typ,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES="\$$(TC_NLDM_LIB_FILES)" $(VIEW_ARGS))
 
 # top
 # The top links the lanes by their abstract from the placed lane for now. The typical view is
@@ -84,10 +84,10 @@ top-place: top-floorplan
 
 # checks and pictures
 lane-gate: lane-place
-	$(call script,lane,flow/lib/gate.tcl,gate,GATE_SOURCE=3_place)
+	$(call script,lane,flow/lib/gate.tcl,gate,GATE_SOURCE=3_place GATE_SDC=$(CURDIR)/constraints/ins_lane_func.sdc)
 
 top-gate: top-place
-	$(call script,top,flow/lib/gate.tcl,gate,GATE_SOURCE=3_place)
+	$(call script,top,flow/lib/gate.tcl,gate,GATE_SOURCE=3_place GATE_SDC=$(CURDIR)/constraints/ins_top_func.sdc)
 
 # cell counts, Vt shares and worst paths for the run records
 lane-metrics: lane-place
@@ -104,8 +104,8 @@ check-floorplan:
 # Committed pictures are cut to 16 colours to stay small.
 images:
 	mkdir -p runs/images
-	$(call script,lane,flow/lib/image.tcl,image,IMAGE_SOURCE=3_place IMAGE_RESOLUTION=0.12 IMAGE_FILE=$(CURDIR)/runs/images/lane_place.png)
-	$(call script,top,flow/lib/image.tcl,image,IMAGE_SOURCE=3_place IMAGE_RESOLUTION=0.3 IMAGE_FILE=$(CURDIR)/runs/images/top_place.png)
+	$(call script,lane,flow/lib/image.tcl,image,IMAGE_SOURCE=3_place IMAGE_RESOLUTION=0.12 IMAGE_LAYERS=M6 IMAGE_FILE=$(CURDIR)/runs/images/lane_place.png)
+	$(call script,top,flow/lib/image.tcl,image,IMAGE_SOURCE=3_place IMAGE_RESOLUTION=0.25 IMAGE_LAYERS= IMAGE_FILE=$(CURDIR)/runs/images/top_place.png)
 	for image in runs/images/lane_place.png runs/images/top_place.png; do magick $$image -colors 16 PNG8:$$image; done
 
 # The lane through global placement, its floorplan and scan targets, and the early sign-off of

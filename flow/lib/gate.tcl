@@ -1,5 +1,5 @@
-# Flow gate on a placed database: every SDC name matches something, every endpoint is
-# constrained, macros are legal and every supply pin is connected.
+# Flow gate on a placed database, against the functional SDC: every SDC name matches something,
+# every endpoint is constrained, macros are legal and every supply pin is connected.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(GATE_SOURCE).odb
@@ -18,7 +18,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-source $::env(INS_SDC)
+source $::env(GATE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 

@@ -84,56 +84,106 @@ proc ins::stripe_order {flops} {
   return [concat $up $down]
 }
 
-# Chains of equal length over vertical stripes, west to east. A chain starts on the net of port
-# scan_in and ends on port scan_out or, given an instance pin {instance pin}, on that pin, which
-# then continues the chain. keep_off_end lists patterns of flops that must not end a chain
-# (synchronizer first stages).
+# Chains over vertical stripes, west to east, each holding flops of one clock net only, so that
+# no shift path crosses between clock domains. The domains share the chains by their flop
+# counts, one at least each. A chain starts on the net of its scan_in port and ends on its
+# scan_out port or, given as {instance pin}, on that pin, which then continues the chain.
+# keep_off_end lists patterns of flops that must not end a chain (synchronizer first stages).
 proc ins::scan_stitch {block chains scan_in scan_out {keep_off_end {}}} {
-  set flops {}
+  set domains [dict create]
   foreach inst [$block getInsts] {
     if {[ins::is_scan $inst] && [[$inst findITerm SI] getNet] eq "NULL"} {
       lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+      dict lappend domains [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
     }
   }
-  set total [llength $flops]
+  set total 0
+  dict for {clock flops} $domains {
+    incr total [llength $flops]
+  }
   if {!$total} {
     error "no flop left to stitch"
   }
-  set by_x [lsort -integer -index 1 $flops]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
-    set order [ins::stripe_order [lrange $by_x $first $last]]
+  if {[dict size $domains] > $chains} {
+    error "[dict size $domains] clock domains for $chains chains"
+  }
 
-    # A synchronizer's first stage never ends a chain: the last flop that is not one takes
-    # the end place.
-    set index [llength $order]
-    while {[incr index -1] > 0 && [ins::matches [[lindex $order $index 0] getName] $keep_off_end]} {}
-    set tail [lindex $order end]
-    lset order end [lindex $order $index]
-    lset order $index $tail
-
-    set previous [ins::net_of $block [lindex $scan_in $chain]]
-    foreach entry $order {
-      set inst [lindex $entry 0]
-      [$inst findITerm SI] connect $previous
-      set output [$inst findITerm QN]
-      set previous [$output getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-        $output connect $previous
+  # chains per domain, largest remainders last
+  set shares {}
+  set given 0
+  dict for {clock flops} $domains {
+    set share [expr {max(1, int([llength $flops] * $chains / $total))}]
+    lappend shares $clock $share
+    incr given $share
+  }
+  set shares [dict create {*}$shares]
+  while {$given < $chains} {
+    set best ""
+    dict for {clock share} $shares {
+      set load [expr {double([llength [dict get $domains $clock]]) / $share}]
+      if {$best eq "" || $load > $best_load} {
+        set best $clock
+        set best_load $load
       }
     }
-    set end [lindex $scan_out $chain]
-    if {[llength $end] == 2} {
-      set iterm [[$block findInst [lindex $end 0]] findITerm [lindex $end 1]]
-      $iterm disconnect
-      $iterm connect $previous
-    } else {
-      ins::drive_port $block $end $previous
+    dict incr shares $best
+    incr given
+  }
+  while {$given > $chains} {
+    set best ""
+    dict for {clock share} $shares {
+      set load [expr {double([llength [dict get $domains $clock]]) / $share}]
+      if {$share > 1 && ($best eq "" || $load < $best_load)} {
+        set best $clock
+        set best_load $load
+      }
     }
-    puts "Scan chain $chain: [llength $order] flops"
+    dict incr shares $best -1
+    incr given -1
+  }
+
+  set chain 0
+  foreach clock [lsort [dict keys $domains]] {
+    set by_x [lsort -integer -index 1 [dict get $domains $clock]]
+    set count [llength $by_x]
+    set share [dict get $shares $clock]
+    for {set part 0} {$part < $share} {incr part} {
+      set first [expr {$part * $count / $share}]
+      set last [expr {($part + 1) * $count / $share - 1}]
+      ins::stitch_chain $block [ins::stripe_order [lrange $by_x $first $last]] \
+        [lindex $scan_in $chain] [lindex $scan_out $chain] $keep_off_end
+      puts "Scan chain $chain: [expr {$last - $first + 1}] flops on $clock"
+      incr chain
+    }
+  }
+}
+
+proc ins::stitch_chain {block order scan_in scan_out keep_off_end} {
+  # A synchronizer's first stage never ends a chain: the last flop that is not one takes the
+  # end place.
+  set index [llength $order]
+  while {[incr index -1] > 0 && [ins::matches [[lindex $order $index 0] getName] $keep_off_end]} {}
+  set tail [lindex $order end]
+  lset order end [lindex $order $index]
+  lset order $index $tail
+
+  set previous [ins::net_of $block $scan_in]
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
+  }
+  if {[llength $scan_out] == 2} {
+    set iterm [[$block findInst [lindex $scan_out 0]] findITerm [lindex $scan_out 1]]
+    $iterm disconnect
+    $iterm connect $previous
+  } else {
+    ins::drive_port $block $scan_out $previous
   }
 }
 
