@@ -81,6 +81,45 @@ CASES = {
             dict(baud=250e6, ppm=0, skew=0, bonded=0, group=1, holdback=3),
         ],
     ),
+    "fullscale": dict(
+        samples=13200,
+        text="One overdriven carrier in channel 1 (amplitude 3500 per rail, clipped to 12 bits at "
+             "the input), no carrier in the other channels. Lane 1 runs 0.2% fast with kp 2 and "
+             "ki 9, so its timing keeps slipping and the detector sweeps its whole range, "
+             "saturating at both limits. The other lanes see only the clipping products, so "
+             "their symbols carry no data.",
+        clip=True,
+        lanes=[
+            dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=0, amplitude=0, free=True),
+            dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=0, amplitude=3500,
+                 rate=RATE_250 + (RATE_250 >> 9), kp=2, ki=9, lock=30000, free=True),
+            dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=0, amplitude=0, free=True),
+            dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=7, amplitude=0, free=True),
+        ],
+    ),
+    "regroup": dict(
+        samples=13200,
+        text="Two segments with a commit in the gap between them. First segment: lanes 0, 1 and 2 "
+             "single (lane 1 with ki 7, so its integral has low bits set, lane 2 with the largest "
+             "hold-back, 240), lane 3 bonded alone in group 1 (seeded from lane 3 in its reset "
+             "state, BOND ki 7). The commit bonds lane 1 alone into group 0, which is seeded from "
+             "lane 1's integral, and takes lane 3 out of group 1 with a hold-back of 5. Lanes 1 "
+             "and 3 restart their counts. Lanes 0 and 2 run on through the gap.",
+        bond_ki=(12, 7),
+        gap=(6600, 7040),
+        regroup=[
+            dict(),
+            dict(bonded=1, group=0),
+            dict(),
+            dict(bonded=0, group=0, holdback=5),
+        ],
+        lanes=[
+            dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=0),
+            dict(baud=250e6, ppm=0, skew=0, bonded=0, group=0, holdback=0, ki=7),
+            dict(baud=250e6, ppm=-100, skew=0, bonded=0, group=0, holdback=240),
+            dict(baud=250e6, ppm=200, skew=0, bonded=1, group=1, holdback=0),
+        ],
+    ),
 }
 
 
@@ -96,50 +135,65 @@ def build_input(case, seed):
         last_slot = int(np.ceil((samples - centre) / period)) + 16
         symbols = stimulus.qpsk_symbols(rng, last_slot - first_slot + 1)
         total += stimulus.carrier(samples, lane, symbols, first_slot, baud=spec["baud"],
-                                  ppm=spec["ppm"], centre=centre, amplitude=AMPLITUDE)
+                                  ppm=spec["ppm"], centre=centre,
+                                  amplitude=spec.get("amplitude", AMPLITUDE))
         data.append((first_slot, symbols))
     peak = max(np.abs(total.real).max(), np.abs(total.imag).max())
-    if peak > 2047:
+    if peak > 2047 and not case.get("clip"):
         raise SystemExit(f"input clips: peak {peak:.0f}")
     i, q = stimulus.quantize(total)
+    i = np.clip(i, -2048, 2047)
+    q = np.clip(q, -2048, 2047)
     valid = np.ones(samples, dtype=np.int64)
     if "gap" in case:
         valid[case["gap"][0]:case["gap"][1]] = 0
     return i, q, valid, data
 
 
-def configure(case):
+def second_segment(case):
+    return [dict(spec, **change) for spec, change in zip(case["lanes"], case["regroup"])]
+
+
+def configure(case, specs):
     lanes = []
-    for spec in case["lanes"]:
+    for spec in specs:
         lanes.append(model.LaneConfig(enable=1, rate=spec.get("rate", RATE_250),
                                       kp=spec.get("kp", KP), ki=spec.get("ki", KI),
-                                      lock_level=LOCK_LEVEL))
-    bond = model.BondConfig(bonded=[s["bonded"] for s in case["lanes"]],
-                            group=[s["group"] for s in case["lanes"]],
-                            ki=(BOND_KI, BOND_KI))
+                                      lock_level=spec.get("lock", LOCK_LEVEL)))
+    bond = model.BondConfig(bonded=[s["bonded"] for s in specs],
+                            group=[s["group"] for s in specs],
+                            ki=case.get("bond_ki", (BOND_KI, BOND_KI)))
     return lanes, bond
 
 
-def apb_writes(case, lanes):
+def apb_writes(specs, lanes, bond):
     writes = []
-    for lane, (spec, cfg) in enumerate(zip(case["lanes"], lanes)):
+    for lane, (spec, cfg) in enumerate(zip(specs, lanes)):
         base = 0x100 + 0x20 * lane
         writes.append((base + 0x00, 1 | spec["bonded"] << 1 | spec["group"] << 2))
         writes.append((base + 0x04, cfg.rate))
         writes.append((base + 0x08, cfg.kp | cfg.ki << 8))
         writes.append((base + 0x0C, spec["holdback"]))
         writes.append((base + 0x10, cfg.lock_level))
-    writes.append((0x014, BOND_KI | BOND_KI << 4))
+    writes.append((0x014, bond.ki[0] | bond.ki[1] << 4))
     writes.append((0x004, 1))
     return writes
 
 
-def slot_offsets(symbols, data, lane, settle):
+def write_apb(path, writes):
+    with open(path, "w") as out:
+        out.write(HEADER + "\n")
+        for address, value in writes:
+            out.write("%03X%08X\n" % (address, value))
+        out.write("FFF00000000\n")
+
+
+def slot_offsets(symbols, data, lane, settle, centre=0):
     """Return the offsets d (slot = count + d) that the QPSK decisions after settling match."""
     first_slot, sent = data[lane]
     decided = np.array([np.sign(i) + 1j * np.sign(q) for _, i, q in symbols[lane][settle:-32]])
     offsets = set()
-    for shift in range(-32, 33):
+    for shift in range(centre - 32, centre + 33):
         start = settle + shift - first_slot
         if start < 0 or start + len(decided) > len(sent):
             continue
@@ -157,20 +211,26 @@ def write_case(name, case, seed):
     os.makedirs(folder, exist_ok=True)
     i, q, valid, data = build_input(case, seed)
     ch_i, ch_q, ch_valid = model.channelize(i, q, valid)
-    lanes, bond = configure(case)
-    symbols, trace = model.run_lanes(ch_i, ch_q, ch_valid, lanes, bond, trace=("sts_lock",))
+    lanes, bond = configure(case, case["lanes"])
+
+    # A regrouping commit lands in the middle of the gap, once every lane pipeline and the
+    # estimator have drained. Nothing moves while no channel output is valid, so the hardware
+    # gives the same symbols for a commit anywhere in a gap of any length.
+    commits = None
+    if "regroup" in case:
+        later = second_segment(case)
+        lanes_after, bond_after = configure(case, later)
+        commit_cycle = (case["gap"][0] + case["gap"][1]) // 4
+        commits = {commit_cycle: (lanes_after, bond_after)}
+    symbols, trace = model.run_lanes(ch_i, ch_q, ch_valid, lanes, bond, trace=("sts_lock", "g", "ted_int"),
+                                     commits=commits)
 
     with open(os.path.join(folder, "input.hex"), "w") as out:
         out.write(HEADER + "\n")
         for n in range(len(i)):
             out.write("%07X\n" % (int(valid[n]) << 24 | word12(q[n]) << 12 | word12(i[n])))
 
-    writes = apb_writes(case, lanes)
-    with open(os.path.join(folder, "apb.hex"), "w") as out:
-        out.write(HEADER + "\n")
-        for address, value in writes:
-            out.write("%03X%08X\n" % (address, value))
-        out.write("FFF00000000\n")
+    write_apb(os.path.join(folder, "apb.hex"), apb_writes(case["lanes"], lanes, bond))
 
     for lane in range(4):
         with open(os.path.join(folder, "expected_lane%d.hex" % lane), "w") as out:
@@ -178,12 +238,30 @@ def write_case(name, case, seed):
             for _, si, sq in symbols[lane]:
                 out.write("%06X\n" % (word12(sq) << 12 | word12(si)))
 
+    # second segment: its writes, and per lane the symbols made before the commit
+    before = None
+    if commits:
+        write_apb(os.path.join(folder, "apb2.hex"), apb_writes(later, lanes_after, bond_after))
+        before = [sum(1 for cycle, _, _ in symbols[lane] if cycle < commit_cycle) for lane in range(4)]
+        for lane in range(4):
+            if any(abs(cycle - commit_cycle) < 50 for cycle, _, _ in symbols[lane]):
+                raise SystemExit(f"{name}: lane {lane} makes symbols near the commit")
+        with open(os.path.join(folder, "segment.hex"), "w") as out:
+            out.write(HEADER + "\n")
+            for value in [case["gap"][0], case["gap"][1]] + before:
+                out.write("%05X\n" % value)
+
     # members of a group must sit on the same slot at equal counts, so that the skew of the
     # data (slot minus skew) is exactly the hold-back
     settle = len(symbols[0]) - 600
     offsets = []
     for lane in range(4):
-        found = slot_offsets(symbols, data, lane, settle)
+        if case["lanes"][lane].get("free"):
+            offsets.append(None)
+            continue
+        # the carriers run on through a regrouping gap while the lanes stand still
+        skipped = round((case["gap"][1] - case["gap"][0]) / 4.4) if "regroup" in case else 0
+        found = slot_offsets(symbols, data, lane, settle, skipped)
         if len(found) != 1:
             raise SystemExit(f"{name}: lane {lane} symbols do not match its data ({found})")
         offsets.append(found.pop())
@@ -196,22 +274,51 @@ def write_case(name, case, seed):
 
     lock_cycle = []
     for lane in range(4):
-        locked = [c for c, (flag,) in enumerate(trace[lane]) if flag]
+        locked = [c for c, record in enumerate(trace[lane]) if record[0]]
         lock_cycle.append(locked[0] if locked else None)
 
     lines = [HEADER.replace("// ", ""), "", case["text"], "",
              "Input: %d samples at 1.1 GS/s (%.1f us), sample 0 captured on a clk_q edge." %
-             (len(i), len(i) / 1.1e3),
-             "Carrier amplitude %d per rail (RRC roll-off 0.1), TAPS 6, BOND ki %d for both groups." %
-             (AMPLITUDE, BOND_KI)]
+             (len(i), len(i) / 1.1e3)]
+    if "clip" in case or "bond_ki" in case:
+        lines.append("Carrier amplitude per rail as listed (RRC roll-off 0.1), TAPS 6, BOND ki %d and %d." %
+                     bond.ki)
+    else:
+        lines.append("Carrier amplitude %d per rail (RRC roll-off 0.1), TAPS 6, BOND ki %d for both groups." %
+                     (AMPLITUDE, BOND_KI))
     if "gap" in case:
         lines.append("smp_valid low for samples %d to %d." % (case["gap"][0], case["gap"][1] - 1))
     lines += ["", "lane  channel  Mbaud  ppm   cfg_rate    kp  ki  lock  bonded  group  hold-back  skew  symbols  first lock  slot offset"]
     for lane, (spec, cfg) in enumerate(zip(case["lanes"], lanes)):
-        lines.append("%4d  %7d  %5.0f  %+4d  0x%08X  %2d  %2d  %4d  %6d  %5s  %9d  %4d  %7d  %10s  %11d" % (
+        lines.append("%4d  %7d  %5.0f  %+4d  0x%08X  %2d  %2d  %4d  %6d  %5s  %9d  %4d  %7d  %10s  %11s" % (
             lane, lane, spec["baud"] / 1e6, spec["ppm"], cfg.rate, cfg.kp, cfg.ki, cfg.lock_level,
             spec["bonded"], spec["group"] if spec["bonded"] else "-", spec["holdback"], spec["skew"],
-            len(symbols[lane]), lock_cycle[lane], offsets[lane]))
+            len(symbols[lane]), lock_cycle[lane], "-" if offsets[lane] is None else offsets[lane]))
+    if "clip" in case or "bond_ki" in case:
+        lines.append("")
+        for lane, spec in enumerate(case["lanes"]):
+            lines.append("Lane %d: carrier amplitude %d." % (lane, spec.get("amplitude", AMPLITUDE)))
+    if "clip" in case:
+        lines.append("")
+        for lane in range(4):
+            scaled = np.array([record[1] for record in trace[lane]]) >> 8
+            lines.append("Lane %d detector: G / 256 above 32767 %d times, below -32768 %d times, "
+                         "within 64 of a limit %d times." % (
+                             lane, np.sum(scaled > 32767), np.sum(scaled < -32768),
+                             np.sum((scaled > 32703) & (scaled <= 32767)) +
+                             np.sum((scaled < -32704) & (scaled >= -32768))))
+    if commits:
+        seeds = {g: [j for j in range(4) if later[j]["bonded"] and later[j]["group"] == g]
+                 for g in range(2)}
+        lines += ["", "Commit at clk_car cycle %d, in the gap. Second segment:" % commit_cycle, ""]
+        for lane, spec in enumerate(later):
+            lines.append("Lane %d: bonded %d, group %s, hold-back %d, %d symbols before the commit." % (
+                lane, spec["bonded"], spec["group"] if spec["bonded"] else "-", spec["holdback"], before[lane]))
+        for g in range(2):
+            if seeds[g] and not bond.members(lanes, g):
+                lane = seeds[g][0]
+                seed_value = trace[lane][commit_cycle - 1][2]
+                lines.append("Group %d is seeded from lane %d's integral, 0x%08X." % (g, lane, seed_value & 0xFFFFFFFF))
     lines += ["",
               "Lane L's symbol with count c is the carrier's symbol slot c + (slot offset), and",
               "a carrier with skew h sends data index s - h in slot s. Bonded members with",

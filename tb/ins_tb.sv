@@ -124,6 +124,13 @@ module ins_tb;
   int apb_len;
   logic [31:0] expect_mem [4 * SYMBOL_MAX];
   int expect_len [4];
+  int expect_base [4];
+
+  // second segment of a regrouping case: the gap's bounds, then each lane's symbols before it
+  logic [43:0] apb2_mem [APB_MAX];
+  int apb2_len;
+  logic [31:0] segment_mem [6];
+  bit has_segment;
 
   function automatic bit file_exists(input string path);
     int fd;
@@ -182,12 +189,41 @@ module ins_tb;
       while (expect_len[lane] < SYMBOL_MAX && expect_mem[lane * SYMBOL_MAX + expect_len[lane]] != 32'hFFFF_FFFF)
         expect_len[lane] = expect_len[lane] + 1;
     end
+    for (int lane = 0; lane < lanes; lane++)
+      expect_base[lane] = 0;
+
+    has_segment = file_exists({dir, "segment.hex"});
+    apb2_len = 0;
+    if (has_segment) begin
+      for (int n = 0; n < APB_MAX; n++)
+        apb2_mem[n] = 44'hFFF_FFFF_FFFF;
+      for (int n = 0; n < 6; n++)
+        segment_mem[n] = 32'hFFFF_FFFF;
+      $readmemh({dir, "segment.hex"}, segment_mem);
+      path = {dir, "apb2.hex"};
+      if (!file_exists(path)) begin
+        fail({"missing ", path});
+        finish_run();
+      end
+      $readmemh(path, apb2_mem);
+      while (apb2_len < APB_MAX && apb2_mem[apb2_len] != 44'hFFF_0000_0000 && apb2_mem[apb2_len] != 44'hFFF_FFFF_FFFF)
+        apb2_len = apb2_len + 1;
+      if (apb2_len == 0 || apb2_mem[apb2_len - 1][43:32] != ADDR_COMMIT)
+        fail({path, " does not end with a COMMIT write"});
+      if (segment_mem[5] == 32'hFFFF_FFFF || segment_mem[1] % 4 != 0 || segment_mem[1] <= segment_mem[0])
+        fail("segment.hex needs the gap (second start a multiple of 4) and four symbol counts");
+    end
+
     $display("case %s: %0d samples, %0d APB writes, symbols %0d %0d %0d %0d", name, input_len, apb_len,
              expect_len[0], expect_len[1], expect_len[2], expect_len[3]);
   endtask
 
   // clocks
   real pclk_phase_ns = 3.271;
+
+  // scan_clk runs in every functional run but the workload, whose activity gives power
+  real scan_phase_ns = 1.713;
+  bit scan_clock_on = 1'b0;
 
   task automatic start_clocks();
     int period_ps;
@@ -207,6 +243,15 @@ module ins_tb;
           pclk = 1'b1;
           #5.0;
           pclk = 1'b0;
+          #5.0;
+        end
+      end
+      begin
+        #(scan_phase_ns);
+        while (scan_clock_on) begin
+          scan_clk = 1'b1;
+          #5.0;
+          scan_clk = 1'b0;
           #5.0;
         end
       end
@@ -230,6 +275,7 @@ module ins_tb;
   bit feed_request = 1'b0;
   bit feeding = 1'b0;
   int feed_index = 0;
+  int feed_from = 0;
   int feed_limit = 0;
 
   // stream handshake
@@ -295,7 +341,7 @@ module ins_tb;
     if (!feeding && feed_request && next_q) begin
       feeding = 1'b1;
       feed_request = 1'b0;
-      feed_index = 0;
+      feed_index = feed_from;
     end
     if (feeding) begin
       smp_valid = input_mem[feed_index][24];
@@ -425,6 +471,8 @@ module ins_tb;
   int drop_count [4];
   int gap_start [4];
   int first_drop_position [4];
+  longint position_sum [4];
+  longint position_square [4];
   int recover_position [6];
   bit allow_drop = 1'b0;
   int beats = 0;
@@ -445,7 +493,7 @@ module ins_tb;
     int count;
     logic [23:0] want0;
     logic [23:0] want1;
-    count = 2 * position + run_holdback[lane][7:0];
+    count = 2 * position + run_holdback[lane][7:0] + expect_base[lane];
     if (count + 1 >= expect_len[lane]) begin
       fail($sformatf("lane %0d position %0d needs symbol %0d, beyond the model's %0d", lane, position,
                      count + 1, expect_len[lane]));
@@ -544,6 +592,8 @@ module ins_tb;
     last_position[lane] = full;
     last_drop[lane] = drop;
     delivered[lane] = delivered[lane] + 1;
+    position_sum[lane] = position_sum[lane] + full;
+    position_square[lane] = position_square[lane] + longint'(full) * full;
   endtask
 
   // A lane whose last entry carries the drop flag has read every position from the
@@ -677,6 +727,8 @@ module ins_tb;
       drop_count[lane] = 0;
       gap_start[lane] = 0;
       first_drop_position[lane] = -1;
+      position_sum[lane] = 0;
+      position_square[lane] = 0;
     end
     for (int g = 0; g < groups; g++)
       recover_position[g] = -1;
@@ -960,8 +1012,19 @@ module ins_tb;
       end
       last_position[lane] = -1;
       delivered[lane] = 0;
+      position_sum[lane] = 0;
+      position_square[lane] = 0;
     end
+    feed_from = 0;
     feed_limit = (limit > 0 && limit < input_len) ? limit : input_len;
+    feed_request = 1'b1;
+    wait (feeding == 1'b1);
+  endtask
+
+  // samples from a later index, a multiple of 4, so that the decimation phase holds
+  task automatic resume_feed(input int from);
+    feed_from = from;
+    feed_limit = input_len;
     feed_request = 1'b1;
     wait (feeding == 1'b1);
   endtask
@@ -976,7 +1039,7 @@ module ins_tb;
   endtask
 
   // every position that all members wrote has been delivered
-  task automatic check_complete();
+  task automatic check_complete(input bit first_segment = 1'b0);
     for (int lane = 0; lane < lanes; lane++) begin
       int last_full;
       if (!lane_enabled(lane) || !exact[lane])
@@ -985,7 +1048,9 @@ module ins_tb;
       for (int other = 0; other < lanes; other++)
         if (same_group(lane, other)) begin
           int top;
-          top = (expect_len[other] - int'(run_holdback[other][7:0])) / 2 - 1;
+          int made;
+          made = first_segment ? int'(segment_mem[2 + other]) : expect_len[other];
+          top = (made - expect_base[other] - int'(run_holdback[other][7:0])) / 2 - 1;
           if (top < last_full)
             last_full = top;
         end
@@ -996,6 +1061,21 @@ module ins_tb;
         $display("lane %0d: %0d entries, last position %0d, %0d with drop flag", lane, delivered[lane],
                  last_position[lane], drop_count[lane]);
     end
+  endtask
+
+  // Rule 4 makes a drop at one member the same drop at every member, so after a drain
+  // the members of a group have delivered the same positions with the same flags.
+  task automatic check_group_positions();
+    for (int a = 0; a < lanes; a++)
+      for (int b = a + 1; b < lanes; b++)
+        if (same_group(a, b) && exact[a] && exact[b] &&
+            (delivered[a] != delivered[b] || last_position[a] != last_position[b] ||
+             drop_count[a] != drop_count[b] || first_drop_position[a] != first_drop_position[b] ||
+             gap_start[a] != gap_start[b] || position_sum[a] != position_sum[b] ||
+             position_square[a] != position_square[b]))
+          fail($sformatf("members %0d and %0d delivered different positions: %0d and %0d entries up to %0d and %0d, drop flags %0d and %0d",
+                         a, b, delivered[a], delivered[b], last_position[a], last_position[b], drop_count[a],
+                         drop_count[b]));
   endtask
 
   task automatic wait_entries(input int lane, input int count, input int max_edges = 4000);
@@ -1085,6 +1165,9 @@ module ins_tb;
 
   // resets
   task automatic startup();
+    feeding = 1'b0;
+    feed_request = 1'b0;
+    allow_drop = 1'b0;
     registers_reset();
     shadows_reset();
     checker_reset();
@@ -1166,6 +1249,71 @@ module ins_tb;
     finish_case();
   endtask
 
+  // both pairs lose positions in a stall, so rule 4 acts in each group
+  task automatic test_holdback();
+    logic [31:0] data;
+    begin_case("holdback_224_225");
+    wait_progress(40);
+    allow_drop = 1'b1;
+    stall(40);
+    wait_progress(30);
+    apb_read(ADDR_OVERFLOW, data);
+    for (int lane = 0; lane < lanes; lane++)
+      if (group_size(lane) > 1 && run_holdback[lane] == 0 && !data[lane])
+        fail($sformatf("OVERFLOW %08h lacks lead queue %0d", data, lane));
+    finish_case();
+    for (int lane = 0; lane < lanes; lane++)
+      if (drop_count[lane] == 0)
+        fail($sformatf("no drop on lane %0d after a stall of 40 clk_q cycles", lane));
+    check_group_positions();
+    for (int lane = 0; lane < lanes; lane++)
+      $display("lane %0d: positions %0d to %0d dropped, %0d drop flags", lane, gap_start[lane],
+               first_drop_position[lane] - 1, drop_count[lane]);
+  endtask
+
+  // static pairs, then a carrier that drives the detector to both limits
+  task automatic test_pair();
+    test_static("pair_0_2");
+    test_static("fullscale");
+  endtask
+
+  // Regrouping, checked bit for bit. The commit is written in a gap of the samples,
+  // where no lane moves, so the model's symbols hold for any commit time. The lanes
+  // that restart count again from 0, their expected symbols from the commit on.
+  task automatic test_regroup();
+    load_case("regroup");
+    if (!has_segment)
+      fail("case regroup has no second segment");
+    startup();
+    configure();
+    start_segment(segment_mem[0]);
+    wait_feed_done();
+    wait_q(100);
+    drain();
+    check_complete(1'b1);
+    check_no_irq();
+
+    for (int n = 0; n < apb2_len; n++)
+      if (apb2_mem[n][43:32] == ADDR_COMMIT)
+        commit();
+      else
+        apb_write(apb2_mem[n][43:32], apb2_mem[n][31:0]);
+    for (int lane = 0; lane < lanes; lane++) begin
+      exact[lane] = lane_enabled(lane);
+      if (mode[lane] == MODE_EITHER) begin
+        $display("lane %0d restarts after %0d symbols", lane, segment_mem[2 + lane]);
+        expect_base[lane] = segment_mem[2 + lane];
+        mode[lane] = MODE_FRESH;
+        last_position[lane] = -1;
+        delivered[lane] = 0;
+      end
+    end
+    if (mode[1] != MODE_FRESH || mode[3] != MODE_FRESH || mode[0] != MODE_RUN || mode[2] != MODE_RUN)
+      fail("case regroup should restart lanes 1 and 3 alone");
+    resume_feed(segment_mem[1]);
+    finish_case();
+  endtask
+
   // stalls of 28 (lossless) and 40 clk_q cycles (aligned drops)
   task automatic test_stall();
     logic [31:0] data;
@@ -1232,6 +1380,7 @@ module ins_tb;
     if (irq)
       fail("irq high after OVERFLOW cleared");
     finish_case();
+    check_group_positions();
   endtask
 
   // W1C of the given flags, each read back clear within 8 pclk cycles
@@ -1626,7 +1775,35 @@ module ins_tb;
     watch_lock(mask & 4'b1011, 8, "lane 2 enabled again");
     if (!feeding)
       fail("the case's samples ended before the last step");
+
+    test_regroup();
   endtask
+
+  // lane registers in address order: CTRL, RATE, GAIN, HOLDBACK, LOCK
+  function automatic logic [11:0] lane_address(input int lane, input int field);
+    return ADDR_LANE + 12'(lane * 32) + 12'(field * 4);
+  endfunction
+
+  function automatic logic [31:0] lane_mask(input int field);
+    case (field)
+      0: return 32'h0000_0007;
+      2: return 32'h0000_0F0F;
+      3: return 32'h0000_00FF;
+      4: return 32'h0000_FFFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // distinct in every field of every lane; hold-back bit 7 cleared to stay within 240
+  function automatic logic [31:0] lane_value(input logic [31:0] pattern, input int lane, input int field);
+    logic [7:0] key;
+    logic [31:0] value;
+    key = 8'(5 * lane + field + 1);
+    value = pattern ^ {4{key}};
+    if (field == 3)
+      value[7] = 1'b0;
+    return value;
+  endfunction
 
   // register map, reset values, errors, busy, W1C and irq
   task automatic test_apb();
@@ -1641,31 +1818,27 @@ module ins_tb;
     if (irq)
       fail("irq high after reset");
 
-    // read and write of each field
+    // Every register of every lane gets its own value, in three orders, and all are read
+    // back after the last write, so a write that also lands in another register shows.
     patterns[0] = 32'hFFFF_FFFF;
     patterns[1] = 32'hA5A5_5A5A;
     patterns[2] = 32'h5A5A_A5A5;
     for (int n = 0; n < 3; n++) begin
       apb_write(ADDR_IRQ_EN, patterns[n]);
+      apb_write(ADDR_BOND, ~patterns[n]);
+      for (int step = 0; step < 20; step++) begin
+        int lane;
+        int field;
+        lane = (n == 2) ? 3 - step / 5 : step / 5;
+        field = (n == 1) ? 4 - step % 5 : step % 5;
+        apb_write(lane_address(lane, field), lane_value(patterns[n], lane, field));
+      end
       apb_expect(ADDR_IRQ_EN, patterns[n] & 32'h0000_000F, "IRQ_EN");
-      apb_write(ADDR_BOND, patterns[n]);
-      apb_expect(ADDR_BOND, patterns[n] & 32'h0000_00FF, "BOND");
-      for (int lane = 0; lane < lanes; lane++) begin
-        logic [11:0] base;
-        base = ADDR_LANE + 12'(lane * 32);
-        apb_write(base + 12'h000, patterns[n] ^ lane);
-        apb_write(base + 12'h004, patterns[n] ^ (lane << 8));
-        apb_write(base + 12'h008, patterns[n] ^ (lane << 4));
-        apb_write(base + 12'h010, patterns[n] ^ (lane << 12));
-      end
-      for (int lane = 0; lane < lanes; lane++) begin
-        logic [11:0] base;
-        base = ADDR_LANE + 12'(lane * 32);
-        apb_expect(base + 12'h000, (patterns[n] ^ lane) & 32'h7, "LANE_CTRL");
-        apb_expect(base + 12'h004, patterns[n] ^ (lane << 8), "LANE_RATE");
-        apb_expect(base + 12'h008, (patterns[n] ^ (lane << 4)) & 32'h0F0F, "LANE_GAIN");
-        apb_expect(base + 12'h010, (patterns[n] ^ (lane << 12)) & 32'hFFFF, "LANE_LOCK");
-      end
+      apb_expect(ADDR_BOND, ~patterns[n] & 32'h0000_00FF, "BOND");
+      for (int lane = 0; lane < lanes; lane++)
+        for (int field = 0; field < 5; field++)
+          apb_expect(lane_address(lane, field), lane_value(patterns[n], lane, field) & lane_mask(field),
+                     $sformatf("lane %0d field %0d", lane, field));
     end
 
     // hold-back limit
@@ -1700,8 +1873,8 @@ module ins_tb;
         fail($sformatf("read of unlisted %03h: accepted %0b pslverr %0b data %08h", address, accepted, error, data));
       apb_write(address, 32'hFFFF_FFFF, 1'b1);
     end
-    apb_expect(ADDR_BOND, patterns[2] & 32'h0000_00FF, "BOND after unlisted writes");
-    apb_expect(ADDR_LANE + 12'h004, patterns[2], "LANE_RATE 0 after unlisted writes");
+    apb_expect(ADDR_BOND, ~patterns[2] & 32'h0000_00FF, "BOND after unlisted writes");
+    apb_expect(ADDR_LANE + 12'h004, lane_value(patterns[2], 0, 1), "LANE_RATE 0 after unlisted writes");
     apb_write(ADDR_ID, 32'h0);
     apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -1785,6 +1958,7 @@ module ins_tb;
     if ($value$plusargs("period_of=%s", period_clock) && period_clock == "clk_car")
       period_ns = period_ns / 2.0;
     void'($urandom(seed));
+    scan_clock_on = test_name != "workload";
     registers_reset();
     shadows_reset();
     checker_reset();
@@ -1802,8 +1976,8 @@ module ins_tb;
     $display("test %s, seed %0d, clk_s period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": test_workload();
-      "holdback": test_static("holdback_224_225");
-      "pair": test_static("pair_0_2");
+      "holdback": test_holdback();
+      "pair": test_pair();
       "stall": test_stall();
       "reset_div": test_reset_div();
       "reset_s": test_reset_s();
