@@ -30,7 +30,7 @@ def sat_array(bits, value):
 
 # Filter bank and DFT
 
-def channelize(smp_i, smp_q, smp_valid, taps=6):
+def channelize(smp_i, smp_q, smp_valid, taps=8):
     """Return (ch_i[4][M], ch_q[4][M], ch_valid[M]) for M = len(samples) // 2."""
     h = TAPS_TABLE[taps]
     valid = np.asarray(smp_valid, dtype=np.int64) & 1

@@ -1,6 +1,6 @@
 // Insolation-STR top level: channelizer, four lanes, bonding, queues, arbiter and APB
 module ins_top #(
-  parameter TAPS = 6
+  parameter TAPS = 8
 ) (
   input         clk_s,
   input         rst_div_n,
