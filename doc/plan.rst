@@ -642,7 +642,15 @@ fill, tap and decap cells), and ``TAPS`` is then set so that the placed count
 of the four lanes and the top comes nearest 102,000. If the lanes are off
 their estimate, the planned size is corrected here. Nothing is padded or cut,
 and every multiplier, adder tree and delay line is at full width from the
-first synthesis. The counts below are for ``TAPS`` = 6.
+first synthesis.
+
+The first synthesis and placement were run at ``TAPS`` = 6 (runs lane-02 and
+top-02 in ``runs/``). The lane came out at about 17,000 cells, not 21,000,
+because its Farrow and detector need fewer cells than planned, and the total
+at 94,581. Each step of ``TAPS`` adds about 1,700 cells to the bank, so
+``TAPS`` = 8 gives the count nearest 102,000 and is the design's value. The
+planned size of a lane is corrected to 17,000 cells, and of the top's own
+logic to 31,000 at ``TAPS`` = 8.
 
 .. list-table::
    :header-rows: 1
@@ -650,20 +658,23 @@ first synthesis. The counts below are for ``TAPS`` = 6.
 
    * - Cells
      - Estimate
-     - First synthesis
-     - First placement
+     - First synthesis, ``TAPS`` = 6
+     - First placement, ``TAPS`` = 6
    * - ``ins_lane``, each
      - 21,000
-     - not yet measured
-     - not yet measured
+     - 17,512
+     - 16,902
    * - ``ins_top``, own cells
      - 18,000
-     - not yet measured
-     - not yet measured
+     - 27,736
+     - 26,973
    * - Total, four lanes and top
      - 102,000
-     - not yet measured
-     - not yet measured
+     - 97,784
+     - 94,581
+
+The counts exclude macros, tap, fill and decap cells. The bank's unit
+synthesis gave 10,460 cells at ``TAPS`` = 6 and 13,864 at 8.
 
 Verification
 ------------
