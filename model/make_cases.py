@@ -24,6 +24,7 @@ BOND_KI = 12
 LOCK_LEVEL = 768
 RATE_250 = 0x1199999A
 RATE_200 = 0x16000000
+TAPS = model.channelize.__defaults__[0]
 
 # Slot s of a carrier has its centre at input sample CENTRE + s * period. The first on-time
 # interpolant sits at input time -13.3 (channel index -0.9 behind the bank's 11.5-sample delay),
@@ -83,7 +84,7 @@ CASES = {
     ),
     "fullscale": dict(
         samples=13200,
-        text="One overdriven carrier in channel 1 (amplitude 3500 per rail, clipped to 12 bits at "
+        text="One overdriven carrier in channel 1 (amplitude 4000 per rail, clipped to 12 bits at "
              "the input), no carrier in the other channels. Lane 1 runs 0.2% fast with kp 2 and "
              "ki 9, so its timing keeps slipping and the detector sweeps its whole range, "
              "saturating at both limits. The other lanes see only the clipping products, so "
@@ -91,7 +92,7 @@ CASES = {
         clip=True,
         lanes=[
             dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=0, amplitude=0, free=True),
-            dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=0, amplitude=3500,
+            dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=0, amplitude=4000,
                  rate=RATE_250 + (RATE_250 >> 9), kp=2, ki=9, lock=30000, free=True),
             dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=0, amplitude=0, free=True),
             dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=7, amplitude=0, free=True),
@@ -281,11 +282,11 @@ def write_case(name, case, seed):
              "Input: %d samples at 1.1 GS/s (%.1f us), sample 0 captured on a clk_q edge." %
              (len(i), len(i) / 1.1e3)]
     if "clip" in case or "bond_ki" in case:
-        lines.append("Carrier amplitude per rail as listed (RRC roll-off 0.1), TAPS 6, BOND ki %d and %d." %
-                     bond.ki)
+        lines.append("Carrier amplitude per rail as listed (RRC roll-off 0.1), TAPS %d, BOND ki %d and %d." %
+                     ((TAPS,) + bond.ki))
     else:
-        lines.append("Carrier amplitude %d per rail (RRC roll-off 0.1), TAPS 6, BOND ki %d for both groups." %
-                     (AMPLITUDE, BOND_KI))
+        lines.append("Carrier amplitude %d per rail (RRC roll-off 0.1), TAPS %d, BOND ki %d for both groups." %
+                     (AMPLITUDE, TAPS, BOND_KI))
     if "gap" in case:
         lines.append("smp_valid low for samples %d to %d." % (case["gap"][0], case["gap"][1] - 1))
     lines += ["", "lane  channel  Mbaud  ppm   cfg_rate    kp  ki  lock  bonded  group  hold-back  skew  symbols  first lock  slot offset"]
