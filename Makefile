@@ -45,7 +45,7 @@ TOP_OUT   := $(call results,top)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-cts
 .PHONY: top-synth top-floorplan top-place
-.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images clean-flow
+.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images clean-flow ci
 
 # lane
 lane-synth:
@@ -115,6 +115,10 @@ ci-flow: lane-gate top-synth
 	CHECK_LEVEL=lane openroad -exit -no_init scripts/check_floorplan.tcl
 	signoff run signoff/ins_lane.toml --early $(LANE_OUT)/3_place.odb
 	signoff run signoff/ins_top.toml --early $(if $(wildcard $(TOP_OUT)/3_place.odb),$(TOP_OUT)/3_place.odb,$(TOP_OUT)/1_2_yosys.v)
+
+# the test command of .ci/run
+ci:
+	bash scripts/ci.sh
 
 clean-flow:
 	rm -rf $(BUILD)

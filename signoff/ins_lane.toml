@@ -4,7 +4,7 @@ design = "designs/ins_lane.json"
 patience = 4
 
 [files]
-synth = "build/flow/lane/results/1_synth.v"
+synth = "build/flow/lane/results/1_2_yosys.v"
 odb = "build/flow/lane/results/6_final.odb"
 gds = "build/flow/lane/results/6_final.gds"
 
@@ -17,8 +17,42 @@ name = "shift"
 sdc = ["constraints/ins_lane_shift.sdc"]
 
 [[timing.port]]
-name = ["ch_*", "rate_*", "cfg_*", "rst_n", "sym_*", "ted_*", "sts_*"]
+name = ["ch_i", "ch_q", "ch_valid"]
 modes = ["func"]
+input_ns = [0.0, 1.609]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "rate_*", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["sym_*", "ted_*", "sts_*", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["clk_car", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["ch_*", "rst_n", "cfg_*", "rate_*", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["sym_*", "ted_*", "sts_*", "scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
