@@ -105,13 +105,14 @@ CASES = {
              "hold-back, 240), lane 3 bonded alone in group 1 (seeded from lane 3 in its reset "
              "state, BOND ki 7). The commit bonds lane 1 alone into group 0, which is seeded from "
              "lane 1's integral, and takes lane 3 out of group 1 with a hold-back of 5. Lanes 1 "
-             "and 3 restart their counts. Lanes 0 and 2 run on through the gap.",
+             "and 3 restart their counts. Lanes 0 and 2 run on through the gap with new gains (lane 0 "
+             "also with a new rate), which take effect with their next detector output.",
         bond_ki=(12, 7),
         gap=(6600, 7040),
         regroup=[
-            dict(),
+            dict(kp=12, rate=RATE_250 + 0x1000),
             dict(bonded=1, group=0),
-            dict(),
+            dict(ki=11, lock=1024),
             dict(bonded=0, group=0, holdback=5),
         ],
         lanes=[
@@ -313,8 +314,11 @@ def write_case(name, case, seed):
                  for g in range(2)}
         lines += ["", "Commit at clk_car cycle %d, in the gap. Second segment:" % commit_cycle, ""]
         for lane, spec in enumerate(later):
-            lines.append("Lane %d: bonded %d, group %s, hold-back %d, %d symbols before the commit." % (
-                lane, spec["bonded"], spec["group"] if spec["bonded"] else "-", spec["holdback"], before[lane]))
+            cfg = lanes_after[lane]
+            lines.append("Lane %d: cfg_rate 0x%08X, kp %d, ki %d, lock %d, bonded %d, group %s, hold-back %d, "
+                         "%d symbols before the commit." % (
+                             lane, cfg.rate, cfg.kp, cfg.ki, cfg.lock_level, spec["bonded"],
+                             spec["group"] if spec["bonded"] else "-", spec["holdback"], before[lane]))
         for g in range(2):
             if seeds[g] and not bond.members(lanes, g):
                 lane = seeds[g][0]
