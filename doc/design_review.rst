@@ -40,7 +40,7 @@ is not yet in the repository.
      - serious
      - Sequence count per symbol, and the queue write side starts its pairs
        one symbol later for an odd hold-back.
-     - ``+test=holdback`` with hold-backs of 224 and 225 (planned).
+     - ``+test=holdback`` with hold-backs of 224 and 225.
    * - R3
      - Releasing a position only when every member holds it starves the
        third member of a group of three. Its queue fills in about 1 us and
@@ -51,7 +51,7 @@ is not yet in the repository.
        it and is drained over at most two beats, the third entry beside the
        next queue in round-robin order.
      - ``+test=workload`` and ``+test=pair``, with the bench's check that
-       members' read positions differ by at most one (planned).
+       members' read positions differ by at most one.
    * - R4
      - At full skew the earliest queue holds 113 to 114 entries, so a stall
        of about 31 clk_q cycles overflows it. A drop on one member then
@@ -60,7 +60,7 @@ is not yet in the repository.
      - A drop on one member drops the same position on every member. The
        interface document states the longest lossless stall (28 clk_q
        cycles).
-     - ``+test=stall`` with stalls of 28 and 40 cycles (planned).
+     - ``+test=stall`` with stalls of 28 and 40 cycles.
    * - R5
      - A goal of 1.1 Gsym/s is the stream's exact ceiling. A clock of 455 ps
        half period scores 1.0989 and fails a correct design, the pre-fill
@@ -69,7 +69,7 @@ is not yet in the repository.
      - serious
      - Goal ``bench_symbols_per_q_cycle`` of at least 4.0, counted over 256
        clk_q cycles after a pre-fill. The workload fails on any lost symbol.
-     - ``+test=workload`` (planned). Sign-off ``goals``.
+     - ``+test=workload``. Sign-off ``goals``.
    * - R6
      - Write pointer 70, read pointer 60. ``rst_q_n`` alone clears the read
        side and 60 delivered entries go out again. ``rst_car_n`` alone gives
@@ -79,7 +79,7 @@ is not yet in the repository.
      - One reset per queue, asserted while either reset is and registered
        on clk_q, which clears both pointers on one edge.
      - ``+test=reset_car`` and ``+test=reset_q`` in mid-traffic, with a
-       transfer in the first cycle after release (planned).
+       transfer in the first cycle after release.
    * - R7
      - A rate change from 0x7FFF_F000 to 0x8000_1000 whose bit 31 crosses a
        cycle early steps the NCO by about 2\ :sup:`31` and slips a symbol.
@@ -90,7 +90,7 @@ is not yet in the repository.
      - pclk staging registers, one synchronized commit, and clk_car shadows
        loaded on one edge and cleared by ``rst_car_n`` only. A disabled lane
        leaves its group in hardware.
-     - ``+test=config`` and ``+test=reset_apb`` (planned).
+     - ``+test=config`` and ``+test=reset_apb``.
    * - R8
      - ``rst_div_n`` went straight to the divider counter, so a release in
        its setup window could put a runt pulse on clk_car, and a raw reset
@@ -99,7 +99,7 @@ is not yet in the repository.
      - ``rst_div_n`` is synchronous to clk_s and timed as an input, released
        by the chip's clock controller on one edge for every block and the
        demapper. The counter drives only gate enables.
-     - ``+test=reset_div`` (planned). Sign-off ``crossings`` and ``slack``.
+     - ``+test=reset_div``. Sign-off ``crossings`` and ``slack``.
    * - R9
      - M6 runs east to west, but the top used M6 beside the lanes at the
        band heights, so the lanes' reserved bands could not be reached by
@@ -108,7 +108,7 @@ is not yet in the repository.
      - Four full-width M6 blockages across the top, over the SRAMs too,
        with no top M6 in them. The integration notes give their
        coordinates.
-     - M6 reservation and channel script, CI floorplan check (planned).
+     - M6 reservation and channel script, CI floorplan check.
    * - R10
      - 21,000 cells at 0.11 um\ :sup:`2` and 54% give 82.7 x 51.7 um, not
        the 86.4 x 54.0 um planned, and 0.11 um\ :sup:`2` is too small for
@@ -117,7 +117,8 @@ is not yet in the repository.
      - 0.15 um\ :sup:`2` a cell, a lane of about 97 x 60 um and a top of
        about 190 x 300 um. The outline limit is set from the routed area at
        RTL freeze.
-     - Utilization and outline script, first placement's run record
+     - Lane outline and utilization in the floorplan check and the first
+       placement's run record (lane-02); utilization after routing
        (planned).
    * - R11
      - The stream is timed on clk_q, but nothing tells the demapper which
@@ -133,21 +134,21 @@ is not yet in the repository.
        north, away from the logic.
      - minor
      - SRAMs in R0, flush with the east core edge.
-     - CI floorplan check of macro orientation (planned).
+     - CI floorplan check of macro orientation.
    * - R13
      - Mirroring alternate lanes (MX) keeps ``ch_`` west but moves ``cfg_``
        and ``sts_`` to the south edge.
      - minor
      - All four lanes in R0.
-     - CI floorplan check of pin sides (planned).
+     - CI floorplan check of pin sides.
    * - R14
      - The two latencies were counted from different points, and the round
        trip left out the loop filter.
      - minor
      - Both counted from the interpolant register to the mu register, with
        limits of 8 and 12 and specified values of 6 and 11.
-     - Unit-level latency tests of the lane and the bonding estimator
-       (planned).
+     - The model's self-test (6 and 11 cycles, register by register) and
+       the lane's unit test (6 cycles).
    * - R15
      - With a two-cycle exception into the lanes, a DFT output reset on an
        edge that is not a clk_car edge changes ``ch_`` 909 ps before
@@ -155,20 +156,20 @@ is not yet in the repository.
      - minor
      - No exception. The path is timed at one clk_s period, and the load
        enable is decoded from the counter.
-     - Sign-off ``slack`` and ``exceptions``. ``+test=reset_s`` (planned).
+     - Sign-off ``slack`` and ``exceptions``. ``+test=reset_s``.
    * - R16
      - A lane joining or leaving a group steps its rate.
      - minor
      - A group that forms is seeded from its first member, and a leaving
        lane keeps the group's estimate as its integral.
-     - ``+test=config``, lanes leaving and joining with lock kept (planned).
+     - ``+test=config``, lanes leaving and joining with lock kept.
    * - R17
      - ``rst_q_n`` alone drops ``m_axis_tvalid`` in the middle of a
        handshake.
      - minor
      - ``rst_q_n`` is the stream's reset and the demapper's stream input
        shares it.
-     - ``+test=reset_q`` (planned). Integration notes, section "Resets".
+     - ``+test=reset_q``. Integration notes, section "Resets".
    * - R18
      - Changing ``test_mode`` glitches every clock root.
      - minor
@@ -201,7 +202,7 @@ is not yet in the repository.
        after synthesis, so sizing from synthesis undershoots.
      - minor
      - ``TAPS`` is set from the first placement's count.
-     - First placement's run record and the plan's sizing table (planned).
+     - First placement's run record and the plan's sizing table.
    * - C1
      - With a toggle-based commit, ``presetn`` alone returns the pclk
        toggle to 0, which the clk_car side takes as a commit of cleared
@@ -213,7 +214,7 @@ is not yet in the repository.
        before the words.
      - ``+test=reset_apb`` (``presetn`` in each pclk cycle of a handshake),
        ``+test=reset_car`` (commit across the reset), ``+test=reset_all``
-       (planned).
+      .
    * - C2
      - Sequence counts restarted only at reset. A lane joining a running
        group starts at count 0 while the other members are far ahead, so
@@ -222,7 +223,7 @@ is not yet in the repository.
      - A membership change restarts every member's queue, pairing and
        count on one clk_q edge.
      - ``+test=config``, lanes leaving and joining a running group
-       (planned).
+      .
    * - C3
      - ``rst_q_n`` alone restarting the counts. The members' symbol strobes
        fall in different cycles, so after the restart one member's count
@@ -233,7 +234,7 @@ is not yet in the repository.
        only pointers and entries clear. Release rule 5 lines the group up
        again.
      - ``+test=reset_q`` with a bonded group, exact symbols after the
-       reset (planned).
+       reset.
    * - C4
      - The group integrator had to be seeded from a member's integral, but
        no lane port carried it.
@@ -241,7 +242,7 @@ is not yet in the repository.
      - The lane's ``ted_int`` port. The group estimate is seeded only when a
        group forms and is unchanged when a lane joins.
      - ``+test=config``, a group formed again in traffic with lock kept
-       (planned).
+      .
 
 A later change to the architecture is read the same way and adds its rows
 here.
