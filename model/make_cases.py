@@ -100,26 +100,27 @@ CASES = {
     ),
     "regroup": dict(
         samples=13200,
-        text="Two segments with a commit in the gap between them. First segment: lanes 0, 1 and 2 "
-             "single (lane 1 with ki 7, so its integral has low bits set, lane 2 with the largest "
-             "hold-back, 240), lane 3 bonded alone in group 1 (seeded from lane 3 in its reset "
-             "state, BOND ki 7). The commit bonds lane 1 alone into group 0, which is seeded from "
-             "lane 1's integral, and takes lane 3 out of group 1 with a hold-back of 5. Lanes 1 "
-             "and 3 restart their counts. Lanes 0 and 2 run on through the gap with new gains (lane 0 "
-             "also with a new rate), which take effect with their next detector output.",
+        text="Two segments with a commit in the gap between them. First segment: four single "
+             "lanes but lane 3, which is bonded alone in group 1 (seeded from lane 3 in its reset "
+             "state, BOND ki 7). Lane 0 has ki 6, so its integral has low bits set, and lane 2 "
+             "the largest hold-back, 240. The commit bonds lanes 0, 1 and 3 into group 0, which "
+             "is seeded from lane 0's integral, so lane 3 leaves group 1 and keeps its estimate. "
+             "Lanes 0, 1 and 3 restart their counts. Lane 2 runs on through the gap. Lanes 0 and "
+             "2 get new gains (lane 0 also a new rate), which take effect with their next "
+             "detector output.",
         bond_ki=(12, 7),
         gap=(6600, 7040),
         regroup=[
-            dict(kp=12, rate=RATE_250 + 0x1000),
-            dict(bonded=1, group=0),
+            dict(bonded=1, group=0, kp=12, rate=RATE_250 + 0x1000),
+            dict(bonded=1, group=0, holdback=3),
             dict(ki=11, lock=1024),
-            dict(bonded=0, group=0, holdback=5),
+            dict(bonded=1, group=0, holdback=5),
         ],
         lanes=[
-            dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=0),
-            dict(baud=250e6, ppm=0, skew=0, bonded=0, group=0, holdback=0, ki=7),
-            dict(baud=250e6, ppm=-100, skew=0, bonded=0, group=0, holdback=240),
-            dict(baud=250e6, ppm=200, skew=0, bonded=1, group=1, holdback=0),
+            dict(baud=250e6, ppm=-100, skew=0, bonded=0, group=0, holdback=0, ki=6),
+            dict(baud=250e6, ppm=-100, skew=3, bonded=0, group=0, holdback=0),
+            dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=240),
+            dict(baud=250e6, ppm=-100, skew=5, bonded=1, group=1, holdback=0),
         ],
     ),
 }
@@ -268,7 +269,7 @@ def write_case(name, case, seed):
             raise SystemExit(f"{name}: lane {lane} symbols do not match its data ({found})")
         offsets.append(found.pop())
     for lane, spec in enumerate(case["lanes"]):
-        if spec["bonded"]:
+        if spec["bonded"] and len(bond.members(lanes, spec["group"])) > 1:
             leader = min(j for j, s in enumerate(case["lanes"])
                          if s["bonded"] and s["group"] == spec["group"])
             if offsets[lane] != offsets[leader] or spec["skew"] != spec["holdback"]:

@@ -357,6 +357,21 @@ module ins_tb;
     end
   end
 
+  // stream outputs move only just after a clk_s edge, never in the middle of a clk_s cycle
+  logic [144:0] stream_after_rise;
+
+  always @(posedge clk_s) begin
+    #0.05;
+    stream_after_rise = {m_axis_tvalid, m_axis_tkeep, m_axis_tuser, m_axis_tdata};
+  end
+
+  always @(negedge clk_s) begin
+    #0.05;
+    if (rst_q_n && rst_q_at_edge && q_count > 0 &&
+        {m_axis_tvalid, m_axis_tkeep, m_axis_tuser, m_axis_tdata} !== stream_after_rise)
+      fail($sformatf("stream outputs changed after the falling clk_s edge that follows edge %0d", edge_index));
+  end
+
   task automatic drive_ready();
     if (stall_left > 0) begin
       m_axis_tready = 1'b0;
@@ -1308,8 +1323,8 @@ module ins_tb;
         delivered[lane] = 0;
       end
     end
-    if (mode[1] != MODE_FRESH || mode[3] != MODE_FRESH || mode[0] != MODE_RUN || mode[2] != MODE_RUN)
-      fail("case regroup should restart lanes 1 and 3 alone");
+    if (mode[0] != MODE_FRESH || mode[1] != MODE_FRESH || mode[2] != MODE_RUN || mode[3] != MODE_FRESH)
+      fail("case regroup should restart every lane but lane 2");
     resume_feed(segment_mem[1]);
     finish_case();
   endtask
