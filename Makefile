@@ -9,7 +9,7 @@ NUM_CORES ?= 8
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(or $(2),config.mk) WORK_HOME=$(BUILD)/$(1) \
 	RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
 	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
@@ -20,7 +20,7 @@ script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) 
 results = $(BUILD)/$(1)/results
 
 # A stage runs again only when the content of one of its inputs or its command changes. The
-# stamp holds the hash of both.
+# stamp holds the hash of both. An optional fifth argument names the stage's configuration.
 define stage
 	@mkdir -p $(BUILD)/$(1)
 	@sum=$$( { echo '$(4)'; sha256sum $(sort $(3)); } | sha256sum | cut -c1-64 ); \
@@ -28,7 +28,8 @@ define stage
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
 	  echo "$(1)-$(2): up to date"; \
 	else \
-	  rm -f $$stamp && $(call orfs,$(1)) $(4) && echo $$sum > $$stamp; \
+	  rm -f $$stamp && start=$$(date +%s) && $(call orfs,$(1),$(5)) $(4) && echo $$sum > $$stamp && \
+	  echo "$(1)-$(2): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/stage_times.txt; \
 	fi
 endef
 
@@ -38,39 +39,57 @@ include flow/top/sources.mk
 # inputs of each stage, beside the previous stage's database
 LANE_SET  := flow/lane/config.mk flow/lane/sources.mk flow/lib/settings.mk $(wildcard constraints/ins_lane_*.sdc)
 TOP_SET   := flow/top/config.mk flow/top/sources.mk flow/lib/settings.mk $(wildcard constraints/ins_top_*.sdc)
-LANE_TCL  := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/supplies.tcl $(wildcard flow/lane/*.tcl)
+LANE_FLOORPLAN_TCL := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lane/floorplan.tcl \
+	flow/lane/pins.tcl flow/lane/pdn.tcl flow/lane/scan.tcl flow/lane/setup.tcl
+LANE_PLACE_TCL := flow/lib/scan.tcl flow/lib/supplies.tcl flow/lane/scan.tcl flow/lane/setup.tcl
+# The clock tree and later stages read backend.mk, which includes config.mk.
+LANE_BACK := $(LANE_SET) flow/lane/backend.mk flow/lane/setup.tcl flow/lib/supplies.tcl
 TOP_TCL   := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/supplies.tcl $(wildcard flow/top/*.tcl)
 LANE_OUT  := $(call results,lane)
 TOP_OUT   := $(call results,top)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-cts
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
 .PHONY: top-synth top-floorplan top-place
-.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images clean-flow ci
+.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images lane-image clean-flow ci
 
 # lane
 lane-synth:
 	$(call stage,lane,synth,$(LANE_RTL) $(LANE_SET),do-yosys-canonicalize do-yosys do-1_synth)
 
 lane-floorplan: lane-synth
-	$(call stage,lane,floorplan,$(LANE_OUT)/1_synth.odb $(LANE_SET) $(LANE_TCL),do-floorplan)
+	$(call stage,lane,floorplan,$(LANE_OUT)/1_synth.odb $(LANE_SET) $(LANE_FLOORPLAN_TCL),do-floorplan)
 
 lane-place: lane-floorplan
-	$(call stage,lane,place,$(LANE_OUT)/2_floorplan.odb $(LANE_SET) $(LANE_TCL),do-place)
+	$(call stage,lane,place,$(LANE_OUT)/2_floorplan.odb $(LANE_SET) $(LANE_PLACE_TCL),do-place)
 
 lane-cts: lane-place
-	$(call stage,lane,cts,$(LANE_OUT)/3_place.odb $(LANE_SET) $(LANE_TCL),do-cts)
+	$(call stage,lane,cts,$(LANE_OUT)/3_place.odb $(LANE_BACK) flow/lane/clock.tcl,do-cts,backend.mk)
+
+# Global routing is a stage of its own, so that congestion and timing are judged before the
+# detailed router runs.
+lane-grt: lane-cts
+	$(call stage,lane,grt,$(LANE_OUT)/4_cts.odb $(LANE_BACK) flow/lane/route.tcl,do-5_1_grt,backend.mk)
+
+lane-route: lane-grt
+	$(call stage,lane,route,$(LANE_OUT)/5_1_grt.odb $(LANE_BACK) flow/lane/band.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,backend.mk)
+
+lane-final: lane-route
+	$(call stage,lane,final,$(LANE_OUT)/5_route.odb $(LANE_BACK),do-finish do-gds,backend.mk)
 
 # Each timing view is written in a session with one corner loaded, from the SDC without the
-# driving cell; with both corners loaded the fast view takes the slow clock-to-output.
-VIEW_ARGS = VIEW_SOURCE=3_place VIEW_SDC=$(CURDIR)/constraints/ins_lane_func.sdc VIEW_DIR=$(BUILD)/lane/views
-lane-abstract: lane-place
-	$(call stage,lane,views_slow,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(VIEW_ARGS))
-	$(call stage,lane,views_fast,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(VIEW_ARGS))
-	$(call stage,lane,views_typ,$(LANE_OUT)/3_place.odb flow/lib/views.tcl constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES="\$$(TC_NLDM_LIB_FILES)" $(VIEW_ARGS))
+# driving cell; with both corners loaded the fast view takes the slow clock-to-output. The
+# views come from the routed lane with extracted parasitics.
+LANE_VIEW_SOURCE ?= 6_final
+VIEW_ARGS = VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(CURDIR)/constraints/ins_lane_func.sdc VIEW_DIR=$(BUILD)/lane/views
+VIEW_IN = $(LANE_OUT)/$(LANE_VIEW_SOURCE).odb flow/lib/views.tcl constraints/ins_lane_func.sdc
+lane-abstract: lane-final
+	$(call stage,lane,views_slow,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(VIEW_ARGS),backend.mk)
+	$(call stage,lane,views_fast,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(VIEW_ARGS),backend.mk)
+	$(call stage,lane,views_typ,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES="\$$(TC_NLDM_LIB_FILES)" $(VIEW_ARGS),backend.mk)
 
 # top
-# The top links the lanes by their abstract from the placed lane for now. The typical view is
-# written for sign-off only.
+# The top links the lanes by their abstract from the routed lane. The typical view is written
+# for sign-off only.
 LANE_VIEWS := $(addprefix $(BUILD)/lane/views/,ins_lane.lef ins_lane_slow.lib ins_lane_fast.lib)
 
 top-synth: lane-abstract
@@ -90,8 +109,10 @@ top-gate: top-place
 	$(call script,top,flow/lib/gate.tcl,gate,GATE_SOURCE=3_place GATE_SDC=$(CURDIR)/constraints/ins_top_func.sdc)
 
 # cell counts, Vt shares and worst paths for the run records
-lane-metrics: lane-place
-	$(call script,lane,flow/lib/metrics.tcl,metrics,METRICS_SOURCE=3_place)
+# LANE_METRICS names the lane's database (3_place, 4_cts, 5_1_grt, 6_final); its stage must exist.
+LANE_METRICS ?= 3_place
+lane-metrics:
+	$(call script,lane,flow/lib/metrics.tcl,metrics_$(LANE_METRICS),METRICS_SOURCE=$(LANE_METRICS))
 
 top-metrics: top-place
 	$(call script,top,flow/lib/metrics.tcl,metrics,METRICS_SOURCE=3_place)
@@ -102,6 +123,10 @@ check-floorplan:
 	scripts/test_check_floorplan.sh
 
 # Committed pictures are cut to 16 colours to stay small.
+lane-image: lane-final
+	$(call script,lane,flow/lib/image.tcl,image_route,IMAGE_SOURCE=6_final IMAGE_RESOLUTION=0.12 IMAGE_LAYERS="M2 M3 M4 M5 M6" IMAGE_FILE=$(CURDIR)/runs/images/lane_route.png)
+	magick runs/images/lane_route.png -colors 16 PNG8:runs/images/lane_route.png
+
 images:
 	mkdir -p runs/images
 	$(call script,lane,flow/lib/image.tcl,image,IMAGE_SOURCE=3_place IMAGE_RESOLUTION=0.12 IMAGE_LAYERS=M6 IMAGE_FILE=$(CURDIR)/runs/images/lane_place.png)

@@ -2,10 +2,25 @@
 # setup and hold slack by clock and corner
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(METRICS_SOURCE).odb
+set source $::env(METRICS_SOURCE)
+read_db $::env(RESULTS_DIR)/$source.odb
+
+# parasitics of the stage
+# From the tree on, the port budgets follow the built tree, as in the flow.
+set built [expr {![string match {[123]_*} $source]}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 source $::env(INS_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[string match {4_*} $source] || !$built} {
+  estimate_parasitics -placement
+} elseif {[string match {5_1_*} $source]} {
+  estimate_parasitics -global_routing
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 
 set block [ord::get_db_block]
 set cells 0
@@ -33,6 +48,14 @@ puts [format "METRIC cells %d flops %d cell_area_um2 %.1f core_um2 %.1f" $cells 
 puts [format "METRIC vt_lvt %.1f%% vt_rvt %.1f%% vt_slvt %.1f%%" \
   [expr {100.0 * [dict get $vt L] / $cells}] [expr {100.0 * [dict get $vt R] / $cells}] \
   [expr {100.0 * [dict get $vt SL] / $cells}]]
+if {$built} {
+  puts "METRIC clock tree"
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1
+    report_clock_skew -setup -scenes $corner -digits 1
+    report_clock_skew -hold -scenes $corner -digits 1
+  }
+}
 foreach corner {slow fast} {
   foreach clock [all_clocks] {
     puts "METRIC worst paths of [get_name $clock] at $corner"
