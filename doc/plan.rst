@@ -702,9 +702,12 @@ differs from the model's or is lost without a drop flag.
        (goal at least 4.0). Its activity gives the power.
    * - ``holdback``
      - Bonded hold-backs of 224 and 225, equal aligned positions in every
-       beat.
+       beat, and a 40-cycle stall in which a drop on one member becomes the
+       same drop on every member (rule 4 of the interface document's
+       "Release and arbitration").
    * - ``pair``
-     - A pair on lanes 0 and 2, beside two single lanes.
+     - Pairs on lanes 0 and 2 and on lanes 1 and 3, then an overdriven
+       carrier that takes one lane's detector to both saturation limits.
    * - ``stall``
      - Stalls of 28 clk_q cycles (no loss) and 40 (aligned drops, overflow
        flags and interrupt).
@@ -720,9 +723,16 @@ differs from the model's or is lost without a drop flag.
        in each clk_q cycle of a commit handshake.
    * - ``config``
      - Rate and gain commits in traffic with no slip, a bonded member
-       disabled, lanes leaving and joining a group with lock kept.
+       disabled, lanes leaving and joining a group with lock kept, then the
+       case ``regroup``, compared bit for bit across a commit that forms a
+       group of three seeded from a running integral.
    * - ``apb``
-     - Register map, reset values, refused writes, busy, W1C and ``irq``.
+     - Register map, reset values, refused writes, busy, W1C and ``irq``,
+       with every register of every lane written in three orders and read
+       back.
+
+Every run but ``workload`` toggles scan_clk with ``test_mode`` at 0 and
+checks that the stream outputs change only on clk_q edges.
 
 Sign-off is the installed ``signoff`` command, run on ``ins_lane`` and then on
 ``ins_top`` from their configurations in ``signoff/``. The project's own
