@@ -87,7 +87,7 @@ status=0
 passed=0
 while IFS= read -r line; do
   case $line in
-    "OUTPUT "* | "READ "* | "RELEASED "*) echo "$line" ;;
+    "OUTPUT "* | "READ "* | "RELEASED "* | "CHECKED "*) echo "$line" ;;
     "RESET PASS "*) echo "$line"; passed=1 ;;
     "RESET FAIL"*) echo "$line"; status=1 ;;
     *"\$finish called at"*) ;;

@@ -180,11 +180,12 @@ module reset_tb;
     end
   endtask
 
-  integer edges;
+  integer clk_s_edges = 0;
   integer pclk_edges = 0;
   real released_at;
   real checked_from;
 
+  always @(posedge clk_s) clk_s_edges = clk_s_edges + 1;
   always @(posedge pclk) pclk_edges = pclk_edges + 1;
 
   reg [31:0] read_id;
@@ -192,25 +193,27 @@ module reset_tb;
   reg [31:0] read_overflow;
 
   initial begin
-    // rst_div_n low for 4 clk_s edges, released away from the edge, then E0
-    repeat (4) @(posedge clk_s);
+    // rst_div_n low for 4 clk_s edges and released away from an edge, so that edge 5 is E0
+    wait (clk_s_edges == 4);
     #0.1 rst_div_n = 1'b1;
-    @(posedge clk_s);
+    $display("RELEASED rst_div_n at %0.3f ns after clk_s edge %0d", $realtime, clk_s_edges);
 
-    // rst_s_n: 8 clk_s cycles from the start, so 4 more after E0
-    repeat (3) @(posedge clk_s);
+    // rst_s_n: 8 clk_s edges from the start
+    wait (clk_s_edges == 8);
     #0.2 rst_s_n = 1'b1;
+    $display("RELEASED rst_s_n at %0.3f ns after clk_s edge %0d", $realtime, clk_s_edges);
 
-    // rst_car_n and rst_q_n: 4 clk_q cycles after E0 (clk_q rises at E4, E8, E12, E16)
-    for (edges = 4; edges < 16; edges = edges + 1)
-      @(posedge clk_s);
+    // rst_car_n and rst_q_n: 4 clk_q edges after E0 (E4, E8, E12 and E16)
+    wait (clk_s_edges == 5 + 16);
     #0.2 rst_car_n = 1'b1;
     #0.3 rst_q_n = 1'b1;
+    $display("RELEASED rst_car_n and rst_q_n at %0.3f ns after E%0d", $realtime, clk_s_edges - 5);
 
-    // presetn: 4 pclk cycles from the start
-    wait (pclk_edges >= 4);
+    // presetn: 4 pclk edges from the start
+    wait (pclk_edges == 4);
     #2 presetn = 1'b1;
     released_at = $realtime;
+    $display("RELEASED presetn at %0.3f ns after pclk edge %0d", $realtime, pclk_edges);
 
     // Checking starts once the last synchronizer has passed its release (3 pclk edges) and
     // runs for 64 clk_q cycles, with three reads in it.
@@ -227,7 +230,7 @@ module reset_tb;
       $display("OUTPUT %0s samples %0d unknown %0d last_unknown_ns %0.3f", names[index], samples[index],
                unknown[index], last_unknown[index]);
     $display("READ ID %h STATUS %h OVERFLOW %h", read_id, read_status, read_overflow);
-    $display("RELEASED last at %0.3f ns, checked from %0.3f to %0.3f ns", released_at, checked_from, $realtime);
+    $display("CHECKED from %0.3f to %0.3f ns", checked_from, $realtime);
     report;
     $finish;
   end
