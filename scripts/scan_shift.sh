@@ -31,20 +31,23 @@ mkdir -p "$out"
 cp "$database" "$out/design.odb"
 echo "scan shift of $level from $database"
 
-# netlist and chains
-SCAN_DB=$out/design.odb SCAN_CHAINS=$chains SCAN_OUT=$out \
-  timeout 1200 openroad -exit -no_init -threads 1 scripts/scan_shift.tcl >"$out/trace.log" 2>&1 ||
-  { tail -5 "$out/trace.log"; echo "SCAN FAIL chain trace"; exit 1; }
-grep "^chain\|^scan flops" "$out/trace.log"
+# netlist and chains, the lane's first at the top, whose chains pass through the lanes
+trace() {
+  SCAN_DB=$1/design.odb SCAN_CHAINS=$2 SCAN_OUT=$1 SCAN_BLOCKS=$3 \
+    timeout 1200 openroad -exit -no_init -threads 1 scripts/scan_shift.tcl >"$1/trace.log" 2>&1 ||
+    { tail -5 "$1/trace.log"; echo "SCAN FAIL chain trace of $1"; return 1; }
+  grep "^chain\|^scan flops" "$1/trace.log"
+}
 netlists=("$out/netlist.v")
+blocks=""
 if [ "$level" = top ]; then
   mkdir -p "$out/lane"
   cp "${SCAN_LANE_DB:-$(latest lane)}" "$out/lane/design.odb"
-  SCAN_DB=$out/lane/design.odb SCAN_CHAINS=4 SCAN_OUT=$out/lane \
-    timeout 1200 openroad -exit -no_init -threads 1 scripts/scan_shift.tcl >"$out/lane/trace.log" 2>&1 ||
-    { tail -5 "$out/lane/trace.log"; echo "SCAN FAIL lane chain trace"; exit 1; }
+  trace "$out/lane" 4 ""
   netlists+=("$out/lane/netlist.v")
+  blocks="ins_lane $out/lane/chains.txt"
 fi
+trace "$out" "$chains" "$blocks"
 
 # The kit's Verilog has RVT models only. The Vt flavours share one function, so the copy of the
 # netlist takes the RVT names.

@@ -1,10 +1,26 @@
 # Scan chains of a placed database: netlist for simulation and the chains traced through it
 # Reads SCAN_DB, writes SCAN_OUT/netlist.v and SCAN_OUT/chains.txt, and never writes the database.
+# SCAN_BLOCKS names hardened blocks as {master chains.txt} pairs, whose chains are passed through.
 
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set out $::env(SCAN_OUT)
+
+# chains of hardened blocks
+if {[info exists ::env(SCAN_BLOCKS)]} {
+  foreach {master_name chains_file} $::env(SCAN_BLOCKS) {
+    set handle [open $chains_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^chain (\d+) length (\d+) inverters \d+ parity (\d)$} $line -> index flops parity]} {
+        set ::block_chains($master_name,$index) [list $flops $parity]
+      } elseif {$line ne ""} {
+        error "unparsed line in $chains_file: $line"
+      }
+    }
+    close $handle
+  }
+}
 
 # netlist without physical-only cells
 set physical {}
@@ -36,6 +52,8 @@ proc reach {net inversions depth} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend found [list flop [$inst getName] $inversions]
+    } elseif {[regexp {^scan_in\[(\d+)\]$} $pin -> index] && [info exists ::block_chains($master,$index)]} {
+      lappend found [list block [list [$inst getName] $index] $inversions]
     } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
       set step [expr {[regexp {INV} $master] ? 1 : 0}]
       foreach output [$inst getITerms] {
@@ -50,6 +68,7 @@ proc reach {net inversions depth} {
 
 set file [open $out/chains.txt w]
 set flop_total 0
+set instance_count [llength [$block getInsts]]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set term [$block findBTerm "scan_in\[$chain\]"]
   if {$term eq "NULL" || [$term getNet] eq "NULL"} {
@@ -58,6 +77,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set net [$term getNet]
   set length 0
   set inverters 0
+  set own 0
+  set block_inversions 0
   set end ""
   while {$end eq ""} {
     set targets [reach $net 0 0]
@@ -66,10 +87,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     lassign [lindex $targets 0] kind name step
     incr inverters $step
+    if {$own > $instance_count} {
+      error "chain $chain loops"
+    }
     if {$kind eq "port"} {
       set end $name
+    } elseif {$kind eq "block"} {
+      lassign $name inst_name index
+      set inst [$block findInst $inst_name]
+      lassign $::block_chains([[$inst getMaster] getName],$index) flops parity
+      incr length $flops
+      incr block_inversions $parity
+      set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+      if {$net eq "NULL"} {
+        error "chain $chain: $inst_name scan_out\[$index\] open"
+      }
     } else {
       incr length
+      incr own
       set net [[[$block findInst $name] findITerm QN] getNet]
       if {$net eq "NULL"} {
         error "chain $chain: $name has no QN net"
@@ -79,10 +114,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$end ne "scan_out\[$chain\]"} {
     error "chain $chain ends on $end"
   }
-  set parity [expr {($length + $inverters) % 2}]
+  set parity [expr {($own + $inverters + $block_inversions) % 2}]
   puts $file "chain $chain length $length inverters $inverters parity $parity"
   puts "chain $chain: $length flops, $inverters inverters, inverted [expr {$parity ? "yes" : "no"}]"
-  incr flop_total $length
+  incr flop_total $own
 }
 close $file
 

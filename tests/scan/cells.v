@@ -46,7 +46,31 @@ module DFFASRHQNx1_ASAP7_75t_R (output reg QN, input CLK, input D, input RESETN,
 endmodule
 
 // latch_posedge_precontrol: the enable is latched while CLK is low
+module ICGx1_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
+  reg enable;
+  always @(CLK or ENA or SE) if (!CLK) enable <= ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx2_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
+  reg enable;
+  always @(CLK or ENA or SE) if (!CLK) enable <= ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx3_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
+  reg enable;
+  always @(CLK or ENA or SE) if (!CLK) enable <= ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
 module ICGx4_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
+  reg enable;
+  always @(CLK or ENA or SE) if (!CLK) enable <= ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx5_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
   reg enable;
   always @(CLK or ENA or SE) if (!CLK) enable <= ENA | SE;
   assign GCLK = CLK & enable;
