@@ -26,7 +26,6 @@ kit_model() {
 # so a netlist copy takes the RVT names.
 case $view in
   rtl)
-    # shellcheck disable=SC1090
     sources=$(make -s -f - print <<'EOF'
 include flow/top/sources.mk
 print: ; @echo $(TOP_RTL)
