@@ -9,7 +9,7 @@ section "Sizing"). The top was synthesized and placed again with
 threads, against the lane views of lane-03 (the lane's own flow was busy
 with its clock tree and routing). Placement took 552 s.
 
-The bank grew from 2,078 to 2,530 flops and the top's own logic from 26,973
+The top grew from 4,303 to 4,763 flops and from 26,973
 to 30,575 placed cells. Timing at placement (SS, ideal clocks, placement
 parasitics, 5% derates, 10% on the SRAM) still meets on every clock, and
 the bank's worst stage improved slightly because the placer packed the west
