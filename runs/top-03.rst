@@ -12,8 +12,8 @@ with its clock tree and routing). Placement took 552 s.
 The top grew from 4,303 to 4,763 flops and from 26,973
 to 30,575 placed cells. Timing at placement (SS, ideal clocks, placement
 parasitics, 5% derates, 10% on the SRAM) still meets on every clock, and
-the bank's worst stage improved slightly because the placer packed the west
-strip tighter::
+the worst clk_s stage moved from +166 to +201 ps (the cause was not
+studied)::
 
   u_pfb.branch[1].rail[0].out[11]$_DFF_P_/D    853.51  652.95  200.56 (MET)   clk_s
   u_bond.group[0].s[12]$_SDFF_PP0_/D          1734.49 1442.10  292.40 (MET)   clk_car
