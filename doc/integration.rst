@@ -159,8 +159,8 @@ Floorplan and M6 corridors
 
 The block uses M1 to M7 for signals and M8 and M9 for power. It leaves four
 horizontal corridors free of M6 for the chip's converter buses, one over the
-middle third of each lane's height (about 20 um, 312 tracks at the 64 nm
-pitch). Each runs the full width of the block, from the west die edge to the
+middle third of each lane's height (19.232 um, 301 of the lane's 903
+horizontal M6 tracks). Each runs the full width of the block, from the west die edge to the
 east die edge and over the SRAMs. The block has no M6 wire, strap or pin in
 them, and its LEF must show no M6 obstruction there. The chip may route
 east-west M6 wires through them.
@@ -174,21 +174,25 @@ east-west M6 wires through them.
      - Upper edge y
      - x
    * - Lane 0
-     - to be filled from the floorplan script
-     - to be filled from the floorplan script
-     - full die width
+     - 236.416
+     - 255.648
+     - 0 to 199.584
    * - Lane 1
-     - to be filled from the floorplan script
-     - to be filled from the floorplan script
-     - full die width
+     - 168.448
+     - 187.680
+     - 0 to 199.584
    * - Lane 2
-     - to be filled from the floorplan script
-     - to be filled from the floorplan script
-     - full die width
+     - 100.480
+     - 119.712
+     - 0 to 199.584
    * - Lane 3
-     - to be filled from the floorplan script
-     - to be filled from the floorplan script
-     - full die width
+     - 32.512
+     - 51.744
+     - 0 to 199.584
+
+The coordinates are in um from the die's lower left corner, on the placed
+top of run top-03 (die 199.584 x 287.010 um); the floorplan script derives
+them from the lane's outline, so they move if the outline does.
 
 Power
 -----
@@ -226,8 +230,9 @@ Scan
      - Sixteen chains
 
 Chain ``4L + c`` runs through chain ``c`` of lane ``L``, and the top's own
-flip-flops are stitched into the sixteen chains by the flow. The chain
-lengths are to be filled from the scan script. ASAP7's scan flip-flop has
+flip-flops are stitched into the sixteen chains by the flow. Each lane's
+chains hold 207, 207, 207 and 208 flip-flops (scan shift run on the routed
+lane); the top's segments are not yet measured. ASAP7's scan flip-flop has
 only an inverted output, so a chain may invert its data from ``scan_in`` to
 ``scan_out``. Only shift is a signed-off mode, so the capture timing of a
 test pattern is not covered by the block's sign-off.
