@@ -4,4 +4,4 @@ lane-02,ins_lane,3_place,0 (+63.5),0,-7.8 (FF; SI),not kept,not routed,2103.1,17
 lane-03,ins_lane,3_place,0 (+65.5),0,-7.3 (FF; SI),6 tiles 0.04% (placer estimate),not routed,2103.6,17512,16902,flow SDC without scan_en and scan_in setup; views for the top
 top-01,ins_top,3_place,-403 (SE pins),-954145,-11.1 (FF; SRAM wdata_in),38.6% tiles (placer estimate over the lanes),not routed,3994.4,27852,27221,scan_en timed at clk_car in the flow SDC; chains mixed clocks
 top-02,ins_top,3_place,0 (+166.4),0,-10.7 (FF; SRAM wdata_in),38.7% tiles (placer estimate over the lanes),not routed,3958.7,27736,26973,chains per clock; die 192.672 x 287.010 um
-top-03,ins_top,3_place,0 (+200.6),0,-10.9 (FF; SRAM wdata_in),not judged (placer estimate),not routed,4522.3,not recorded,30575,TAPS 8; 4 x 16902 + 30575 = 98183 placed cells; die 192.672 x 287.010 um
+top-03,ins_top,3_place,0 (+200.6),0,-10.9 (FF; SRAM wdata_in),not judged (placer estimate),not routed,4522.3,not recorded,30575,TAPS 8; 4 x 16902 + 30575 = 98183 placed cells; die 199.584 x 287.010 um
