@@ -81,7 +81,7 @@ lane-final: lane-route
 # views come from the routed lane with extracted parasitics.
 LANE_VIEW_SOURCE ?= 6_final
 VIEW_ARGS = VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(CURDIR)/constraints/ins_lane_func.sdc VIEW_DIR=$(BUILD)/lane/views
-VIEW_IN = $(LANE_OUT)/$(LANE_VIEW_SOURCE).odb flow/lib/views.tcl constraints/ins_lane_func.sdc
+VIEW_IN = $(LANE_OUT)/$(LANE_VIEW_SOURCE).odb flow/lib/views.tcl flow/lib/extract.tcl constraints/ins_lane_func.sdc
 lane-abstract: lane-final
 	$(call stage,lane,views_slow,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(VIEW_ARGS),backend.mk)
 	$(call stage,lane,views_fast,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(VIEW_ARGS),backend.mk)

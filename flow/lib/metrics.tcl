@@ -18,8 +18,8 @@ if {[string match {4_*} $source] || !$built} {
 } elseif {[string match {5_1_*} $source]} {
   estimate_parasitics -global_routing
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source $::env(FLOW_LIB)/extract.tcl
+  ins_extract $::env(RESULTS_DIR)/metrics_$source.spef
 }
 
 set block [ord::get_db_block]
