@@ -5,3 +5,5 @@ lane-03,ins_lane,3_place,0 (+65.5),0,-7.3 (FF; SI),6 tiles 0.04% (placer estimat
 top-01,ins_top,3_place,-403 (SE pins),-954145,-11.1 (FF; SRAM wdata_in),38.6% tiles (placer estimate over the lanes),not routed,3994.4,27852,27221,scan_en timed at clk_car in the flow SDC; chains mixed clocks
 top-02,ins_top,3_place,0 (+166.4),0,-10.7 (FF; SRAM wdata_in),38.7% tiles (placer estimate over the lanes),not routed,3958.7,27736,26973,chains per clock; die 192.672 x 287.010 um
 top-03,ins_top,3_place,0 (+200.6),0,-10.9 (FF; SRAM wdata_in),not judged (placer estimate),not routed,4522.3,not recorded,30575,TAPS 8; 4 x 16902 + 30575 = 98183 placed cells; die 199.584 x 287.010 um
+lane-04a,ins_lane,6_final,0 (+5.6 sign-off SS),0,+4.8 (sign-off FF),0 (global route),0 router; 0 deck (8412 stock markers),2126.1,17512,17076,first routed lane; tree 122 ps mean at SS; sign-off FAIL electrical (scan_out unbuffered) and record
+lane-04b,ins_lane,6_final,0 (+5.5 sign-off SS),0,+3.8 (sign-off FF),0 (global route),0 router; 0 deck (8391 stock markers),2126.3,17512,17080,scan_out buffers after the tree; tree 121 ps mean at SS skew 13 ps; IR 0.40%; sign-off FAIL on record only (no runs/signoff.csv)
