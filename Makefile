@@ -82,7 +82,10 @@ lane-final: lane-route
 LANE_VIEW_SOURCE ?= 6_final
 VIEW_ARGS = VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(CURDIR)/constraints/ins_lane_func.sdc VIEW_DIR=$(BUILD)/lane/views
 VIEW_IN = $(LANE_OUT)/$(LANE_VIEW_SOURCE).odb flow/lib/views.tcl flow/lib/extract.tcl constraints/ins_lane_func.sdc
-lane-abstract: lane-final
+# CI takes the views from the placed lane (LANE_VIEW_SOURCE = 3_place), so that it need not
+# route; that run overwrites the routed views in the same folder.
+LANE_VIEW_STAGE = $(if $(filter 3_place,$(LANE_VIEW_SOURCE)),lane-place,lane-final)
+lane-abstract: $(LANE_VIEW_STAGE)
 	$(call stage,lane,views_slow,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(VIEW_ARGS),backend.mk)
 	$(call stage,lane,views_fast,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(VIEW_ARGS),backend.mk)
 	$(call stage,lane,views_typ,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES="\$$(TC_NLDM_LIB_FILES)" $(VIEW_ARGS),backend.mk)
@@ -136,10 +139,17 @@ images:
 # The lane through global placement, its floorplan and scan targets, and the early sign-off of
 # both levels. The flow stops on an unconstrained endpoint, an SDC name that matches nothing,
 # an illegal macro or an unconnected supply (lane-gate).
-ci-flow: lane-gate top-synth
+ci-flow: lane-gate
+	$(MAKE) --no-print-directory top-synth LANE_VIEW_SOURCE=3_place
 	CHECK_LEVEL=lane openroad -exit -no_init scripts/check_floorplan.tcl
 	signoff run signoff/ins_lane.toml --early $(LANE_OUT)/3_place.odb
 	signoff run signoff/ins_top.toml --early $(if $(wildcard $(TOP_OUT)/3_place.odb),$(TOP_OUT)/3_place.odb,$(TOP_OUT)/1_2_yosys.v)
+
+# the project's own simulations: four-state reset on RTL and netlists, scan shift of the lane
+checks:
+	scripts/reset_xsim.sh rtl
+	scripts/reset_xsim.sh netlist
+	scripts/scan_shift.sh lane
 
 # the test command of .ci/run
 ci:
