@@ -279,7 +279,20 @@ lane-04b (``1_2_yosys.v``, ``6_final.odb``, ``6_final.gds``) ended::
      - no antenna rules in the kit, nothing listed
 
 ``record`` wants a run with ``--record`` and its ``runs/signoff.csv``
-committed. That run was not made here, so the figures above stay unrecorded.
+committed. That run (``signoff run signoff/ins_lane.toml --record``, 15.5
+minutes on 4 threads, on the same routed lane) gave::
+
+  PASS  slack        30 of 30 items passed, 171 s
+  PASS  clocks       10 of 10 items passed, 376 s
+  PASS  drc          3 of 3 items passed, 910 s
+  PASS  mutants      2 of 2 items passed, 928 s
+  N/A   record       13 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ins_lane: 26 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, goals, faults, record
+
+with setup +5.5 ps at SS and hold +3.8 ps at FF. The lane is signed off at
+its own level; the top, and with it the lane's place in flat timing, is
+not.
 
 Open
 ----
