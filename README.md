@@ -13,10 +13,11 @@ lane `ins_lane` (instances `u_lane0` to `u_lane3`).
 
 ![Top level at placement, run top-03](runs/images/top_place.png)
 
-**Status: not signed off.** The lane is routed and streamed to GDS, and its
-sign-off run passes every check but `record`. The top is placed at full size
-(TAPS 8) at the real clocks; its clock tree, routing, GDS and sign-off have
-not been run. The figures below come from commit 459ab7a and the runs named.
+**Status: not signed off.** The lane is routed and streamed to GDS and gives
+SIGNOFF PASS at its own level (run lane-04b, recorded in `runs/signoff.csv`).
+The top is placed at full size (TAPS 8) at the real clocks; its clock tree,
+routing, GDS and sign-off have not been run, so the design as a whole is not
+signed off. The figures below come from commit dc034e8 and the runs named.
 
 ## Targets and measured results
 
@@ -28,6 +29,7 @@ not been run. The figures below come from commit 459ab7a and the runs named.
 | Lane clock skew | at most 80 ps | 13 ps (insertion 121 ps from the lane pin) | lane-04b sign-off |
 | Lane IR drop | at most 0.75% | 0.40% | lane-04b sign-off |
 | Lane DRC and LVS | clean | 0 judged markers, LVS pass | lane-04b sign-off |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (26 passed, 8 not applicable) | lane-04b, `--record` |
 | Top setup slack, SS, clk_s 909 ps | >= 0 | +200.6 ps (placement, ideal clocks) | top-03 |
 | Top hold, FF | >= 0 | -10.9 ps at SRAM pins (before repair) | top-03 |
 | Lane outline | 1.6:1 at 54% routed | 92.4 x 57.8 um (1.6:1) at 42.8% | lane-04b |
