@@ -50,7 +50,7 @@ TOP_OUT   := $(call results,top)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
 .PHONY: top-synth top-floorplan top-place
-.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images lane-image clean-flow ci
+.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images lane-image clean-flow ci checks
 
 # lane
 lane-synth:
