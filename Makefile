@@ -54,7 +54,7 @@ LANE_OUT  := $(call results,lane)
 TOP_OUT   := $(call results,top)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-abstract top-bumps
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-abstract top-bumps
 .PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images lane-image top-image clean-flow ci checks signoff handoff
 
 # lane
@@ -114,7 +114,7 @@ top-place: top-floorplan
 TOP_TYP_LIBS = \$$(TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(BUILD)/lane/views/ins_lane_typ.lib
 HOLD_SDC_func  = constraints/ins_top_flow.sdc constraints/ins_top_func.sdc
 HOLD_SDC_shift = constraints/ins_top_shift.sdc
-hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
 top-cts: top-place
 	$(call stage,top,cts,$(TOP_OUT)/3_place.odb $(TOP_BACK),do-4_1_cts,backend.mk)
@@ -133,7 +133,23 @@ top-route: top-grt
 
 # The merge draws the lane's standard cells and vias twice (run top-08), so they are drawn
 # again from the lane's GDS alone; this runs each time and gives the same file.
-top-final: top-route
+# Hold misses left on the routed layout are mended by swapping cells on their data paths to a
+# slower threshold voltage, one session for each corner and mode as for hold; the first
+# extracts the parasitics for all, the last writes 5_route.odb again.
+# $(call eco_session,corner,mode,source,target,extract)
+ECO_SDC_func  = constraints/ins_top_func.sdc constraints/signoff/ins_top_func_scan.sdc
+ECO_SDC_shift = constraints/ins_top_shift.sdc
+eco_session = $(call stage,top,eco_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/eco.tcl flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/extract.tcl flow/lib/hold_classes.tcl $(ECO_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(1) ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_$(2)))" ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_SPEF=5_4_eco.spef ECO_EXTRACT=$(5) ECO_HOLD_MARGIN=2 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+
+top-eco: top-route
+	$(call eco_session,fast,func,5_3_fillcell.odb,5_4_eco_1.odb,1)
+	$(call eco_session,fast,shift,5_4_eco_1.odb,5_4_eco_2.odb,0)
+	$(call eco_session,typ,func,5_4_eco_2.odb,5_4_eco_3.odb,0)
+	$(call eco_session,typ,shift,5_4_eco_3.odb,5_4_eco_4.odb,0)
+	$(call eco_session,slow,func,5_4_eco_4.odb,5_4_eco_5.odb,0)
+	$(call eco_session,slow,shift,5_4_eco_5.odb,5_route.odb,0)
+
+top-final: top-eco
 	$(call stage,top,final,$(TOP_OUT)/5_route.odb $(TOP_BACK) $(BUILD)/lane/results/6_final.gds,do-finish do-gds,backend.mk)
 	$(PYTHON_EXE) scripts/gds_lane_cells.py $(TOP_OUT)/6_final.gds $(BUILD)/lane/results/6_final.gds \
 	  $(TOP_OUT)/6_final.def $(BUILD)/top/objects/klayout.lyt

@@ -124,6 +124,130 @@ proc delay_pin {iterm name} {
   $buffer setPlacementStatus PLACED
 }
 
+# registers on branch nets
+# The tree builder hangs a register that no cluster takes straight on a branch net: two pclk
+# registers in top-08, one of them 56 um from the net's nearest leaf buffer, with 299 ps of
+# clock slew at TT. Each moves to the net of the nearest leaf buffer on its branch.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf_buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+    } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaf_buffers $inst
+    }
+  }
+  if {![llength $leaf_buffers]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    set target [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $target
+    puts [format "%s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+      [$net getName] [$target getName] [expr {$best_distance / 1000.0}]]
+    incr moved
+  }
+}
+puts "registers moved from branch nets to leaf nets: $moved"
+
+# pclk branches
+# pclk's registers are spread over the die, and each of its two branch nets reached some 12
+# leaf buffers over up to 83 um (0.33 ns of slew at the farthest at FF against 0.32, top-08).
+# Each net that drives leaf buffers is split in two at the median of its loads along the longer
+# side of their box, each half behind a buffer like the net's driver at the half's centre, so
+# that every pclk register stays the same number of buffers from the root.
+proc split_branch {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set master [[[driver_of $net] getInst] getMaster]
+  set part 0
+  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set output [add_buffer [$net getName]_split_$part [$master getName] $net $x $y]
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts [format "%s: %d loads behind a buffer at %.1f %.1f um (box %.1f x %.1f um)" \
+      [$net getName] [llength $group] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+      [expr {$width / 1000.0}] [expr {$height / 1000.0}]]
+    incr part
+  }
+}
+
+set pclk_mux [$block findInst u_clkgen.u_mux_p.u_mux]
+if {$pclk_mux eq "NULL"} {
+  error "no pclk root mux"
+}
+set pending [list [[$pclk_mux findITerm Y] getNet]]
+set split 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set below {}
+  set drives_leaves 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      set drives_leaves 1
+    } else {
+      lappend below [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$drives_leaves} {
+    split_branch $net
+    incr split
+  } else {
+    lappend pending {*}$below
+  }
+}
+if {!$split} {
+  error "no pclk branch net drives leaf buffers"
+}
+estimate_parasitics -placement
+
 # delay buffers ahead of the gates
 # The tree builder strings some 25 delay buffers ahead of the clk_car and clk_q gates (about
 # 400 ps), which leaves those registers far behind the clk_s domain. All three gates go back

@@ -2,13 +2,8 @@
 # loaded the divided clocks took the slow corner's latency up to their gates at the fast corner
 # too, and the repair chased hold misses of up to 137 ps that the fast corner alone puts at
 # 45 ps. Sign-off judges hold in both modes at every corner, so each pair gets a session.
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(HOLD_SOURCE)
-source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-source $::env(HOLD_SDC)
+source $::env(FLOW_LIB)/session.tcl
+ins::open_session $::env(HOLD_SOURCE) [list $::env(HOLD_SDC)]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 namespace eval ins {}
