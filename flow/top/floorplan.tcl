@@ -130,11 +130,6 @@ foreach lane $lanes {
   set y [ins::to_um [lindex [$lane getLocation] 1]]
   ins::route_blockage $block M6 [$die xMin] [ins::um [expr {$y + $band_low}]] \
     [$die xMax] [ins::um [expr {$y + $band_high}]]
-  # Without M6, the band's rows in the west strip route their horizontal wires on M2 and M4
-  # alone, and the router left a short there (top-08: an M5 wire on a VDD strap and an M6 wire
-  # in the band, under the pins of five cells). The placer keeps those rows at 40%.
-  create_blockage -region [list [ins::to_um [$core xMin]] [expr {$y + $band_low}] $lane_x \
-    [expr {$y + $band_high}]] -max_density 40
 }
 
 source $::env(FLOW_DIR)/pins.tcl
