@@ -116,17 +116,30 @@ HOLD_SDC_func  = constraints/ins_top_flow.sdc constraints/ins_top_func.sdc
 HOLD_SDC_shift = constraints/ins_top_shift.sdc
 hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
+# Six sessions of one kind, fast, typical and slow in the functional and the shift mode, each
+# on the database of the one before: $(call six_sessions,session,source,stem,target)
+define six_sessions
+	$(call $(1),fast,func,$(2),$(3)_1.odb)
+	$(call $(1),fast,shift,$(3)_1.odb,$(3)_2.odb)
+	$(call $(1),typ,func,$(3)_2.odb,$(3)_3.odb)
+	$(call $(1),typ,shift,$(3)_3.odb,$(3)_4.odb)
+	$(call $(1),slow,func,$(3)_4.odb,$(3)_5.odb)
+	$(call $(1),slow,shift,$(3)_5.odb,$(4))
+endef
+
 top-cts: top-place
 	$(call stage,top,cts,$(TOP_OUT)/3_place.odb $(TOP_BACK),do-4_1_cts,backend.mk)
-	$(call hold_session,fast,func,4_1_cts.odb,4_2_hold_1.odb)
-	$(call hold_session,fast,shift,4_2_hold_1.odb,4_2_hold_2.odb)
-	$(call hold_session,typ,func,4_2_hold_2.odb,4_2_hold_3.odb)
-	$(call hold_session,typ,shift,4_2_hold_3.odb,4_2_hold_4.odb)
-	$(call hold_session,slow,func,4_2_hold_4.odb,4_2_hold_5.odb)
-	$(call hold_session,slow,shift,4_2_hold_5.odb,4_cts.odb)
+	$(call six_sessions,hold_session,4_1_cts.odb,4_2_hold,4_cts.odb)
+
+# Hold is repaired again on the global routes, one session for each corner and mode as after
+# the tree; the first reads the copy that grt.tcl writes, the last writes 5_1_grt.odb again.
+GRT_HOLD_IN = flow/top/grt_hold.tcl flow/top/route.tcl flow/lib/hold_classes.tcl \
+	flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/supplies.tcl
+grt_hold_session = $(call stage,top,grt_hold_$(1)_$(2),$(TOP_OUT)/$(3) $(GRT_HOLD_IN) $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) GRT_HOLD_MARGIN=10 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
 top-grt: top-cts
 	$(call stage,top,grt,$(TOP_OUT)/4_cts.odb $(TOP_BACK),do-5_1_grt,backend.mk)
+	$(call six_sessions,grt_hold_session,5_1_grt_raw.odb,5_1_grt_hold,5_1_grt.odb)
 
 top-route: top-grt
 	$(call stage,top,route,$(TOP_OUT)/5_1_grt.odb $(TOP_BACK),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,backend.mk)
@@ -136,18 +149,13 @@ top-route: top-grt
 # Hold misses left on the routed layout are mended by swapping cells on their data paths to a
 # slower threshold voltage, one session for each corner and mode as for hold; the first
 # extracts the parasitics for all, the last writes 5_route.odb again.
-# $(call eco_session,corner,mode,source,target,extract)
+# $(call eco_session,corner,mode,source,target)
 ECO_SDC_func  = constraints/ins_top_func.sdc constraints/signoff/ins_top_func_scan.sdc
 ECO_SDC_shift = constraints/ins_top_shift.sdc
-eco_session = $(call stage,top,eco_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/eco.tcl flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/extract.tcl flow/lib/hold_classes.tcl $(ECO_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(1) ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_$(2)))" ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_SPEF=5_4_eco.spef ECO_EXTRACT=$(5) ECO_HOLD_MARGIN=2 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+eco_session = $(call stage,top,eco_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/eco.tcl flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/extract.tcl flow/lib/hold_classes.tcl $(ECO_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(1) ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_$(2)))" ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_SPEF=5_4_eco.spef ECO_EXTRACT=$(if $(filter 5_3_fillcell.odb,$(3)),1,0) ECO_HOLD_MARGIN=2 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
 top-eco: top-route
-	$(call eco_session,fast,func,5_3_fillcell.odb,5_4_eco_1.odb,1)
-	$(call eco_session,fast,shift,5_4_eco_1.odb,5_4_eco_2.odb,0)
-	$(call eco_session,typ,func,5_4_eco_2.odb,5_4_eco_3.odb,0)
-	$(call eco_session,typ,shift,5_4_eco_3.odb,5_4_eco_4.odb,0)
-	$(call eco_session,slow,func,5_4_eco_4.odb,5_4_eco_5.odb,0)
-	$(call eco_session,slow,shift,5_4_eco_5.odb,5_route.odb,0)
+	$(call six_sessions,eco_session,5_3_fillcell.odb,5_4_eco,5_route.odb)
 
 top-final: top-eco
 	$(call stage,top,final,$(TOP_OUT)/5_route.odb $(TOP_BACK) $(BUILD)/lane/results/6_final.gds,do-finish do-gds,backend.mk)
