@@ -12,6 +12,24 @@ set crossing_skew_limit 100
 set roots {clk_s clk_s clk_car clk_s clk_q clk_s pclk pclk}
 set verdict PASS
 
+
+# Clock sinks: register clock pins without the clock gates, and the SRAMs' clock pins
+proc clock_sinks {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  foreach sram [get_cells -hierarchical * -filter "ref_name == fakeregfile_128x64"] {
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+      if {[llength [get_property $pin clocks]] && [lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
 proc miss {message} {
   fail $message
   set ::verdict FAIL
@@ -66,20 +84,7 @@ if {$mode eq "shift"} {
     dict set taps [get_full_name [get_pins -of_objects $mux -filter "direction == output"]] $domain
   }
 
-  # sinks: register clock pins without the clock gates, and the SRAMs' clock pins
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend pins $pin
-    }
-  }
-  foreach sram [get_cells -hierarchical * -filter "ref_name == fakeregfile_128x64"] {
-    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
-      if {[llength [get_property $pin clocks]] && [lsearch -exact $pins $pin] < 0} {
-        lappend pins $pin
-      }
-    }
-  }
+  set pins [clock_sinks]
   array unset latency
   set sinks {}
   foreach pin $pins {
@@ -232,20 +237,7 @@ foreach {clock root} $roots {
   }
 }
 
-# sinks: register clock pins without the clock gates, and the SRAMs' two clock pins
-set pins {}
-foreach pin [all_registers -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend pins $pin
-  }
-}
-foreach sram [get_cells -hierarchical * -filter "ref_name == fakeregfile_128x64"] {
-  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
-    if {[llength [get_property $pin clocks]] && [lsearch -exact $pins $pin] < 0} {
-      lappend pins $pin
-    }
-  }
-}
+set pins [clock_sinks]
 array unset latency
 set sinks {}
 foreach pin $pins {

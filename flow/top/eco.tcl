@@ -1,19 +1,19 @@
 # Top hold ECO on the routed layout, one corner and one mode a session (CORNERS, ECO_SDC)
-# Parasitics are extracted from the routes as sign-off extracts them. The cells on the data
+# Parasitics are those that eco_extract.tcl extracted from the routes. The cells on the data
 # path of each hold miss are swapped to a slower threshold voltage of the same footprint (SLVT
 # to LVT to RVT), which the kit draws alike but for the implant, so that every route stands.
 # A hold buffer would need the detailed router, and in a session of its own that router routes
 # the whole top again (66 minutes; probe on top-08's routed database).
 source $::env(FLOW_LIB)/session.tcl
-ins::open_session $::env(ECO_SOURCE) $::env(ECO_SDC)
+# The SDC places the port delays at the clocks' mean register arrival, so the parasitics are
+# read before it, as sign-off reads them; with the SDC first, a port path read +2.7 ps here
+# and -7.4 ps in sign-off (top-10, shift at FF).
+ins::open_session $::env(ECO_SOURCE) {}
 set corner $::env(CORNERS)
-# A swap moves no wire, so the first session's extraction serves every later one.
 set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
-if {$::env(ECO_EXTRACT)} {
-  source $::env(FLOW_LIB)/extract.tcl
-  ins_extract $spef
-} else {
-  read_spef -corner $corner $spef
+read_spef -corner $corner $spef
+foreach sdc $::env(ECO_SDC) {
+  source $sdc
 }
 
 namespace eval ins {}
@@ -22,17 +22,26 @@ set margin $::env(ECO_HOLD_MARGIN)
 # A cell is swapped only while the setup slack through it stays above this, in ps.
 set setup_floor 50.0
 
-# The same cell one threshold voltage slower, or "" for RVT
+# The same cell one threshold voltage step on, or "": steps maps each voltage to the next
+proc ins::vt_step {master steps} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base vt] ||
+      ![dict exists $steps $vt]} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $steps $vt]]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] ||
+      [$other getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $other
+}
+
 proc ins::slower {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
-    return ""
-  }
-  set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $vt]]
-  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth] ||
-      [$slower getHeight] != [$master getHeight]} {
-    return ""
-  }
-  return $slower
+  return [ins::vt_step $master {SL L L R}]
+}
+
+proc ins::faster {master} {
+  return [ins::vt_step $master {R L L SL}]
 }
 
 proc ins::worst_setup {inst} {
@@ -113,7 +122,59 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   incr swapped [llength $changed]
 }
 
+# Clock leaves: an endpoint whose data path has no slower cell left takes its clock from its
+# leaf buffer in a faster threshold voltage (same footprint), which is kept only when the
+# session then has fewer hold misses and its worst is no worse. In top-10 one such miss was
+# left at FF in shift (-1.4 ps, a pwdata port into a pclk register at a far leaf).
+proc ins::hold_misses {margin} {
+  set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
+    -endpoint_path_count 1]
+  set worst 1e9
+  foreach end $ends {
+    set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+  }
+  return [list [llength $ends] $worst]
+}
+
+set leaves {}
+foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
+    -endpoint_path_count 1] {
+  set inst [sta::sta_to_db_inst [[$end pin] instance]]
+  if {$inst eq "NULL" || $inst eq "" || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] ni $leaves} {
+      lappend leaves [$iterm getInst]
+    }
+  }
+}
+set leaves_swapped 0
+foreach leaf $leaves {
+  set old [$leaf getMaster]
+  set faster [ins::faster $old]
+  if {$faster eq ""} {
+    continue
+  }
+  lassign [ins::hold_misses $margin] count worst
+  $leaf swapMaster $faster
+  read_spef -corner $corner $spef
+  lassign [ins::hold_misses $margin] new_count new_worst
+  if {$new_count < $count && $new_worst >= $worst} {
+    puts [format "clock leaf %s to %s: hold misses %d to %d, worst %.1f to %.1f ps" \
+      [$leaf getName] [$faster getName] $count $new_count $worst $new_worst]
+    incr leaves_swapped
+  } else {
+    $leaf swapMaster $old
+    read_spef -corner $corner $spef
+    puts [format "clock leaf %s kept: with %s, hold misses %d to %d, worst %.1f to %.1f ps" \
+      [$leaf getName] [$faster getName] $count $new_count $worst $new_worst]
+  }
+}
+
 puts "after the ECO at $corner: $swapped cells swapped to a slower threshold voltage"
+puts "clock leaves swapped to a faster threshold voltage: $leaves_swapped"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 ins::hold_classes $margin
