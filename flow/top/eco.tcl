@@ -67,40 +67,62 @@ report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 ins::hold_classes $margin
 
+# Paths that leave a lane keep more: the lane is timed here by its Liberty view, and the
+# project's flat timing of the lanes' netlists read such a path 4 to 6 ps worse (top-10:
+# u_lane1 to u_apb.u_status_sync, -3.8 ps flat at FF in shift where this session saw +2 ps).
+set lane_margin [expr {$margin + $::env(ECO_LANE_MARGIN)}]
+set lane_outputs [get_pins -of_objects [get_cells -filter "ref_name == ins_lane"] \
+  -filter "direction == output"]
+# The data path of a miss, from its endpoint back to the launching register or port; the
+# endpoint's own cell and the clock tree keep theirs.
+proc ins::path_cells {end} {
+  set pins [[$end path] pins]
+  set last_inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+  set cells {}
+  foreach pin [lrange $pins 1 end] {
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      break
+    }
+    if {$inst ne $last_inst && $inst ni $cells} {
+      lappend cells $inst
+    }
+    if {$inst ne $last_inst && [[$inst getMaster] isSequential]} {
+      break
+    }
+  }
+  return $cells
+}
+
+# Each miss as its endpoint and the cells of its data path. A query releases the paths of the
+# one before, so each path is read before the next query.
+proc ins::hold_ends {margin lane_margin lane_outputs} {
+  set misses [dict create]
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    dict set misses [get_full_name [$end pin]] [ins::path_cells $end]
+  }
+  foreach end [find_timing_paths -path_delay min -through $lane_outputs -slack_max $lane_margin \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    set name [get_full_name [$end pin]]
+    if {![dict exists $misses $name]} {
+      dict set misses $name [ins::path_cells $end]
+    }
+  }
+  return $misses
+}
+
 set swapped 0
 for {set pass 1} {$pass <= 8} {incr pass} {
-  set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
-    -endpoint_path_count 1]
-  if {![llength $ends]} {
+  set misses [ins::hold_ends $margin $lane_margin $lane_outputs]
+  if {![dict size $misses]} {
     break
   }
-  # The data path of each miss, from its endpoint back to the launching register or port; the
-  # endpoint's own cell and the clock tree keep theirs. The paths are read in full before any
-  # cell changes, since a change releases the timer's paths.
-  set paths {}
-  foreach end $ends {
-    set pins [[$end path] pins]
-    set last_inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
-    set candidates {}
-    foreach pin [lrange $pins 1 end] {
-      if {[$pin is_top_level_port]} {
-        break
-      }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {[[$inst getMaster] isBlock]} {
-        break
-      }
-      if {$inst ne $last_inst && $inst ni $candidates} {
-        lappend candidates $inst
-      }
-      if {$inst ne $last_inst && [[$inst getMaster] isSequential]} {
-        break
-      }
-    }
-    lappend paths $candidates
-  }
   set changed {}
-  foreach candidates $paths {
+  dict for {name candidates} $misses {
     foreach inst $candidates {
       set slower [ins::slower [$inst getMaster]]
       if {$slower eq "" || $inst in $changed || [ins::worst_setup $inst] < $setup_floor} {
@@ -111,7 +133,8 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       break
     }
   }
-  puts "ECO pass $pass: [llength $ends] hold endpoints under $margin ps, [llength $changed] cells swapped"
+  puts "ECO pass $pass: [dict size $misses] hold endpoints under $margin ps ($lane_margin ps from a lane),\
+    [llength $changed] cells swapped"
   # A swapped cell's pins are new to the timer, so the parasitics are read again onto them;
   # without that the setup slack of the session read -432 ps against +3193 ps in a new session
   # on the same database (probe on top-08).
