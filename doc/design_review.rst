@@ -9,7 +9,8 @@ failing case and is now settled in the plan or the interface document. R1
 to R22 come from the first reading. C1 to C4 come from a second reading of
 the fixed plan, which looked again at resets and configuration changes.
 S1 to S11 come from the sign-off runs of the first routed tops (top-05,
-top-06) and from the bench's lowered hold-backs.
+top-06) and from the bench's lowered hold-backs, S12 to S15 from top-08
+and top-09.
 
 Bench runs are named by their ``+test=`` argument, sign-off checks are
 those of the installed ``signoff`` command, and runs such as top-06 are the
@@ -266,9 +267,9 @@ row says what is missing.
        M6 inside a corridor.
      - serious
      - The lane's side pins lie below and above the band.
-     - Layout targets of lane-07 (no side pin in the band). Open at the
-       top: top-08 left one wire in u_lane1's corridor, at a short against
-       an M5 strap, not at a lane pin.
+     - Layout targets of lane-07 (no side pin in the band) and of top-10
+       (all four corridors free; top-08 had left one wire in u_lane1's
+       corridor at a router short, not at a lane pin).
    * - S3
      - Top chains that ended on the lanes' ``scan_in`` pins changed those
        pins' drivers, so equivalence and the RTL comparison failed there.
@@ -298,8 +299,8 @@ row says what is missing.
      - The pclk tree is balanced below its root mux against the clk_s tree
        below its own.
      - Shift insertion report of ``scripts/flat_timing.sh``: the domains'
-       means within 35 ps (top-08). Open: sign-off ``slack`` in shift still
-       misses by 12.6 to 30.5 ps after routing (top-08).
+       means within 35 ps (top-08) and 45 ps (top-10). Sign-off ``slack`` in
+       shift met at SS, TT and FF on top-10 (S12, S14).
    * - S7
      - Hold was repaired at the fast corner in the functional mode only, so
        the typical corner and shift were never repaired, and the 20 ps
@@ -307,8 +308,8 @@ row says what is missing.
      - serious
      - One hold session for each corner and mode, 10 ps on scan inputs and
        40 ps on SRAM pins, and the scan inputs again after global routing.
-     - Sign-off ``slack`` at SS, TT and FF, met in the functional mode
-       (top-08), 1,245 hold buffers. Open in shift after routing (S6).
+     - Sign-off ``slack`` at SS, TT and FF in both modes, met on top-10
+       (2,895 hold buffers with the sessions on the global routes, S14).
    * - S8
      - A false path on ``scan_in`` left the shift paths it fed unbounded in
        the functional mode, and ``scan_en`` was a constant in both modes.
@@ -340,6 +341,49 @@ row says what is missing.
      - minor
      - None: the weakness is listed in the integration notes and the README.
      - Model self-test of an empty channel. Open as a weakness.
+
+   * - S12
+     - The kit's clock gates carry a condition on their clock arc under
+       which the timer passes no rising edge once SE is held at 1. In the
+       shift mode ``test_mode`` holds every gate's SE at 1, so the flow's
+       sessions never timed the registers behind the gates in shift, while
+       sign-off did: top-08's shift hold misses (-30.5 ps at FF) were paths
+       that no repair had seen.
+     - serious
+     - The hold sessions and the ECO read the sequential libraries from a
+       copy without that condition (``flow/lib/liberty.tcl``).
+     - On top-08's routed layout the flow's session reads -30.53 ps at FF,
+       as sign-off did; hold sessions of top-09 and later.
+   * - S13
+     - The hold sessions read the database without the flow's don't-use
+       list, so 1,140 of top-08's 1,245 hold buffers were HB4xp67, too
+       weak for some of their wires (0.34 ns of slew at SS).
+     - minor
+     - The sessions set the don't-use list (``flow/lib/session.tcl``).
+     - Sign-off ``electrical`` of top-09 and later.
+   * - S14
+     - The tree's hold sessions time clock wires on M5, and the global
+       router put a long clk_q branch on lower layers: 84 ps of wire to one
+       leaf, and shift hold at -57 ps on 90 endpoints after global routing
+       where the sessions had left 20 ps (top-09).
+     - serious
+     - Hold is repaired again on the global routes, one session for each
+       corner and mode (``flow/top/grt_hold.tcl``), and the last misses on
+       the routed layout by a threshold-voltage ECO (``flow/top/eco.tcl``).
+     - Sign-off ``slack`` of top-10, met in both modes at SS, TT and FF.
+       The project's flat timing still misses one shift path from a lane
+       by 3.8 ps at FF (open).
+   * - S15
+     - The scan chains ended on top flops without reset, so ``scan_out``
+       stayed unknown after reset in the four-state run of the netlist
+       (top-08).
+     - minor
+     - A chain ends on a flop that the reset clears; a stripe without one
+       takes the nearest of its clock from another chain. The one-flop
+       chain of ``u_clkgen.clk_s_on`` keeps it, since its clock has no
+       other flop; that flop loads ``~test_mode`` on every clock.
+     - Four-state reset run of the final netlist (``make checks``), top-09
+       and later.
 
 A later change to the architecture is read the same way and adds its rows
 here.

@@ -10,11 +10,13 @@ west edge from the converter interface, hands symbols to the demapper on a
 north. The ports and registers are specified in the interface document, and
 the clocking, floorplan and budgets in the plan.
 
-Figures named with a run come from that run's layout. top-08 is the present
+Figures named with a run come from that run's layout. top-10 is the present
 routed top, built with lane-07, the lane that signed off with its side pins
-out of the M6 band. Where top-08 has no figure of its own, the figure of
-top-06 (the top before it, built with lane-05) is kept and named. top-08 is
-not yet the final layout, and the top is not signed off.
+out of the M6 band. Where top-10 has no figure of its own, the figure of an
+earlier top (top-08 or top-06, with the same floorplan and grid, or the old
+grid for top-06) is kept and named. The project's flat timing still fails
+on one shift hold path of top-10 (below), so the design is not signed off
+as a whole.
 
 Clocks and phase
 ----------------
@@ -56,15 +58,18 @@ The chip's tree should treat each clock pin of the block as a sink whose
 registers lie further in by the latency below. Every port budget counts
 from the mean arrival of its clock at the block's own registers, so the
 chip's registers that talk to the block must be balanced to the pin arrival
-plus the mean. As an example, at SS on top-08 the clk_s registers see their
+plus the mean. As an example, at SS on top-08 the clk_s registers saw their
 edge 383 ps after the ``clk_s`` pin, so a chip register that launches
 ``smp_i`` should see the same clk_s edge about 383 ps after the ``clk_s``
-pin of the block, and its data must then arrive within 410 ps.
+pin of the block, and its data must then arrive within 410 ps. On top-10
+the mean is 387.5 ps.
 
 The figures are nominal delays from the pin to the register and SRAM clock
 pins, without the OCV derates, from ``scripts/clock_insertion.tcl`` on the
 flat top-08 with lane-07 (the insertion reports of its flat timing run in
-both modes). The divided clocks are counted from the ``clk_s``
+both modes). top-10's are within a few ps of them (clk_s 378.4 to 399.6 ps,
+clk_car to 419.6 ps and clk_q to 469.2 ps at SS) and sit in the flat timing
+run's insertion reports of ``make signoff``. The divided clocks are counted from the ``clk_s``
 pin and the lanes' registers through their ``clk_car`` pins.
 
 .. list-table::
@@ -98,18 +103,18 @@ pin and the lanes' registers through their ``clk_car`` pins.
 
 The specification limits insertion to 600 ps for clk_s and 710 ps for clk_car
 and clk_q. The plan put all of them in a 550 to 600 ps window. The trees
-of top-08 came out shorter (the clk_s registers and the top's clk_car and
-clk_q registers lie within 339.6 to 420.9 ps at SS) and are balanced to one
+of top-10 came out shorter (the clk_s registers and the top's clk_car and
+clk_q registers lie within 339.2 to 469.2 ps at SS) and are balanced to one
 another, and the limits hold at both corners.
 
 In shift every register and SRAM runs on scan_clk through the clock roots.
-The clk_s registers see scan_clk at a mean of 470.2 ps at SS, about 87 ps
+The clk_s registers see scan_clk at a mean of 477.2 ps at SS, about 90 ps
 later than they see clk_s in the functional mode. On top-06 the pclk
 registers saw scan_clk 150 to 170 ps before the rest at SS, because the pclk
 tree was balanced in the functional mode together with its own port
-buffers, and that spread was the shift hold failure of top-06. top-08
-balances the pclk tree below its root mux. Its domains' mean arrivals on
-scan_clk now lie within 35.3 ps at SS and 26.5 ps at FF:
+buffers, and that spread was the shift hold failure of top-06. Since top-08
+the pclk tree is balanced below its root mux. In top-10 the domains' mean
+arrivals on scan_clk lie within 44.9 ps at SS and 33.9 ps at FF:
 
 .. list-table::
    :header-rows: 1
@@ -119,35 +124,41 @@ scan_clk now lie within 35.3 ps at SS and 26.5 ps at FF:
      - SS mean (ps)
      - FF mean (ps)
    * - clk_s registers, top (3,245)
-     - 470.2
-     - 279.0
+     - 477.2
+     - 282.0
    * - clk_car registers, top (580)
-     - 461.7
-     - 281.5
+     - 467.9
+     - 285.2
    * - clk_car registers, lanes (4 x 829)
-     - 456.0 to 471.8
-     - 274.3 to 288.9
+     - 462.7 to 475.8
+     - 277.6 to 289.9
    * - clk_q registers, top (645)
-     - 476.9
-     - 292.7
+     - 507.6
+     - 311.5
    * - pclk registers (356)
-     - 474.0
-     - 300.8
+     - 478.4
+     - 293.2
 
 On every worst hold path between two domains the clock skew stays within
-the 100 ps limit, the largest being 90.2 ps at SS (pclk to clk_q) and
-83.1 ps at FF (a lane 3 register to pclk). Shift hold still fails after
-routing, by 12.6 ps at SS and 30.5 ps at FF in the flat run and 21.1 ps at
-TT in sign-off, from ``u_apb.clear_req`` into the clk_car synchronizers.
-The same paths had +11 ps at FF after global routing, so the routed clock
-nets moved the pclk tree about 40 ps against clk_car (top-08). A hold ECO
-on the routed database is the planned fix.
+the 100 ps limit, the largest being 75.2 ps at SS (clk_car to clk_q) and
+100.0 ps at FF (pclk to clk_q, ``u_apb.lock_word`` to ``lock_shadow``), all
+from the flat timing of top-10. Sign-off meets hold in both modes at SS, TT
+and FF on top-10. Until top-08 the flow had not timed the registers behind
+the clock gates in shift at all, since the kit's gates pass no edge in the
+timer once SE is held at 1; the flow now reads the gates as sign-off does,
+repairs hold again on the global routes, and mends the last misses on the
+routed layout by swapping cells to a slower threshold voltage. The
+project's flat timing, which reads the lanes by their netlists, still finds
+one path at -3.8 ps at FF in shift, from ``u_lane1`` into
+``u_apb.u_status_sync.meta[1]``: the lanes' Liberty views, by which sign-off
+and the ECO time them, read their boundary 4 to 6 ps better than flat.
 
 Inside the lane, the ``clk_car`` pin reaches the lane's 829 registers in
 117.0 to 127.2 ps at SS and 65.4 to 75.3 ps at FF (lane-05, lane alone).
 The lane's Liberty views carry this latency in their arcs. lane-07 has no
 such figure of the lane alone. In the flat top-08 each lane's registers lie
-within 10.4 ps of each other at SS and 7.9 ps at FF.
+within 10.4 ps of each other at SS and 7.9 ps at FF (top-08 and top-10
+alike, functional mode).
 
 Resets
 ------
@@ -472,16 +483,11 @@ move if the outline does.
 
 On top-06 the router left one signal wire and two vias in the corridor of
 ``u_lane0``, at a lane pin inside the band. The lane's side pins were moved
-out of the band for this (lane-06, signed off as lane-07). On top-08, built
-with lane-07, the corridors of ``u_lane0``, ``u_lane2`` and ``u_lane3``
-hold no M6 wire, via or pin of the block. The corridor of ``u_lane1`` still
-holds one M6 signal wire and two vias of the net
-``u_pfb.branch[2].rail[1].first[0].operand[122]`` near x 23.4 um, y 159.8
-um. The router could not clear a short between the same net and the
-0.216 um VDD strap on M5, and the net took M6 there. Sign-off's routing
-check of top-08 places the short at (24.35, 158.74) um and also reports the
-net's M6 shape against the corridor's M6 obstruction. Until that is repaired
-the corridor of ``u_lane1`` is not free of the block's M6.
+out of the band for this (lane-06, signed off as lane-07). On top-08 one
+wire and two vias of a net in the west strip still reached into the
+corridor of ``u_lane1``, beside a router short on M5. On top-10 all four
+corridors hold no M6 wire, via or pin of the block, and the router left no
+violation (``scripts/layout_targets.tcl`` and sign-off's routing check).
 
 Power and IR drop
 -----------------
@@ -527,16 +533,16 @@ to the lane pins and top cells.
      - top-06 sign-off on the old grid, one M9 strap fed under each pad.
        Failed, and the grid was replaced
    * - ``ins_top``, present grid
-     - 58.4 mW
-     - 1.56% VDD, 1.55% VSS (limit 2.4%)
-     - top-08 sign-off, with three straps fed under each pad. Met. The
-       own estimate of grid-01 had read 1.66% and 1.67% on top-06's
-       layout
+     - 58.5 mW
+     - 1.60% VDD, 1.57% VSS (limit 2.4%)
+     - top-10 sign-off, with three straps fed under each pad. Met (top-08:
+       1.56% and 1.55%, 58.4 mW). The own estimate of grid-01 had read
+       1.66% and 1.67% on top-06's layout
 
 Power is taken at the workload run of the top-level testbench (four carriers
 at 250 Mbaud). Each SRAM counts 2.35 mW from its Liberty view and the
 specification's 3 mW on top, 5.36 mW in all (run grid-01 gives the split).
-The split of the power is that of top-06; top-08's total is 58.4 mW. The
+The split of the power is that of top-06; top-10's total is 58.5 mW. The
 project's own estimate (``scripts/ir_estimate.tcl``) reproduces sign-off's
 figures on top-06 and read the present grid about 0.1% higher than
 sign-off's check of top-08 did.
@@ -569,7 +575,7 @@ may invert its data from ``scan_in`` to ``scan_out``.
 
 The scan shift run (``scripts/scan_shift.sh top``) shifts a known pattern
 through all sixteen chains and measures the length of each chain and whether
-it inverts. On top-08 it shifted 10,000 bits in and checked 1,881 at
+it inverts. On top-10 it shifted 10,000 bits in and checked 1,881 at
 ``scan_out`` with no mismatch, and the measured lengths and inversions agree
 with the chains read from the layout:
 
@@ -684,13 +690,16 @@ The chains hold 8,135 flip-flops, 4,819 of the top and 3,316 of the lanes.
 Each lane's four chains hold 207, 207, 207 and 208 flip-flops (lane-07),
 and the lane alone inverts on its chains 0 to 2. Chain 15 carries a single
 top flip-flop behind its lane chain, so it is far shorter than the rest.
-The lengths belong to top-08 and may change with a new placement.
+The lengths are those of top-10 (the same as top-08's) and may change with a
+new placement.
 
-In the functional mode ``scan_out`` shows the last top flip-flop of each
-chain, which has no reset. The four-state reset run of the top-08 netlist
-therefore sees ``scan_out`` unknown in all 354 samples, while the RTL run
-passes. The chains are to end on a flip-flop with a reset, and until then
-``scan_out`` has no defined value after reset.
+Each chain ends on a top flip-flop that a reset clears, so ``scan_out`` is
+known once the resets have run; a chain whose stripe holds no such flop
+takes the nearest one of its clock from a neighbouring chain. Chain 15's one
+top flip-flop, ``u_clkgen.clk_s_on``, has no reset but loads ``~test_mode``
+on every clock of its root. The four-state reset run of the top-10 netlist
+passes (top-08's, with chains that ended on flops without reset, read
+``scan_out`` unknown).
 
 Only shift is a signed-off mode, so the capture timing of a test pattern is
 not covered by the block's sign-off. In shift every domain runs on
@@ -713,13 +722,12 @@ sessions write the insertion and spread of each domain on scan_clk.
 The hand-off copy of the crossing report is ``runs/crossings.txt``. It is
 written by ``scripts/flat_timing.sh`` when ``FLAT_CROSSINGS`` names it, and
 ``make signoff`` refreshes it from the final layout. The copy now committed
-is from top-08 with lane-07: every class is met at SS and FF with no
+is from top-10 with lane-07: every class is met at SS and FF with no
 unchecked endpoint, and clk_s to clk_q, clk_q to clk_s, pclk to clk_s and
 clk_s to pclk have no path, as planned. The smallest setup slack is
-192.3 ps at SS (``rst_div_n`` into clk_s) and the smallest hold slack
-15.7 ps at FF (the queue's reset release into clk_q). Sign-off's own
-crossings check, run alone on top-08, passes 15 of 15 with two listings
-added after the run. They cover ``scan_out`` in the functional mode, which
+174.7 ps at SS (clk_q into clk_car) and the smallest hold slack 13.7 ps at
+FF (clk_car into clk_s). Sign-off's own crossings check passes 15 of 15 on
+top-10, with the two listings added after top-08. They cover ``scan_out`` in the functional mode, which
 may show a flip-flop of any clock, and the raw resets, which reach their
 synchronizers in shift. The report names the netlists, SPEF and SDC it was
 made from, and the hand-off script refuses a report from another top
@@ -771,70 +779,52 @@ What is measured and what is not
      - lane-07
      - 0 of 134 side pins in the band
    * - Top timing, flat, both modes and corners
-     - top-08 with lane-07
-     - functional mode met, setup +138.3 ps at SS (clk_s) and hold
-       +7.3 ps at FF. Shift hold -12.6 ps at SS and -30.5 ps at FF, open
+     - top-10 with lane-07
+     - setup +174.7 ps at SS (clk_car); functional hold +2.7 ps at FF.
+       Shift hold -3.8 ps at FF on one path from ``u_lane1``, open
    * - Top timing, sign-off
-     - top-08
-     - functional checks met. Shift hold -12.6 ps at SS, -21.1 ps at TT
-       and -30.5 ps at FF, open
+     - top-10
+     - every check met in both modes at SS, TT and FF
    * - Crossing report
-     - top-08 with lane-07
-     - every class met at SS and FF, none unchecked. Sign-off's crossings
-       check passes with the two listings added after the run
+     - top-10 with lane-07
+     - every class met at SS and FF, none unchecked; sign-off's crossings
+       check passes (15 of 15)
    * - Insertion and skew, functional mode
-     - top-08 with lane-07
+     - top-10 with lane-07
      - within limits at SS and FF
    * - Insertion and spread, shift mode
-     - top-08 with lane-07
-     - domains' means within 35.3 ps at SS and 26.5 ps at FF, worst pair
-       90.2 ps at SS and 83.1 ps at FF, within the 100 ps limit
+     - top-10 with lane-07
+     - domains' means within 44.9 ps at SS and 33.9 ps at FF, worst pair
+       75.2 ps at SS and 100.0 ps at FF, within the 100 ps limit
    * - Top IR drop
-     - top-08 sign-off
-     - 1.56% VDD, 1.55% VSS, met (7.58% on top-06's old grid)
+     - top-10 sign-off
+     - 1.60% VDD, 1.57% VSS, met (1.56% and 1.55% on top-08, 7.58% on
+       top-06's old grid)
    * - Corridors free of top M6
-     - top-08
-     - lanes 0, 2 and 3 free, one wire and two vias in the lane 1
-       corridor, open
+     - top-10
+     - all four free
    * - Top routing, DRC and LVS
-     - top-08 sign-off
-     - routing fails on one short on M5 and one on M6 in the lane 1
-       corridor, which LVS traces too once the lane's cells are redrawn
-       from its own GDS; DRC passes on the redrawn GDS (84 of 416
-       windows), open
+     - top-10 sign-off
+     - no router violation; DRC (84 of 416 windows) and LVS pass
    * - Scan shift through all chains
-     - top-08 and lane-07
+     - top-10 and lane-07
      - 16 chains of 209 to 561 flip-flops at the top, 4 of 207 and 208
        in the lane, no mismatch
    * - Four-state reset
-     - top-08
-     - RTL passes, netlist fails on ``scan_out``, open
+     - top-10
+     - RTL and final netlist pass
 
-The following items are open on top-08, each with its row in the
-sign-off's pending list (``signoff/pending``):
+The following item is open on top-10, with its row in the sign-off's
+pending list (``signoff/pending``):
 
-- A router short between ``u_pfb.branch[2].rail[1].first[0].operand[122]``
-  and the 0.216 um VDD strap on M5 inside the corridor of ``u_lane1``, where
-  the same net also took M6. The router kept two violations through 64
-  iterations. Sign-off's routing check fails on the short at (24.35,
-  158.74) um and on the M6 shape against the corridor's obstruction, and the
-  layout targets fail on the same M6 wire and its two vias.
-- Five slews over 0.32 ns by up to 22 ps (``input295/A`` and
-  ``hold2881/Y`` at SS, two pclk leaf buffers at FF). Repair after routing
-  ran on the global-route estimate only.
-- Shift hold after routing, -12.6 ps at SS, -21.1 ps at TT and -30.5 ps at
-  FF, from ``u_apb.clear_req`` to the clk_car synchronizers. Sign-off and
-  the flat timing fail on it, while the flat run's functional mode, crossing
-  report and insertion pass. A hold ECO on the routed database is the fix.
-- One pclk register (``u_apb.kp_word[11]``) placed 56 um from its leaf
-  buffer, with 299 ps of clock slew at TT against 60 ps. The pclk tree's
-  clusters are to be kept small.
-- LVS traces the router short. In top-08's own GDS the final merge had
-  also drawn the lane's cells twice; the flow now redraws them from the
-  lane's GDS (``scripts/gds_lane_cells.py``), and LVS on the redrawn GDS
-  fails on the short alone.
-- The four-state reset run of the final netlist reads ``scan_out`` unknown
-  (354 samples), as described under Scan.
+- The project's flat timing reads shift hold -3.8 ps at FF from
+  ``u_lane1/u_loop_filter.lock_count[5]`` into
+  ``u_apb.u_status_sync.meta[1]`` with the lanes read by their netlists.
+  Sign-off and the ECO time the lanes by their Liberty views, which read the
+  lanes' boundary 4 to 6 ps better than flat; the ECO keeps 10 ps on paths
+  that leave a lane, but this one has no slower cell left on the top's side.
+  A chip that times the block by its views sees the path met; one that
+  reads the lanes flat sees the miss.
 
 The drop above M9 in the chip and the capture mode of a test lie outside
 the block's analysis.

@@ -15,3 +15,5 @@ lane-06,ins_lane,6_final,0 (+27.7 sign-off SS),0,-0.4 (sign-off FF; ch_i),0 (glo
 top-07,ins_top,5_1_grt,0 (+87.6 SS func),0,-5.9 (FF; 4 scan inputs),0,not routed,,,,judging run: chains from the lanes' scan_in ports, scan_en timed in shift, port buffers in order, pclk balanced below its mux, hold in six sessions (795 buffers against 3143); scan shift failed on the scan_out port buffers
 lane-07,ins_lane,6_final,0 (+5.0 sign-off SS),0,+2.8 (sign-off FF),0 (global route),0 router,2127.4,17512,17099,SIGNOFF PASS with --record; side pins out of the band; channel inputs keep the hold margin only
 top-08,ins_top,6_final,0 (+138.3 flat SS),0,+7.3 func FF; -30.5 shift FF (sign-off),0 (global route),2 router violations (1 short),,,32969,grid-01 grid; chains from the lanes' scan ports; six hold sessions (1245 hold buffers); sign-off FAIL (see record)
+top-09,ins_top,6_final,0 (+172.1 sign-off SS),0,-30.7 shift FF; -24.1 func FF (sign-off),0 (global route),0 router; 1897 corner-spacing markers after the ECO,,,,make signoff from a clean clone at 9d3a8e3 (12955 s): lane SIGNOFF PASS; top SIGNOFF FAIL (22 passed); flat timing fail; ECO extraction had dropped the router's patches
+top-10,ins_top,6_final,0 (+174.7 sign-off and flat SS),0,+1.7 sign-off (all corners and modes); flat shift FF -3.8 (one path from u_lane1),0 (global route),0 router,,,34624,hold on the global routes (2895 hold buffers); Vt-swap ECO; chains end on reset flops; pclk branches split; see record
