@@ -188,7 +188,10 @@ by their Liberty views, which read that path at +2 ps; the lane-margin rule
 of dce01ba found no slower cell left on the top's side (the AND2 is RVT) and
 left the database unchanged. That row stays in ``signoff/pending``.
 
-Both levels now give SIGNOFF PASS at their own sign-off. The design is not
+``signoff run signoff/ins_top.toml --release`` on the same layout
+(``top-10/release.txt``) ends ``SIGNOFF PASS ins_top: 30 passed``, as the
+lane's did (``lane-07/release.txt``). Both levels now give SIGNOFF PASS at
+their own sign-off. The design is not
 signed off as a whole while the flat timing fails, and top-10's flow has not
 yet been run as one ``make signoff`` from a clean checkout (top-09 was, on
 the commit before the fixes above).

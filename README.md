@@ -14,8 +14,9 @@ lane `ins_lane` (instances `u_lane0` to `u_lane3`).
 ![Top level routed, run top-10](runs/images/top_route.png)
 
 **Status: not signed off as a whole.** Both levels give SIGNOFF PASS at
-their own sign-off: the lane (run lane-07, also under `--release`) and the
-top (run top-10, `signoff run signoff/ins_top.toml --record`). The
+their own sign-off, also under `signoff run --release`: the lane (run
+lane-07, 28 passed) and the top (run top-10, 29 passed with `--record`, 30
+with `--release`; `runs/top-10/release.txt`). The
 project's own flat timing of the top with the lanes' netlists still fails
 on one shift-mode hold path at FF (-3.8 ps, from `u_lane1` into
 `u_apb.u_status_sync.meta[1]`), which sign-off, timing the lanes by their
@@ -46,7 +47,7 @@ lines.
 | Lane die area (goal) | at most 4,215 um2 | 4,078.8 um2 | lane-07 sign-off |
 | Lane outline and utilization | 1.6:1 at 54% routed | 80.784 x 50.490 um (1.6:1) at 56.0% (56.5% with taps) | lane-07, `scripts/layout_targets.tcl` |
 | M6 reserved in the lane | a third of the horizontal tracks | 263 of 789 tracks, no wire and no side pin in the band | lane-07, `scripts/layout_targets.tcl` |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 passed, 5 not applicable) | top-10 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 passed; 30 with `--release`) | top-10 |
 | Top setup slack, SS, every clock | >= 0 | +174.7 ps (sign-off and flat) | top-10 |
 | Top hold slack, every corner and mode | >= 0 | sign-off +2.7 ps FF, +12.1 TT, +18.0 SS (func) and +1.7 ps FF, +8.4 TT, +13.2 SS (shift); flat: func +2.7 ps at FF, shift -3.8 ps at FF on one path from a lane (open) | top-10 |
 | Top power | (estimate) | 58.5 mW | top-10 sign-off |
@@ -107,7 +108,10 @@ Open (rows in `signoff/pending`):
   at RVT). A hold buffer there needs the detailed router;
 - `make signoff` from a clean checkout has run once (top-09 at 9d3a8e3) and
   failed at the top on the faults that top-10 fixed; top-10's flow has not
-  yet been run that way, and release 1.0 is not declared;
+  yet been run that way. Release 1.0 is not declared: `signoff run
+  --release` passes at both levels, but the project's flat timing still
+  fails and the release's figures are to come from one clean `make
+  signoff`;
 - the lane's channel inputs keep only 3 to 5 ps of margin, since their
   window follows from the interface's budget (lane-07);
 - a lane reads locked on an enabled lane whose channel carries no carrier,
