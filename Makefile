@@ -147,8 +147,9 @@ top-route: top-grt
 # The merge draws the lane's standard cells and vias twice (run top-08), so they are drawn
 # again from the lane's GDS alone; this runs each time and gives the same file.
 # Hold misses left on the routed layout are mended by swapping cells on their data paths to a
-# slower threshold voltage, one session for each corner and mode as for hold, on parasitics
-# extracted once in a session of their own; the last writes 5_route.odb again.
+# slower threshold voltage, and where none is left, the capture clock's leaf buffer or the
+# buffer above it to a faster one; one session for each corner and mode as for hold, on
+# parasitics extracted once in a session of their own; the last writes 5_route.odb again.
 # $(call eco_session,corner,mode,source,target)
 ECO_SDC_func  = constraints/ins_top_func.sdc constraints/signoff/ins_top_func_scan.sdc
 ECO_SDC_shift = constraints/ins_top_shift.sdc

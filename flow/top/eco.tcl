@@ -115,89 +115,167 @@ proc ins::hold_ends {margin lane_margin lane_outputs} {
   return $misses
 }
 
-set swapped 0
-for {set pass 1} {$pass <= 8} {incr pass} {
-  set misses [ins::hold_ends $margin $lane_margin $lane_outputs]
-  if {![dict size $misses]} {
-    break
-  }
-  set changed {}
-  dict for {name candidates} $misses {
-    foreach inst $candidates {
-      set slower [ins::slower [$inst getMaster]]
-      if {$slower eq "" || $inst in $changed || [ins::worst_setup $inst] < $setup_floor} {
-        continue
-      }
-      $inst swapMaster $slower
-      lappend changed $inst
+# Passes of swaps until no miss has a slower cell left; the number of cells swapped
+proc ins::swap_passes {label margin lane_margin lane_outputs corner spef setup_floor} {
+  set swapped 0
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set misses [ins::hold_ends $margin $lane_margin $lane_outputs]
+    if {![dict size $misses]} {
       break
     }
+    set changed {}
+    dict for {name candidates} $misses {
+      foreach inst $candidates {
+        set slower [ins::slower [$inst getMaster]]
+        if {$slower eq "" || $inst in $changed || [ins::worst_setup $inst] < $setup_floor} {
+          continue
+        }
+        $inst swapMaster $slower
+        lappend changed $inst
+        break
+      }
+    }
+    puts "ECO $label pass $pass: [dict size $misses] hold endpoints under $margin ps\
+      ($lane_margin ps from a lane), [llength $changed] cells swapped"
+    # A swapped cell's pins are new to the timer, so the parasitics are read again onto them;
+    # without that the setup slack of the session read -432 ps against +3193 ps in a new
+    # session on the same database (probe on top-08).
+    read_spef -corner $corner $spef
+    if {![llength $changed]} {
+      break
+    }
+    incr swapped [llength $changed]
   }
-  puts "ECO pass $pass: [dict size $misses] hold endpoints under $margin ps ($lane_margin ps from a lane),\
-    [llength $changed] cells swapped"
-  # A swapped cell's pins are new to the timer, so the parasitics are read again onto them;
-  # without that the setup slack of the session read -432 ps against +3193 ps in a new session
-  # on the same database (probe on top-08).
-  read_spef -corner $corner $spef
-  if {![llength $changed]} {
-    break
-  }
-  incr swapped [llength $changed]
+  return $swapped
 }
+
+set swapped [ins::swap_passes swap $margin $lane_margin $lane_outputs $corner $spef $setup_floor]
 
 # Clock leaves: an endpoint whose data path has no slower cell left takes its clock from its
-# leaf buffer in a faster threshold voltage (same footprint), which is kept only when the
-# session then has fewer hold misses and its worst is no worse. In top-10 one such miss was
-# left at FF in shift (-1.4 ps, a pwdata port into a pclk register at a far leaf).
-proc ins::hold_misses {margin} {
-  set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
-    -endpoint_path_count 1]
-  set worst 1e9
-  foreach end $ends {
-    set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+# leaf buffer in a faster threshold voltage (same footprint), and then, if it still misses,
+# from the buffer that drives that leaf. Misses here are those of the swaps above, with paths
+# that leave a lane judged against the lane margin: in top-10 the one miss that flat timing
+# found (-3.8 ps, u_lane1 into u_apb.u_status_sync.meta[1], shift at FF) had no slower data
+# cell left. A move is kept when the worst shortfall is no worse, the sum of shortfalls falls
+# and no endpoint that met its check newly fails it; the swaps then run again on the paths
+# that the earlier clock now leaves under a margin. In top-10 one such move mended a pwdata
+# port into a pclk register at a far leaf (-1.4 ps at FF in shift).
+# Each miss as endpoint and {shortfall slack} (shortfall: slack less its margin, in ps); each
+# query's slacks are read before the next.
+proc ins::hold_shortfalls {margin lane_margin lane_outputs} {
+  set short [dict create]
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
+    dict set short [get_full_name [$end pin]] [list [expr {$slack - $margin}] $slack]
   }
-  return [list [llength $ends] $worst]
+  foreach end [find_timing_paths -path_delay min -through $lane_outputs -slack_max $lane_margin \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    set name [get_full_name [$end pin]]
+    set slack [sta::time_sta_ui [$end slack]]
+    set value [expr {$slack - $lane_margin}]
+    if {![dict exists $short $name] || $value < [lindex [dict get $short $name] 0]} {
+      dict set short $name [list $value $slack]
+    }
+  }
+  return $short
 }
 
-set leaves {}
-foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
-    -endpoint_path_count 1] {
-  set inst [sta::sta_to_db_inst [[$end pin] instance]]
-  if {$inst eq "NULL" || $inst eq "" || ![[$inst getMaster] isSequential]} {
+# count, worst and sum of the shortfalls
+proc ins::shortfall_summary {short} {
+  set worst 0.0
+  set total 0.0
+  dict for {name value} $short {
+    set value [lindex $value 0]
+    set worst [expr {min($worst, $value)}]
+    set total [expr {$total + $value}]
+  }
+  return [list [dict size $short] $worst $total]
+}
+
+# The buffer that drives a clock pin's net, or ""
+proc ins::clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set inst [$driver getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+set short [ins::hold_shortfalls $margin $lane_margin $lane_outputs]
+set leaves_swapped 0
+set tried {}
+dict for {name value} $short {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
     continue
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getInst] ni $leaves} {
-      lappend leaves [$iterm getInst]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || $inst eq "" || ![[$inst getMaster] isSequential] ||
+      [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set leaf [ins::clock_driver [$inst findITerm CLK]]
+  if {$leaf eq ""} {
+    continue
+  }
+  set parent [ins::clock_driver [$leaf findITerm A]]
+  foreach buffer [list $leaf $parent] {
+    if {$buffer eq "" || $buffer in $tried} {
+      continue
+    }
+    lappend tried $buffer
+    set old [$buffer getMaster]
+    set faster [ins::faster $old]
+    if {$faster eq ""} {
+      continue
+    }
+    set before [ins::hold_shortfalls $margin $lane_margin $lane_outputs]
+    if {![dict exists $before $name]} {
+      break
+    }
+    lassign [ins::shortfall_summary $before] count worst total
+    $buffer swapMaster $faster
+    read_spef -corner $corner $spef
+    set after [ins::hold_shortfalls $margin $lane_margin $lane_outputs]
+    lassign [ins::shortfall_summary $after] new_count new_worst new_total
+    # endpoints that met their check before and fail it now
+    set new_misses 0
+    dict for {miss value} $after {
+      if {[lindex $value 1] < 0 &&
+          (![dict exists $before $miss] || [lindex [dict get $before $miss] 1] >= 0)} {
+        incr new_misses
+      }
+    }
+    set line [format "%s to %s for %s: misses %d to %d (%d newly failing), worst %.1f to %.1f ps,\
+      sum %.1f to %.1f ps" [$buffer getName] [$faster getName] $name $count $new_count \
+      $new_misses $worst $new_worst $total $new_total]
+    if {!$new_misses && $new_worst >= $worst && $new_total > $total + 0.1} {
+      puts "clock buffer $line"
+      incr leaves_swapped
+    } else {
+      $buffer swapMaster $old
+      read_spef -corner $corner $spef
+      puts "clock buffer kept, $line"
     }
   }
 }
-set leaves_swapped 0
-foreach leaf $leaves {
-  set old [$leaf getMaster]
-  set faster [ins::faster $old]
-  if {$faster eq ""} {
-    continue
-  }
-  lassign [ins::hold_misses $margin] count worst
-  $leaf swapMaster $faster
-  read_spef -corner $corner $spef
-  lassign [ins::hold_misses $margin] new_count new_worst
-  if {$new_count < $count && $new_worst >= $worst} {
-    puts [format "clock leaf %s to %s: hold misses %d to %d, worst %.1f to %.1f ps" \
-      [$leaf getName] [$faster getName] $count $new_count $worst $new_worst]
-    incr leaves_swapped
-  } else {
-    $leaf swapMaster $old
-    read_spef -corner $corner $spef
-    puts [format "clock leaf %s kept: with %s, hold misses %d to %d, worst %.1f to %.1f ps" \
-      [$leaf getName] [$faster getName] $count $new_count $worst $new_worst]
-  }
+
+if {$leaves_swapped} {
+  incr swapped [ins::swap_passes "after the clock" $margin $lane_margin $lane_outputs $corner \
+    $spef $setup_floor]
 }
 
 puts "after the ECO at $corner: $swapped cells swapped to a slower threshold voltage"
-puts "clock leaves swapped to a faster threshold voltage: $leaves_swapped"
+puts "clock buffers swapped to a faster threshold voltage: $leaves_swapped"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 ins::hold_classes $margin
