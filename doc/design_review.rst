@@ -10,7 +10,7 @@ to R22 come from the first reading. C1 to C4 come from a second reading of
 the fixed plan, which looked again at resets and configuration changes.
 S1 to S11 come from the sign-off runs of the first routed tops (top-05,
 top-06) and from the bench's lowered hold-backs, S12 to S15 from top-08
-and top-09.
+and top-09, S16 from top-10.
 
 Bench runs are named by their ``+test=`` argument, sign-off checks are
 those of the installed ``signoff`` command, and runs such as top-06 are the
@@ -370,9 +370,8 @@ row says what is missing.
      - Hold is repaired again on the global routes, one session for each
        corner and mode (``flow/top/grt_hold.tcl``), and the last misses on
        the routed layout by a threshold-voltage ECO (``flow/top/eco.tcl``).
-     - Sign-off ``slack`` of top-10, met in both modes at SS, TT and FF.
-       The project's flat timing still misses one shift path from a lane
-       by 3.8 ps at FF (open).
+     - Sign-off ``slack`` of top-10 and top-11, met in both modes at SS,
+       TT and FF. The flat timing's one miss on top-10 is S16.
    * - S15
      - The scan chains ended on top flops without reset, so ``scan_out``
        stayed unknown after reset in the four-state run of the netlist
@@ -384,6 +383,19 @@ row says what is missing.
        other flop; that flop loads ``~test_mode`` on every clock.
      - Four-state reset run of the final netlist (``make checks``), top-09
        and later.
+   * - S16
+     - The ECO times the lanes by their Liberty views, which read the
+       lanes' boundary 4 to 6 ps better than flat timing of their netlists.
+       It kept 10 ps on paths that leave a lane but could only slow data
+       cells, and a shift path from ``u_lane1`` into
+       ``u_apb.u_status_sync.meta[1]`` had none left: -3.8 ps at FF flat
+       (top-10).
+     - minor
+     - A miss with no slower data cell left takes its capture leaf buffer,
+       then the buffer above it, in a faster threshold voltage, judged by
+       shortfall against its own margin (``flow/top/eco.tcl``, 34a3dc1).
+     - Flat timing of top-11 (``scripts/flat_timing.sh``): +1.9 ps on that
+       path; sign-off ``slack`` met.
 
 A later change to the architecture is read the same way and adds its rows
 here.

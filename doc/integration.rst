@@ -10,13 +10,12 @@ west edge from the converter interface, hands symbols to the demapper on a
 north. The ports and registers are specified in the interface document, and
 the clocking, floorplan and budgets in the plan.
 
-Figures named with a run come from that run's layout. top-10 is the present
-routed top, built with lane-07, the lane that signed off with its side pins
-out of the M6 band. Where top-10 has no figure of its own, the figure of an
-earlier top (top-08 or top-06, with the same floorplan and grid, or the old
-grid for top-06) is kept and named. The project's flat timing still fails
-on one shift hold path of top-10 (below), so the design is not signed off
-as a whole.
+Figures named with a run come from that run's layout. top-11 is the present
+routed top (top-10's routes with the final ECO), built with lane-07, the
+lane that signed off with its side pins out of the M6 band. Where top-11 has
+no figure of its own, the figure of an earlier top (top-10, top-08 or
+top-06, with the same floorplan and grid, or the old grid for top-06) is
+kept and named.
 
 Clocks and phase
 ----------------
@@ -143,15 +142,20 @@ On every worst hold path between two domains the clock skew stays within
 the 100 ps limit, the largest being 75.2 ps at SS (clk_car to clk_q) and
 100.0 ps at FF (pclk to clk_q, ``u_apb.lock_word`` to ``lock_shadow``), all
 from the flat timing of top-10. Sign-off meets hold in both modes at SS, TT
-and FF on top-10. Until top-08 the flow had not timed the registers behind
-the clock gates in shift at all, since the kit's gates pass no edge in the
-timer once SE is held at 1; the flow now reads the gates as sign-off does,
-repairs hold again on the global routes, and mends the last misses on the
-routed layout by swapping cells to a slower threshold voltage. The
-project's flat timing, which reads the lanes by their netlists, still finds
-one path at -3.8 ps at FF in shift, from ``u_lane1`` into
-``u_apb.u_status_sync.meta[1]``: the lanes' Liberty views, by which sign-off
-and the ECO time them, read their boundary 4 to 6 ps better than flat.
+and FF on top-11 (+1.9 ps at FF in shift, +3.2 ps at FF in func). Until
+top-08 the flow had not timed the registers behind the clock gates in shift
+at all, since the kit's gates pass no edge in the timer once SE is held at
+1; the flow now reads the gates as sign-off does, repairs hold again on the
+global routes, and mends the last misses on the routed layout by swapping
+cells to a slower threshold voltage, or a capture clock buffer to a faster
+one. The lanes' Liberty views, by which sign-off and the ECO time them, read
+their boundary 4 to 6 ps better than the project's flat timing, which reads
+the lanes by their netlists; the ECO therefore keeps 10 ps on paths that
+leave a lane. The flat timing of top-11 meets hold everywhere; its slimmest
+path is the one that failed in top-10 (-3.8 ps), from ``u_lane1`` into
+``u_apb.u_status_sync.meta[1]``, now +1.9 ps at FF in shift. A chip that
+times the block flat sees the same figures as one that times it by its
+views, within those few ps.
 
 Inside the lane, the ``clk_car`` pin reaches the lane's 829 registers in
 117.0 to 127.2 ps at SS and 65.4 to 75.3 ps at FF (lane-05, lane alone).
@@ -722,12 +726,12 @@ sessions write the insertion and spread of each domain on scan_clk.
 The hand-off copy of the crossing report is ``runs/crossings.txt``. It is
 written by ``scripts/flat_timing.sh`` when ``FLAT_CROSSINGS`` names it, and
 ``make signoff`` refreshes it from the final layout. The copy now committed
-is from top-10 with lane-07: every class is met at SS and FF with no
+is from top-11 with lane-07: every class is met at SS and FF with no
 unchecked endpoint, and clk_s to clk_q, clk_q to clk_s, pclk to clk_s and
 clk_s to pclk have no path, as planned. The smallest setup slack is
 174.7 ps at SS (clk_q into clk_car) and the smallest hold slack 13.7 ps at
 FF (clk_car into clk_s). Sign-off's own crossings check passes 15 of 15 on
-top-10, with the two listings added after top-08. They cover ``scan_out`` in the functional mode, which
+top-10 and top-11, with the two listings added after top-08. They cover ``scan_out`` in the functional mode, which
 may show a flip-flop of any clock, and the raw resets, which reach their
 synchronizers in shift. The report names the netlists, SPEF and SDC it was
 made from, and the hand-off script refuses a report from another top
@@ -779,21 +783,22 @@ What is measured and what is not
      - lane-07
      - 0 of 134 side pins in the band
    * - Top timing, flat, both modes and corners
-     - top-10 with lane-07
-     - setup +174.7 ps at SS (clk_car); functional hold +2.7 ps at FF.
-       Shift hold -3.8 ps at FF on one path from ``u_lane1``, open
+     - top-11 with lane-07
+     - setup +174.7 ps at SS (clk_car); hold +3.2 ps at FF in func and
+       +1.9 ps at FF in shift (top-10: -3.8 ps there)
    * - Top timing, sign-off
-     - top-10
-     - every check met in both modes at SS, TT and FF
+     - top-11
+     - every check met in both modes at SS, TT and FF; hold +18.0 / +12.1 /
+       +3.2 ps (func) and +13.2 / +8.8 / +1.9 ps (shift) at SS / TT / FF
    * - Crossing report
-     - top-10 with lane-07
+     - top-11 with lane-07
      - every class met at SS and FF, none unchecked; sign-off's crossings
        check passes (15 of 15)
    * - Insertion and skew, functional mode
-     - top-10 with lane-07
+     - top-11 with lane-07
      - within limits at SS and FF
    * - Insertion and spread, shift mode
-     - top-10 with lane-07
+     - top-11 with lane-07
      - domains' means within 44.9 ps at SS and 33.9 ps at FF, worst pair
        75.2 ps at SS and 100.0 ps at FF, within the 100 ps limit
    * - Top IR drop
@@ -807,24 +812,17 @@ What is measured and what is not
      - top-10 sign-off
      - no router violation; DRC (84 of 416 windows) and LVS pass
    * - Scan shift through all chains
-     - top-10 and lane-07
+     - top-11 and lane-07
      - 16 chains of 209 to 561 flip-flops at the top, 4 of 207 and 208
        in the lane, no mismatch
    * - Four-state reset
-     - top-10
+     - top-11
      - RTL and final netlist pass
 
-The following item is open on top-10, with its row in the sign-off's
-pending list (``signoff/pending``):
-
-- The project's flat timing reads shift hold -3.8 ps at FF from
-  ``u_lane1/u_loop_filter.lock_count[5]`` into
-  ``u_apb.u_status_sync.meta[1]`` with the lanes read by their netlists.
-  Sign-off and the ECO time the lanes by their Liberty views, which read the
-  lanes' boundary 4 to 6 ps better than flat; the ECO keeps 10 ps on paths
-  that leave a lane, but this one has no slower cell left on the top's side.
-  A chip that times the block by its views sees the path met; one that
-  reads the lanes flat sees the miss.
+No item is open in the sign-off's pending list on top-11. The thin figures
+are the shift hold at FF (+1.9 ps, in sign-off and flat timing alike) and
+the lane's channel inputs (3 to 5 ps, lane-07), whose window follows from
+the interface's budget.
 
 The drop above M9 in the chip and the capture mode of a test lie outside
 the block's analysis.

@@ -17,3 +17,4 @@ lane-07,ins_lane,6_final,0 (+5.0 sign-off SS),0,+2.8 (sign-off FF),0 (global rou
 top-08,ins_top,6_final,0 (+138.3 flat SS),0,+7.3 func FF; -30.5 shift FF (sign-off),0 (global route),2 router violations (1 short),,,32969,grid-01 grid; chains from the lanes' scan ports; six hold sessions (1245 hold buffers); sign-off FAIL (see record)
 top-09,ins_top,6_final,0 (+172.1 sign-off SS),0,-30.7 shift FF; -24.1 func FF (sign-off),0 (global route),0 router; 1897 corner-spacing markers after the ECO,,,,make signoff from a clean clone at 9d3a8e3 (12955 s): lane SIGNOFF PASS; top SIGNOFF FAIL (22 passed); flat timing fail; ECO extraction had dropped the router's patches
 top-10,ins_top,6_final,0 (+174.7 sign-off and flat SS),0,+1.7 sign-off (all corners and modes); flat shift FF -3.8 (one path from u_lane1),0 (global route),0 router,,,34624,hold on the global routes (2895 hold buffers); Vt-swap ECO; chains end on reset flops; pclk branches split; see record
+top-11,ins_top,6_final,0 (+174.7 sign-off and flat SS),0,+1.9 sign-off and flat (shift FF),0 (global route),0 router,,,34624,top-10 layout with the ECO of 34a3dc1 (clock leaf and the buffer above it to SLVT for a miss leaving a lane); make signoff in the working tree: 10 of 10 steps pass, both levels SIGNOFF PASS, flat timing pass

@@ -13,27 +13,22 @@ lane `ins_lane` (instances `u_lane0` to `u_lane3`).
 
 ![Top level routed, run top-10](runs/images/top_route.png)
 
-**Status: not signed off as a whole.** Both levels give SIGNOFF PASS at
-their own sign-off, also under `signoff run --release`: the lane (run
-lane-07, 28 passed) and the top (run top-10, 29 passed with `--record`, 30
-with `--release`; `runs/top-10/release.txt`). The
-project's own flat timing of the top with the lanes' netlists still fails
-on one shift-mode hold path at FF (-3.8 ps, from `u_lane1` into
-`u_apb.u_status_sync.meta[1]`), which sign-off, timing the lanes by their
-Liberty views, reads as met; that row stays in `signoff/pending`. Every
-other project check passes on top-10. The one `make signoff` run from a
-clean checkout so far (top-09, commit 9d3a8e3) ran end to end in 3 h 36
-min and failed at the top; its failures are what top-10 fixed, and top-10
-itself has not yet been rebuilt from a clean checkout. Release 1.0 is
-therefore not declared.
+**Status: both levels and every project check pass on top-11; release 1.0
+waits for the clean rebuild.** `make signoff` in the working tree at commit
+34a3dc1 (run top-11, 3,485 s of checks; `runs/top-11/summary.txt`) passed 10
+of 10 steps: SIGNOFF PASS for the lane (lane-07, 28 passed) and the top
+(top-11, 30 passed), the project's flat timing with the crossing report and
+the insertion and skew reports, layout targets, scan shift of both levels,
+the bump file and the four-state reset runs. `signoff/pending` has no row.
+The one `make signoff` from a clean checkout so far (top-09, commit
+9d3a8e3) failed at the top on faults fixed since; a clean rebuild of
+34a3dc1 is the release's evidence and is recorded when it ends.
 
 The RTL is frozen at commit 836e71b. The lane's figures come from lane-07
-(flow unchanged since) and the top's from top-10: the flow of commit
-5a5b464 through detailed routing and the ECO of dce01ba (its database is
-the same as that of 1fd2b98's ECO, so the final stage was up to date), run
-in the working tree on top of top-09's synthesis, floorplan and placement,
-which the flow found unchanged. The run records in `runs/` hold the tool's
-lines.
+(flow unchanged since) and the top's from top-11: top-10's routed layout
+(the flow of commit 5a5b464 through detailed routing, on top-09's
+synthesis, floorplan and placement) with the ECO of 34a3dc1, in the working
+tree. The run records in `runs/` hold the tool's lines.
 
 ## Targets and measured results
 
@@ -47,12 +42,12 @@ lines.
 | Lane die area (goal) | at most 4,215 um2 | 4,078.8 um2 | lane-07 sign-off |
 | Lane outline and utilization | 1.6:1 at 54% routed | 80.784 x 50.490 um (1.6:1) at 56.0% (56.5% with taps) | lane-07, `scripts/layout_targets.tcl` |
 | M6 reserved in the lane | a third of the horizontal tracks | 263 of 789 tracks, no wire and no side pin in the band | lane-07, `scripts/layout_targets.tcl` |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 passed; 30 with `--release`) | top-10 |
-| Top setup slack, SS, every clock | >= 0 | +174.7 ps (sign-off and flat) | top-10 |
-| Top hold slack, every corner and mode | >= 0 | sign-off +2.7 ps FF, +12.1 TT, +18.0 SS (func) and +1.7 ps FF, +8.4 TT, +13.2 SS (shift); flat: func +2.7 ps at FF, shift -3.8 ps at FF on one path from a lane (open) | top-10 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (30 passed) | top-11 |
+| Top setup slack, SS, every clock | >= 0 | +174.7 ps (sign-off and flat) | top-11 |
+| Top hold slack, every corner and mode | >= 0 | sign-off +3.2 ps FF, +12.1 TT, +18.0 SS (func) and +1.9 ps FF, +8.8 TT, +13.2 SS (shift); flat: func +3.2 ps and shift +1.9 ps at FF (top-10: -3.8 ps) | top-11 |
 | Top power | (estimate) | 58.5 mW | top-10 sign-off |
 | Insertion through the hierarchy, SS | clk_s at most 600 ps, clk_car and clk_q at most 710 ps | clk_s 399.6, clk_car 419.6, clk_q 469.2 ps at most; shift: the domains' means within 44.9 ps | top-10 flat (`scripts/clock_insertion.tcl`) |
-| Crossing slack, every class, both corners | none negative or unconstrained | all classes met at SS and FF, none unchecked (`runs/crossings.txt`) | top-10 flat |
+| Crossing slack, every class, both corners | none negative or unconstrained | all classes met at SS and FF, none unchecked (`runs/crossings.txt`) | top-11 flat |
 | Top IR drop | at most 2.4% | 1.60% VDD, 1.57% VSS | top-10 sign-off |
 | Top routing, DRC and LVS | clean | no router violation, DRC and LVS pass | top-10 sign-off |
 | Channels between lanes | at most 12 um | 10.566 um | top-10, `scripts/layout_targets.tcl` |
@@ -63,9 +58,9 @@ lines.
 | Loop latency, shared estimate | at most 12 clk_car | 11 | model self-test |
 | Coverage | 90% lines and branches | top 99.8% / 98.7%, lane 100% / 100% with its own bench | CI function runs at 1739582 |
 | Mutants | every one caught or argued | top 100%, lane 100% (default draw); seed-2 and seed-3 survivors argued in the plan | CI function runs, plan "Mutants" |
-| Scan shift | every chain | lane 4 chains, top 16 chains (4,819 top flops and 3,316 lane flops), no mismatch | lane-07, top-10, `scripts/scan_shift.sh` |
-| Four-state reset | no control output unknown | RTL and final netlist pass | top-10 |
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS, project checks pass | lane PASS, top FAIL, 8 of 10 steps pass, 12,955 s | top-09 at 9d3a8e3 |
+| Scan shift | every chain | lane 4 chains, top 16 chains (4,819 top flops and 3,316 lane flops), no mismatch | lane-07, top-11, `scripts/scan_shift.sh` |
+| Four-state reset | no control output unknown | RTL and final netlist pass | top-11 |
+| `make signoff` | both levels SIGNOFF PASS, project checks pass | 10 of 10 steps pass in the working tree (top-11 at 34a3dc1); from a clean checkout: lane PASS, top FAIL, 8 of 10 steps, 12,955 s (top-09 at 9d3a8e3) | top-11, top-09 |
 
 Figures that rest on the SRAM (timing at its pins, its power and the drop
 around it) use its typical-only Liberty and are estimates.
@@ -83,37 +78,31 @@ Closed:
   mutants are in CI;
 - the lane: routed, GDS, SIGNOFF PASS (lane-07), also under `--release`
   (`runs/lane-07/release.txt`);
-- the top: routed with GDS and hand-off views, SIGNOFF PASS at its own
-  sign-off (top-10). The flow reads the kit's clock gates as sign-off does,
-  sets its don't-use list in every session of its own, repairs hold after
-  the tree and again on the global routes in a session for each corner and
-  mode, and mends the last misses on the routed layout by a scripted ECO
-  (`make top-eco`: threshold-voltage swaps that move no route). Chains end
-  on flops with a reset; the pclk tree has no register on a branch net;
+- the top: routed with GDS and hand-off views, SIGNOFF PASS (top-11; top-10
+  also under `--release`, `runs/top-10/release.txt`). The flow reads the
+  kit's clock gates as sign-off does, sets its don't-use list in every
+  session of its own, repairs hold after the tree and again on the global
+  routes in a session for each corner and mode, and mends the last misses
+  on the routed layout by a scripted ECO (`make top-eco`: threshold-voltage
+  swaps that move no route, data cells to a slower Vt and, where none is
+  left, a capture clock buffer to a faster one, with 10 ps kept on paths
+  that leave a lane). Chains end on flops with a reset; the pclk tree has no
+  register on a branch net;
 - the project's own checks, each seen failing on a bad input in its test
   script: flat timing of both levels together in both modes with the
   crossing report and insertion and skew (`scripts/flat_timing.sh`), the
   layout targets (`scripts/layout_targets.tcl`), scan shift of both levels,
   the four-state reset run, the own IR estimate (`scripts/ir_estimate.tcl`);
-  on top-10 all pass but the flat timing's one shift hold path;
+  all pass on top-11;
 - CI: a clean clone at dce01ba ran `bash .ci/run` with an empty HOME, 7 of
   7 steps passing in 1,162 s (the flow step 1,160 s, beside the others).
 
-Open (rows in `signoff/pending`):
-- flat timing: shift hold -3.8 ps at FF from `u_lane1` into
-  `u_apb.u_status_sync.meta[1]` with the lanes read flat (top-10). The
-  lanes' Liberty views read their boundary 4 to 6 ps better than flat, and
-  the ECO, which times the lanes by those views, keeps 10 ps on such paths
-  but had no slower cell left on this one (its top side is one AND2 already
-  at RVT). A hold buffer there needs the detailed router;
-- `make signoff` from a clean checkout has run once (top-09 at 9d3a8e3) and
-  failed at the top on the faults that top-10 fixed; top-10's flow has not
-  yet been run that way. Release 1.0 is not declared: `signoff run
-  --release` passes at both levels, but the project's flat timing still
-  fails and the release's figures are to come from one clean `make
-  signoff`;
+Open:
+- `make signoff` from a clean checkout of 34a3dc1 has not yet ended; until
+  it has, release 1.0 is not declared;
 - the lane's channel inputs keep only 3 to 5 ps of margin, since their
-  window follows from the interface's budget (lane-07);
+  window follows from the interface's budget (lane-07); the top's shift
+  hold at FF keeps +1.9 ps (top-11);
 - a lane reads locked on an enabled lane whose channel carries no carrier,
   because lock counts quiet detector outputs only (plan, "Signal
   processing"); lock tells a settled timing loop from a slipping one, not a
