@@ -12,7 +12,10 @@ the clocking, floorplan and budgets in the plan.
 
 Figures named with a run come from that run's layout. top-11 is the present
 routed top (top-10's routes with the final ECO), built with lane-07, the
-lane that signed off with its side pins out of the M6 band. Where top-11 has
+lane that signed off with its side pins out of the M6 band. Release 1.0's
+run release-1, ``make signoff`` from a clean checkout of commit 34a3dc1,
+rebuilt both layouts identically and signed them off, so their figures are
+the release's. Where top-11 has
 no figure of its own, the figure of an earlier top (top-10, top-08 or
 top-06, with the same floorplan and grid, or the old grid for top-06) is
 kept and named.

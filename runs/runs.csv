@@ -18,3 +18,4 @@ top-08,ins_top,6_final,0 (+138.3 flat SS),0,+7.3 func FF; -30.5 shift FF (sign-o
 top-09,ins_top,6_final,0 (+172.1 sign-off SS),0,-30.7 shift FF; -24.1 func FF (sign-off),0 (global route),0 router; 1897 corner-spacing markers after the ECO,,,,make signoff from a clean clone at 9d3a8e3 (12955 s): lane SIGNOFF PASS; top SIGNOFF FAIL (22 passed); flat timing fail; ECO extraction had dropped the router's patches
 top-10,ins_top,6_final,0 (+174.7 sign-off and flat SS),0,+1.7 sign-off (all corners and modes); flat shift FF -3.8 (one path from u_lane1),0 (global route),0 router,,,34624,hold on the global routes (2895 hold buffers); Vt-swap ECO; chains end on reset flops; pclk branches split; see record
 top-11,ins_top,6_final,0 (+174.7 sign-off and flat SS),0,+1.9 sign-off and flat (shift FF),0 (global route),0 router,,,34624,top-10 layout with the ECO of 34a3dc1 (clock leaf and the buffer above it to SLVT for a miss leaving a lane); make signoff in the working tree: 10 of 10 steps pass, both levels SIGNOFF PASS, flat timing pass
+release-1,ins_top+ins_lane,6_final,0 (+174.7 sign-off and flat SS),0,+1.9 sign-off and flat (shift FF),0 (global route),0 router,,,34624,make signoff from a clean clone of 34a3dc1: exit 0 in 11803 s; 10 of 10 steps; ins_lane SIGNOFF PASS (27) and ins_top SIGNOFF PASS (29; lock not applicable in the clone); layouts identical to lane-07 and top-11
