@@ -92,8 +92,9 @@ Closed:
   layout targets (`scripts/layout_targets.tcl`), scan shift of both levels,
   the four-state reset run, the own IR estimate (`scripts/ir_estimate.tcl`);
   all pass on top-11;
-- CI: a clean clone at dce01ba ran `bash .ci/run` with an empty HOME, 7 of
-  7 steps passing in 1,162 s (the flow step 1,160 s, beside the others).
+- CI: a clean clone at 88881a8 (the flow of 34a3dc1) ran `bash .ci/run`
+  with an empty HOME, 7 of 7 steps passing in 830 s (the flow step 829 s,
+  beside the others).
 
 Open (none is a failed check; each is listed as a weakness):
 - the lane's channel inputs keep only 3 to 5 ps of margin, since their
@@ -122,8 +123,9 @@ commits add records and documents only.
   channel, the lane's shift SDC holding `scan_en` constant, and the repeated
   code named below. Figures that rest on the SRAM's typical-only view are
   estimates.
-- Rebuild: clone the repository, run `bash .ci/run` (the test command),
-  then `make signoff` and `make handoff`. The flow is deterministic at 8
+- Rebuild: clone the repository, run `bash .ci/run` (the test command;
+  7 of 7 steps in 830 s from a clean clone with an empty HOME), then `make
+  signoff` and `make handoff`. The flow is deterministic at 8
   threads: release-1 gave the same layouts as the working-tree runs.
 
 ## Tools
