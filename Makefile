@@ -41,15 +41,15 @@ include flow/top/sources.mk
 # inputs of each stage, beside the previous stage's database
 LANE_SET  := flow/lane/config.mk flow/lane/sources.mk flow/lib/settings.mk $(wildcard constraints/ins_lane_*.sdc)
 TOP_SET   := flow/top/config.mk flow/top/sources.mk flow/lib/settings.mk $(wildcard constraints/ins_top_*.sdc)
-LANE_FLOORPLAN_TCL := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lane/floorplan.tcl \
+LANE_FLOORPLAN_TCL := flow/lib/floorplan.tcl flow/lib/grid.tcl flow/lib/scan.tcl flow/lane/floorplan.tcl \
 	flow/lane/pins.tcl flow/lane/pdn.tcl flow/lane/scan.tcl flow/lane/setup.tcl
 LANE_PLACE_TCL := flow/lib/scan.tcl flow/lib/supplies.tcl flow/lane/scan.tcl flow/lane/setup.tcl
 # The clock tree and later stages read backend.mk, which includes config.mk.
 LANE_BACK := $(LANE_SET) flow/lane/backend.mk flow/lane/setup.tcl flow/lib/supplies.tcl
-TOP_TCL   := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/supplies.tcl \
+TOP_TCL   := flow/lib/floorplan.tcl flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/supplies.tcl \
 	$(addprefix flow/top/,floorplan.tcl pins.tcl pdn.tcl scan.tcl setup.tcl)
 TOP_BACK  := $(TOP_SET) flow/top/backend.mk $(TOP_TCL) \
-	$(addprefix flow/top/,pre_clock.tcl clock.tcl balance.tcl route.tcl grt.tcl)
+	$(addprefix flow/top/,pre_clock.tcl clock.tcl balance.tcl chains.tcl route.tcl grt.tcl)
 LANE_OUT  := $(call results,lane)
 TOP_OUT   := $(call results,top)
 
@@ -114,7 +114,11 @@ top-place: top-floorplan
 TOP_TYP_LIBS = \$$(TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(BUILD)/lane/views/ins_lane_typ.lib
 HOLD_SDC_func  = constraints/ins_top_flow.sdc constraints/ins_top_func.sdc
 HOLD_SDC_shift = constraints/ins_top_shift.sdc
-hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+# Hold margins by class: the ECO's 4 ps and the hold lost at the 95th percentile between the
+# session's estimate and the routed layout (top-11, scripts/hold_buffers.sh)
+TREE_HOLD_MARGINS = {scan input} 7 {register data} 9 {SRAM pin} 14 {lane pin} 5 {output port} 5
+GRT_HOLD_MARGINS  = {scan input} 7 {register data} 9 {SRAM pin} 12 {lane pin} 6 {output port} 10
+hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(TREE_HOLD_MARGINS)" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
 # Six sessions of one kind, fast, typical and slow in the functional and the shift mode, each
 # on the database of the one before: $(call six_sessions,session,source,stem,target)
@@ -135,7 +139,7 @@ top-cts: top-place
 # the tree; the first reads the copy that grt.tcl writes, the last writes 5_1_grt.odb again.
 GRT_HOLD_IN = flow/top/grt_hold.tcl flow/top/route.tcl flow/lib/hold_classes.tcl \
 	flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/supplies.tcl
-grt_hold_session = $(call stage,top,grt_hold_$(1)_$(2),$(TOP_OUT)/$(3) $(GRT_HOLD_IN) $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) GRT_HOLD_MARGIN=10 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+grt_hold_session = $(call stage,top,grt_hold_$(1)_$(2),$(TOP_OUT)/$(3) $(GRT_HOLD_IN) $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(GRT_HOLD_MARGINS)" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
 top-grt: top-cts
 	$(call stage,top,grt,$(TOP_OUT)/4_cts.odb $(TOP_BACK),do-5_1_grt,backend.mk)
@@ -153,7 +157,7 @@ top-route: top-grt
 # $(call eco_session,corner,mode,source,target)
 ECO_SDC_func  = constraints/ins_top_func.sdc constraints/signoff/ins_top_func_scan.sdc
 ECO_SDC_shift = constraints/ins_top_shift.sdc
-eco_session = $(call stage,top,eco_$(1)_$(2),$(TOP_OUT)/$(3) $(TOP_OUT)/5_4_eco.spef flow/top/eco.tcl flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/hold_classes.tcl $(ECO_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(1) ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_$(2)))" ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_SPEF=5_4_eco.spef ECO_HOLD_MARGIN=2 ECO_LANE_MARGIN=8 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+eco_session = $(call stage,top,eco_$(1)_$(2),$(TOP_OUT)/$(3) $(TOP_OUT)/5_4_eco.spef flow/top/eco.tcl flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/hold_classes.tcl $(ECO_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(1) ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_$(2)))" ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_SPEF=5_4_eco.spef ECO_HOLD_MARGIN=4 ECO_LANE_MARGIN=6 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
 top-eco: top-route
 	$(call stage,top,eco_extract,$(TOP_OUT)/5_3_fillcell.odb flow/top/eco_extract.tcl,run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=5_4_eco.spef,backend.mk)

@@ -14,8 +14,9 @@ and top-09, S16 from top-10.
 
 Bench runs are named by their ``+test=`` argument, sign-off checks are
 those of the installed ``signoff`` command, and runs such as top-06 are the
-records in ``runs/``. A row marked open is not yet covered in full, and the
-row says what is missing.
+records in ``runs/``. The bench runs pass in the sign-off ``bench`` check of
+top-11 and of release-1, the clean build of release 1.0. A row marked open
+is not yet covered in full, and the row says what is missing.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,9 @@ row says what is missing.
        clock path. Budget of 150 ps front end, 250 ps top trees and 200 ps
        in the lane, with the clk_s domain balanced to 550 to 600 ps.
      - Insertion and skew script, through the hierarchy at SS and FF
-       (run top-06). Sign-off ``clocks`` and ``slack`` at SS and FF.
+       (top-11: at most 399.6 ps for clk_s, 419.6 ps for clk_car and
+       469.2 ps for clk_q at SS). Sign-off ``clocks`` and ``slack`` at SS
+       and FF (top-11, release-1).
    * - R2
      - 225 symbols of skew are 112.5 entries. For an odd skew an entry of
        the earliest member pairs with symbols of two entries of the latest,
@@ -75,7 +78,8 @@ row says what is missing.
      - serious
      - Goal ``bench_symbols_per_q_cycle`` of at least 4.0, counted over 256
        clk_q cycles after a pre-fill. The workload fails on any lost symbol.
-     - ``+test=workload``. Sign-off ``goals``.
+     - ``+test=workload``. Sign-off ``goals`` (4.0 symbols per clk_q cycle
+       in lane-07, top-11 and release-1).
    * - R6
      - Write pointer 70, read pointer 60. ``rst_q_n`` alone clears the read
        side and 60 delivered entries go out again. ``rst_car_n`` alone gives
@@ -105,7 +109,8 @@ row says what is missing.
      - ``rst_div_n`` is synchronous to clk_s and timed as an input, released
        by the chip's clock controller on one edge for every block and the
        demapper. The counter drives only gate enables.
-     - ``+test=reset_div``. Sign-off ``crossings`` and ``slack``.
+     - ``+test=reset_div``. Sign-off ``crossings`` and ``slack`` (top-11,
+       release-1).
    * - R9
      - M6 runs east to west, but the top used M6 beside the lanes at the
        band heights, so the lanes' reserved bands could not be reached by
@@ -114,8 +119,11 @@ row says what is missing.
      - Four full-width M6 blockages across the top, over the SRAMs too,
        with no top M6 in them. The integration notes give their
        coordinates.
-     - M6 reservation and channel script, CI floorplan check. Open at the
-       top: run top-06 finds one signal wire in a corridor.
+     - Layout targets script on the routed layouts: the lane's band holds
+       263 of 789 M6 tracks with no wire, via or pin in it (lane-07), and the
+       top's four corridors hold no M6 shape or pin (release-1, as in
+       top-10 and top-11). CI floorplan check. Run top-06 had left one
+       signal wire in a corridor (S2).
    * - R10
      - 21,000 cells at 0.11 um\ :sup:`2` and 54% give 82.7 x 51.7 um, not
        the 86.4 x 54.0 um planned, and 0.11 um\ :sup:`2` is too small for
@@ -126,7 +134,8 @@ row says what is missing.
        RTL freeze.
      - Lane outline and utilization in the floorplan check, the first
        placement's run record (lane-02), and the layout targets script on
-       the routed lane (lane-05).
+       the routed lane (lane-07: 80.784 x 50.490 um at 1.6:1, 55.98%
+       utilization).
    * - R11
      - The stream is timed on clk_q, but nothing tells the demapper which
        clk_s edge starts a clk_q cycle.
@@ -135,7 +144,7 @@ row says what is missing.
        every block and the demapper, and the stream budget counts from the
        mean clk_q arrival.
      - Integration notes, section "Clocks and phase". Sign-off ``sdc`` and
-       ``slack``.
+       ``slack`` (top-11, release-1).
    * - R12
      - The SRAM's pins are on its west long edge, so R90 would point them
        north, away from the logic.
@@ -163,7 +172,8 @@ row says what is missing.
      - minor
      - No exception. The path is timed at one clk_s period, and the load
        enable is decoded from the counter.
-     - Sign-off ``slack`` and ``exceptions``. ``+test=reset_s``.
+     - Sign-off ``slack`` and ``exceptions`` (top-11, release-1).
+       ``+test=reset_s``.
    * - R16
      - A lane joining or leaving a group steps its rate.
      - minor
@@ -182,7 +192,8 @@ row says what is missing.
      - minor
      - All resets are asserted across the change.
      - Scan shift script on both levels' final netlists, entering and
-       leaving shift under reset (runs lane-05 and top-06).
+       leaving shift under reset (lane-07 with 4 chains, top-11, and
+       release-1 with 16 chains at the top).
        ``+test=reset_all``, which enters and leaves test mode under reset
        and runs traffic on scan_clk.
    * - R19
@@ -191,30 +202,38 @@ row says what is missing.
        buffers.
      - minor
      - The whole clk_s domain is balanced into the 550 to 600 ps window.
-     - Insertion and skew script at SS and FF (run top-06). The trees came
-       out shorter than the window and are balanced to one another.
+     - Insertion and skew script at SS and FF (top-11). The trees came out
+       shorter than the window (339.2 to 469.2 ps at SS against 550 to
+       600 ps) and are balanced to one another.
    * - R20
      - Under the M6 band the horizontal routing capacity is about a quarter
        lower.
      - minor
      - Multipliers and the mu fan-out placed mainly in the lane's north and
        south thirds.
-     - Open: no run record holds a congestion map. The routed lane has no
-       global route overflow and a free M6 band (runs lane-04 and lane-05).
+     - Congestion maps at global route, ``runs/images/lane_congestion.png``
+       (lane-07) and ``runs/images/top_congestion.png`` (top-11), with their
+       excerpts ``runs/lane-07/congestion.txt`` and
+       ``runs/top-11/congestion.txt``. In the lane's band rows M2 is 73.3%
+       used and M4 33.5%, against 63.0 to 66.0% and 32.3 to 38.6% north and
+       south of the band (withheld tracks counted as used), and no gcell is
+       over capacity.
    * - R21
      - The IR split gave the lane more drop than its short straps need and
        the top less than its path from the bumps needs.
      - minor
-     - 0.75% in the lane and 2.25% in the top.
-     - Sign-off ``ir`` at each level. The lane passes (lane-05). Open at the
-       top, which fails (run top-06).
+     - 0.75% in the lane and 2.25% in the top, later 0.6% and 2.4%, the
+       split that the limits carry.
+     - Sign-off ``ir`` at each level. The lane passes in lane-07 and
+       release-1, the top in top-11 and release-1 (1.60% VDD and 1.57% VSS
+       against 2.4%). Run top-06 had failed at 7.58% (S1).
    * - R22
      - The statement of work counts placed cells, and repair adds 8 to 24%
        after synthesis, so sizing from synthesis undershoots.
      - minor
      - ``TAPS`` is set from the first placement's count.
-     - The first placements' run records (lane-02, and top-01 with top-02)
-       and the plan's sizing table.
+     - The first placements' run records (lane-02, and top-01 with top-02),
+       top-03, which set ``TAPS`` to 8, and the plan's sizing table.
    * - C1
      - With a toggle-based commit, ``presetn`` alone returns the pclk
        toggle to 0, which the clk_car side takes as a commit of cleared
@@ -260,23 +279,25 @@ row says what is missing.
      - M8 and M9 at 5.4 um, feed points on every strap of a pad's rail
        under the pad, and a macro grid of M5 to M7 over each SRAM (run
        grid-01). The bump pattern is unchanged.
-     - Sign-off ``ir``: 1.56% VDD and 1.55% VSS (top-08), and the own
-       estimate of grid-01. Sign-off ``drc`` on the redrawn GDS (top-08).
+     - Sign-off ``ir``: 1.56% VDD and 1.55% VSS (top-08), 1.60% and 1.57%
+       (top-11, release-1), and the own estimate of grid-01. Sign-off
+       ``drc`` on the redrawn GDS (top-08, top-11, release-1).
    * - S2
      - A lane east pin inside the band's rows let the top route one wire on
        M6 inside a corridor.
      - serious
      - The lane's side pins lie below and above the band.
-     - Layout targets of lane-07 (no side pin in the band) and of top-10
-       (all four corridors free; top-08 had left one wire in u_lane1's
-       corridor at a router short, not at a lane pin).
+     - Layout targets of lane-07 (no side pin in the band) and of top-10,
+       top-11 and release-1 (all four corridors free; top-08 had left one
+       wire in u_lane1's corridor at a router short, not at a lane pin).
    * - S3
      - Top chains that ended on the lanes' ``scan_in`` pins changed those
        pins' drivers, so equivalence and the RTL comparison failed there.
      - serious
      - Each chain runs from its ``scan_in`` port through the lane's chain
        and then the top's flops.
-     - Sign-off ``equiv`` and ``rtl``, scan shift run (top-08).
+     - Sign-off ``equiv`` and ``rtl``, scan shift run (top-08, top-11,
+       release-1).
    * - S4
      - The stitching moved a ``scan_out`` port off its output buffer, and
        the written netlist then tied the buffer to the chain's end.
@@ -291,7 +312,7 @@ row says what is missing.
      - Port buffers created in pin-to-load order, and a buffer beside the
        loads.
      - Sign-off ``electrical`` (top-08): no ``test_mode`` pin over the
-       limit.
+       limit. It passes in top-11 and release-1.
    * - S6
      - In shift mode scan_clk reached the pclk registers 150 ps before the
        others, so shift hold failed by 164 ps between the two roots.
@@ -299,8 +320,9 @@ row says what is missing.
      - The pclk tree is balanced below its root mux against the clk_s tree
        below its own.
      - Shift insertion report of ``scripts/flat_timing.sh``: the domains'
-       means within 35 ps (top-08) and 45 ps (top-10). Sign-off ``slack`` in
-       shift met at SS, TT and FF on top-10 (S12, S14).
+       means within 35 ps (top-08), 45 ps (top-10) and 44.9 ps at SS
+       (top-11). Sign-off ``slack`` in shift met at SS, TT and FF on top-10,
+       top-11 and release-1 (S12, S14).
    * - S7
      - Hold was repaired at the fast corner in the functional mode only, so
        the typical corner and shift were never repaired, and the 20 ps
@@ -308,15 +330,16 @@ row says what is missing.
      - serious
      - One hold session for each corner and mode, 10 ps on scan inputs and
        40 ps on SRAM pins, and the scan inputs again after global routing.
-     - Sign-off ``slack`` at SS, TT and FF in both modes, met on top-10
-       (2,895 hold buffers with the sessions on the global routes, S14).
+     - Sign-off ``slack`` at SS, TT and FF in both modes, met on top-10,
+       top-11 and release-1 (2,895 hold buffers with the sessions on the
+       global routes, S14).
    * - S8
      - A false path on ``scan_in`` left the shift paths it fed unbounded in
        the functional mode, and ``scan_en`` was a constant in both modes.
      - minor
      - ``scan_in`` is timed as a lane input, ``scan_out`` bounded, and
        ``scan_en`` timed against scan_clk in shift.
-     - Sign-off ``constrained`` and ``sdc`` (top-08).
+     - Sign-off ``constrained`` and ``sdc`` (top-08, top-11, release-1).
    * - S9
      - After an odd lowering of a hold-back in traffic, the queue write side
        paired a symbol with an older one, so one symbol went out twice, and
@@ -333,8 +356,8 @@ row says what is missing.
      - minor
      - None in the lane: the window follows from the interface's budget.
        The top's hold sessions keep 20 ps at the lane pins.
-     - Lane sign-off (lane-07), flat timing of the top (top-08). Open as a
-       weakness.
+     - Lane sign-off (lane-07, release-1), flat timing of the top
+       (top-11). Open as a weakness.
    * - S11
      - A lane reads locked on an empty channel, because lock counts quiet
        detector outputs only.
@@ -370,8 +393,8 @@ row says what is missing.
      - Hold is repaired again on the global routes, one session for each
        corner and mode (``flow/top/grt_hold.tcl``), and the last misses on
        the routed layout by a threshold-voltage ECO (``flow/top/eco.tcl``).
-     - Sign-off ``slack`` of top-10 and top-11, met in both modes at SS,
-       TT and FF. The flat timing's one miss on top-10 is S16.
+     - Sign-off ``slack`` of top-10, top-11 and release-1, met in both
+       modes at SS, TT and FF. The flat timing's one miss on top-10 is S16.
    * - S15
      - The scan chains ended on top flops without reset, so ``scan_out``
        stayed unknown after reset in the four-state run of the netlist
@@ -394,8 +417,8 @@ row says what is missing.
      - A miss with no slower data cell left takes its capture leaf buffer,
        then the buffer above it, in a faster threshold voltage, judged by
        shortfall against its own margin (``flow/top/eco.tcl``, 34a3dc1).
-     - Flat timing of top-11 (``scripts/flat_timing.sh``): +1.9 ps on that
-       path; sign-off ``slack`` met.
+     - Flat timing of top-11 and release-1 (``scripts/flat_timing.sh``):
+       +1.9 ps on that path; sign-off ``slack`` met.
 
 A later change to the architecture is read the same way and adds its rows
 here.

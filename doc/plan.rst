@@ -300,6 +300,88 @@ reports that class if one appears. The sign-off figures for insertion and skew
 count the registers of one level only, so the script measures them on the
 routed layout through the hierarchy, at the slow and fast corners.
 
+Hold repair at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 carried 2,895 hold buffers at the top. The hold buffer script
+(``scripts/hold_buffers.sh``) counts them by the endpoint they protect, the
+repair session that placed them and the slack that endpoint had before the
+repair. On top-11 it gives 1,573 at the SRAM pins, 444 on shift links and
+872 on register data, almost all placed at FF. Two causes account for most
+of them, and we removed both at the cause.
+
+The SRAM clock pins were tapped at the level of their nearest leaf buffer.
+The SRAMs hold their inputs 50 ps after the clock, so 1,352 of those buffers
+mended endpoints that missed hold before any margin was applied. The inputs
+had 486 ps of setup slack at SS, so each SRAM clock pin is now tapped from the
+lowest net of its tree that is at least 120 ps (at the slow corner) ahead of
+the nearest leaf buffer. The read data leave the SRAM 196 ps after the clock
+at FF, which keeps their own hold.
+
+The chains were stitched after global placement by stripe, before the tree
+existed. 1,874 of the 4,819 shift links then joined flops on different leaf
+buffers of one root, with up to 78 ps of skew between them, and 394 of those
+links took 526 buffers. No link inside one leaf took any buffer (its skew is
+within 2.6 ps). After the tree is built, each chain keeps its flops, its
+first flop and its last flop (a flop with reset, for the four-state run),
+and the rest are ordered leaf by leaf, each leaf and each flop in it the
+nearest to the one before. That leaves 408 links between leaves.
+
+The functional mode also times SI. The kit's scan flop has a next state of
+``!D`` whenever SE is 0, whatever SI holds, so with ``scan_en`` held at 0 an
+SI hold check guards no behaviour. The library still carries an SI hold arc
+with no condition beside the arcs conditioned on SE, so sign-off times these
+checks in the functional mode. Once the chains follow the tree they need
+almost no buffers, so we time them as before and add no exception.
+
+The repair margins were single values (10 ps on SI, 20 ps elsewhere and
+40 ps at the SRAM pins after the tree, 10 ps after global routing). Each
+class now gets the ECO's margin of 4 ps plus the hold it lost at the 95th
+percentile between the session's estimate and the routed, extracted layout
+of top-11 at FF, in the script's measurement (endpoints with less than 60 ps
+estimated, the worst of func and shift):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - Class
+     - Lost, tree to routed
+     - Lost, global route to routed
+     - Margin after the tree
+     - Margin after global routing
+   * - Scan input
+     - 2.9 ps
+     - 2.8 ps
+     - 7 ps
+     - 7 ps
+   * - Register data
+     - 4.6 ps
+     - 4.8 ps
+     - 9 ps
+     - 9 ps
+   * - SRAM pin
+     - 9.5 ps
+     - 7.2 ps
+     - 14 ps
+     - 12 ps
+   * - Lane pin
+     - 0.4 ps
+     - 1.5 ps
+     - 5 ps
+     - 6 ps
+   * - Output port
+     - 0.2 ps
+     - 5.3 ps
+     - 5 ps
+     - 10 ps
+
+The few endpoints that lose more than that (at most 56 ps, on the shift
+paths into ``u_apb.lock_shadow`` behind a long clk_q branch) are left to the
+repair after global routing and to the ECO. The ECO's margin rose from 2 ps
+to 4 ps so that the routed layout keeps at least release 1.0's worst hold at
+FF (+3.2 ps func, +1.9 ps shift). Paths that leave a lane keep 10 ps.
+
 Lane input path
 ~~~~~~~~~~~~~~~
 

@@ -5,7 +5,9 @@ set -u
 cd "$(dirname "$0")/.."
 flow=${HANDOFF_FLOW:-build/flow}
 out=${HANDOFF_OUT:-build/handoff}
-crossings=${HANDOFF_CROSSINGS:-runs/crossings.txt}
+
+# The crossing report is the one that make signoff wrote into its build folder.
+crossings=${HANDOFF_CROSSINGS:-${SIGNOFF_RUN_OUT:-build/signoff_run}/sta/crossings.txt}
 rm -rf "$out"
 mkdir -p "$out"
 status=0
@@ -105,7 +107,7 @@ top_netlist=$flow/top/results/6_final.v
 if [ -f "$top_netlist" ] && [ -f "$crossings" ]; then
   digest=$(sha256sum "$top_netlist" | cut -c1-16)
   if ! grep -q "6_final.v $digest" "$crossings"; then
-    fail "$crossings is not from $top_netlist (sha256 $digest): run scripts/flat_timing.sh top with FLAT_CROSSINGS=$crossings"
+    fail "$crossings is not from $top_netlist (sha256 $digest): run make signoff on this layout"
   fi
 fi
 verdict=$(grep -m1 "^CROSSINGS " "$crossings" 2>/dev/null | cut -d' ' -f2-)

@@ -29,9 +29,9 @@ step bumps bumps
 step ins_lane signoff_level ins_lane
 step ins_top signoff_level ins_top
 
-# flat timing of both modes at SS and FF, with the crossing report and the insertion and skew
-# of the func sessions; the crossing report is the hand-off copy in runs/
-step flat_timing env FLAT_OUT="$out/sta" FLAT_CROSSINGS=runs/crossings.txt scripts/flat_timing.sh top
+# flat timing of both modes at SS and FF, with the crossing report ($out/sta/crossings.txt) and
+# the insertion and skew of the func sessions
+step flat_timing env FLAT_OUT="$out/sta" scripts/flat_timing.sh top
 step layout_lane env LAYOUT_LEVEL=lane openroad -exit -no_init -threads 1 scripts/layout_targets.tcl
 step layout_top env LAYOUT_LEVEL=top openroad -exit -no_init -threads 1 scripts/layout_targets.tcl
 step scan_lane scripts/scan_shift.sh lane $lane/6_final.odb

@@ -2,15 +2,7 @@
 source $::env(FLOW_LIB)/scan.tcl
 
 set block [ord::get_db_block]
-set placed 0
-foreach inst [$block getInsts] {
-  if {[ins::is_scan $inst] || [string match DFFHQN* [[$inst getMaster] getName]]} {
-    set placed [expr {[$inst getPlacementStatus] ni {NONE UNPLACED}}]
-    break
-  }
-}
-
-if {!$placed} {
+if {![ins::flops_placed $block]} {
   ins::scan_swap $block scan_en
 } else {
   set inputs {}

@@ -64,3 +64,59 @@ proc ins::count_hold {counts_name class pin margin_ps} {
   }
   dict set counts $class [list $negative $marginal [expr {min($worst, $slack)}]]
 }
+
+# Hold endpoints of one class: scan input, register data, SRAM pin, lane pin or output port
+proc ins::hold_pins {class} {
+  if {$class eq "output port"} {
+    return [all_outputs]
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set kind [expr {[$master getName] eq "ins_lane" ? "lane pin" : "SRAM pin"}]
+    } elseif {[$master isSequential]} {
+      set kind register
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+          [[$iterm getMTerm] getSigType] eq "CLOCK" || $name in {CLK clk_car wclk rclk}} {
+        continue
+      }
+      if {$kind eq "register"} {
+        set pin_class [expr {$name eq "SI" ? "scan input" : "register data"}]
+      } else {
+        set pin_class $kind
+      }
+      if {$pin_class eq $class} {
+        lappend pins [sta::find_pin "[$inst getName]/$name"]
+      }
+    }
+  }
+  return $pins
+}
+
+# Hold repair with a margin for each class (a dict), smallest margin first: each round repairs
+# every class still open to its margin, then leaves out the classes that stop there. The
+# exceptions are taken back at the end, so that the reports that follow see every endpoint.
+proc ins::repair_hold_by_class {margins} {
+  set left_out {}
+  foreach margin [lsort -real -unique [dict values $margins]] {
+    repair_timing -hold -hold_margin $margin -verbose
+    dict for {class class_margin} $margins {
+      if {$class_margin == $margin} {
+        set pins [ins::hold_pins $class]
+        if {[llength $pins]} {
+          set_false_path -hold -to $pins
+          lappend left_out $pins
+        }
+      }
+    }
+  }
+  foreach pins $left_out {
+    unset_path_exceptions -hold -to $pins
+  }
+}

@@ -30,6 +30,16 @@ proc ins::is_scan {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
 
+# The scan scripts swap the flops before placement and stitch the chains after it.
+proc ins::flops_placed {block} {
+  foreach inst [$block getInsts] {
+    if {[ins::is_scan $inst] || [string match DFFHQN* [[$inst getMaster] getName]]} {
+      return [expr {[$inst getPlacementStatus] ni {NONE UNPLACED}}]
+    }
+  }
+  return 0
+}
+
 # DFFHQNxN becomes SDFHxN of the same Vt, with SE on scan_en and SI open until stitching.
 # OpenROAD's own scan_replace crashes on ASAP7 and swapMaster refuses a master with more pins,
 # so each flop is made again under its own name.

@@ -11,11 +11,9 @@ export CTS_CLUSTER_DIAMETER = 25
 
 # repair
 # Slew is repaired to 80% of the limit, since the APB nets came out of routing up to 16% over
-# it at SS (run top-05), and hold to 20 ps, since the SRAM read enables lost 15 ps of their
-# 10 ps margin in routing.
+# it at SS (run top-05). Hold margins are set for each class by the Makefile.
 export SLEW_MARGIN       = 20
 export CAP_MARGIN        = 20
-export HOLD_SLACK_MARGIN = 20
 
 # routing
 # The stock repair after global routing would repair hold with both corners loaded, so the

@@ -94,6 +94,21 @@ proc add_buffer {name master_name input_net x y} {
   return $net
 }
 
+# A buffer at x y that takes over every load of a net but those in keep
+proc buffer_loads {name master_name net keep x y} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni $keep} {
+      lappend loads $iterm
+    }
+  }
+  set output [add_buffer $name $master_name $net $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
 
 proc gates {} {
   set found {}
@@ -214,37 +229,53 @@ proc split_branch {net} {
   }
 }
 
+proc split_branches {root} {
+  set pending [list $root]
+  set split 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set below {}
+    set drives_leaves 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        set drives_leaves 1
+      } else {
+        lappend below [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$drives_leaves} {
+      split_branch $net
+      incr split
+    } else {
+      lappend pending {*}$below
+    }
+  }
+  if {!$split} {
+    error "no branch net below [$root getName] drives leaf buffers"
+  }
+}
+
 set pclk_mux [$block findInst u_clkgen.u_mux_p.u_mux]
 if {$pclk_mux eq "NULL"} {
   error "no pclk root mux"
 }
-set pending [list [[$pclk_mux findITerm Y] getNet]]
-set split 0
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set below {}
-  set drives_leaves 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match clkbuf* [$inst getName]]} {
-      continue
-    }
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-      set drives_leaves 1
-    } else {
-      lappend below [[$inst findITerm Y] getNet]
-    }
+split_branches [[$pclk_mux findITerm Y] getNet]
+
+# clk_car and clk_q branches
+# Each of the two gated clocks has four branch nets, 36 to 101 um across. Behind the longest
+# clk_q branch (42 x 62 um, eight leaf buffers) the u_apb shadow registers lost up to 56 ps of
+# hold between the tree's estimate and the routed layout in shift mode (top-11), and that cost
+# 326 hold buffers on the global routes. Their branches are split as pclk's are; clk_s's sixteen
+# branches span 36 um at most and stay whole.
+foreach gate [gates] {
+  if {![string match *u_cg_s.* [$gate getName]]} {
+    split_branches [[$gate findITerm GCLK] getNet]
   }
-  if {$drives_leaves} {
-    split_branch $net
-    incr split
-  } else {
-    lappend pending {*}$below
-  }
-}
-if {!$split} {
-  error "no pclk branch net drives leaf buffers"
 }
 estimate_parasitics -placement
 
@@ -293,8 +324,15 @@ puts "delay buffers removed ahead of the gates: $removed"
 estimate_parasitics -placement
 
 # SRAM clock pins
-# Each gets a buffer of its own beside it, fed by the net that feeds the nearest leaf buffer
-# of its clock, so that it sees that leaf's arrival without loading the leaf net.
+# Each gets a buffer of its own beside it, tapped from the tree above the nearest leaf buffer of
+# its clock. The SRAMs hold their inputs 50 ps after the clock, and tapped at the leaves' level
+# they took 1,572 hold buffers (top-11) while their inputs had 486 ps of setup slack at SS. So
+# the tap moves up the tree, one net a step, until the SRAM pin sees its clock at least 80 ps (at
+# the slow corner) before that leaf buffer's output, and the net that gave the earliest clock is
+# kept. It stops two buffers below the gate: the wire to the SRAM loads the tap, and two SRAMs
+# tapped at the clk_q gate slowed its whole tree, which then took fewer delay buffers ahead of
+# the gate and left the gate's enable check 48 ps short of release 1.0's (a first try of top-12).
+set sram_advance 80.0
 set lanes {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
@@ -320,12 +358,37 @@ foreach inst [$block getInsts] {
       error "[$root getName] has no leaf net for [$inst getName]/$pin"
     }
     set leaf_buffer [[driver_of $best] getInst]
+    set leaf_arrival [arrival [$leaf_buffer findITerm Y]]
+    set master_name [[$leaf_buffer getMaster] getName]
+    set name [string map {. _} [$inst getName]]_${pin}_buffer
     set feed [[$leaf_buffer findITerm A] getNet]
-    set name [string map {. _} [$inst getName]]_$pin
-    set net [add_buffer ${name}_buffer [[$leaf_buffer getMaster] getName] $feed \
-      [expr {[$pin_box xMin] - 2000}] [$pin_box yMin]]
-    $iterm connect $net
-    puts [format "%s/%s fed beside %s" [$inst getName] $pin [$best getName]]
+    set best_feed ""
+    set x [expr {[$pin_box xMin] - 2000}]
+    set y [$pin_box yMin]
+    while {1} {
+      set net [add_buffer $name $master_name $feed $x $y]
+      $iterm connect $net
+      estimate_parasitics -placement
+      set ahead [expr {$leaf_arrival - [arrival $iterm]}]
+      if {$best_feed eq "" || $ahead > $best_ahead} {
+        set best_feed $feed
+        set best_ahead $ahead
+      }
+      $iterm disconnect
+      odb::dbInst_destroy [$block findInst $name]
+      odb::dbNet_destroy $net
+      set above [[driver_of $feed] getInst]
+      set next [[$above findITerm A] getNet]
+      set next_driver [[driver_of $next] getInst]
+      if {$ahead >= $sram_advance || ![string match BUF* [[$next_driver getMaster] getName]] ||
+          ![string match BUF* [[[[driver_of [[$next_driver findITerm A] getNet]] getInst] getMaster] getName]]} {
+        break
+      }
+      set feed $next
+    }
+    $iterm connect [add_buffer $name $master_name $best_feed $x $y]
+    puts [format "%s/%s tapped from %s, %.1f ps ahead of %s" [$inst getName] $pin \
+      [$best_feed getName] $best_ahead [$best getName]]
   }
 }
 estimate_parasitics -placement
@@ -415,21 +478,9 @@ for {set step 1} {$step <= 20} {incr step} {
     break
   }
   if {$car_delay eq ""} {
-    set car_delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] register_delay_car]
-    set register_root [odb::dbNet_create $block register_delay_car_net]
-    $register_root setSigType CLOCK
-    foreach iterm [$car_root getITerms] {
-      if {[$iterm isInputSignal] && $iterm ne $trunk_pin} {
-        $iterm disconnect
-        $iterm connect $register_root
-      }
-    }
-    [$car_delay findITerm A] connect $car_root
-    [$car_delay findITerm Y] connect $register_root
     lassign [$car_gate getLocation] x y
-    $car_delay setLocation $x $y
-    $car_delay setPlacementStatus PLACED
-    set car_root $register_root
+    set car_root [buffer_loads register_delay_car BUFx4_ASAP7_75t_L $car_root [list $trunk_pin] $x $y]
+    set car_delay [$block findInst register_delay_car]
   } else {
     delay_pin [$car_delay findITerm A] register_delay_${step}_car
   }
@@ -468,20 +519,9 @@ if {$clk_s_mux eq "NULL" || $pclk_mux eq "NULL"} {
 }
 set clk_s_below [expr {$clk_s_mean - [arrival [$clk_s_mux findITerm Y]]}]
 set pclk_root [[$pclk_mux findITerm Y] getNet]
-set pclk_delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] pclk_delay]
-set pclk_tree [odb::dbNet_create $block pclk_delay_net]
-$pclk_tree setSigType CLOCK
-foreach iterm [$pclk_root getITerms] {
-  if {[$iterm isInputSignal]} {
-    $iterm disconnect
-    $iterm connect $pclk_tree
-  }
-}
-[$pclk_delay findITerm A] connect $pclk_root
-[$pclk_delay findITerm Y] connect $pclk_tree
 lassign [$pclk_mux getLocation] x y
-$pclk_delay setLocation $x $y
-$pclk_delay setPlacementStatus PLACED
+set pclk_tree [buffer_loads pclk_delay BUFx4_ASAP7_75t_L $pclk_root {} $x $y]
+set pclk_delay [$block findInst pclk_delay]
 estimate_parasitics -placement
 for {set step 1} {$step <= 30} {incr step} {
   set pclk_below [expr {[mean_register_arrival $pclk_tree] - [arrival [$pclk_mux findITerm Y]]}]

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source $::env(INS_SDC)
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/balance.tcl
+source $::env(FLOW_DIR)/chains.tcl
 
 # tree as built, mean register arrival of each gated clock
 foreach inst [$block getInsts] {

@@ -13,10 +13,10 @@ namespace eval ins {}
 source $::env(FLOW_LIB)/hold_classes.tcl
 puts "before the repair at $::env(CORNERS):"
 report_worst_slack -min -digits 1
-ins::hold_classes $::env(GRT_HOLD_MARGIN)
+ins::hold_classes [dict get $::env(HOLD_MARGINS) "scan input"]
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+ins::repair_hold_by_class $::env(HOLD_MARGINS)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -26,5 +26,5 @@ estimate_parasitics -global_routing
 puts "after the repair at $::env(CORNERS):"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
-ins::hold_classes $::env(GRT_HOLD_MARGIN)
+ins::hold_classes [dict get $::env(HOLD_MARGINS) "scan input"]
 write_db $::env(RESULTS_DIR)/$::env(HOLD_TARGET)

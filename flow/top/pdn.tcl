@@ -1,20 +1,13 @@
 # Top power grid: M1 and M2 rails, M5 and M6 straps over the logic, an M7 to M9 mesh over the
 # whole die, and macro grids down to the lanes' M6 pins and the SRAMs' M4 pins
 
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+source $::env(FLOW_LIB)/grid.tcl
 
 # core
 # M6 straps stop at the lanes' reserved bands (routing blockages, honoured by the grid). Inside a
 # band the rows reach M7 only through M5, which carries their current up to 8.4 um to the nearest
 # M6 strap, so M5 is 0.216 um wide.
-define_pdn_grid -name top -voltage_domains CORE -pins {M9}
-add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+ins::core_grid top M9 0.216
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 21.6 -offset 2.0
 
 # M8 and M9 carry no signals, so they are dense enough that every pad lands on two or three

@@ -52,8 +52,7 @@ proc loads_of {net} {
 }
 
 # A buffer at the loads' centre takes them over; its input stays on the net.
-proc centre_buffer {net master_name name} {
-  set loads [loads_of $net]
+proc centre_buffer {master_name name net loads} {
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $loads {
@@ -86,13 +85,14 @@ proc port_buffer {block port} {
 foreach port {scan_clk pclk} {
   set net [port_buffer $block $port]
   $net setSigType CLOCK
-  centre_buffer $net BUFx12f_ASAP7_75t_L ${port}_load_buffer
+  centre_buffer BUFx12f_ASAP7_75t_L ${port}_load_buffer $net [loads_of $net]
 }
 
 # test_mode tree
 # test_mode selects the root muxes and opens the three clock gates, which lie apart along the
 # clock generator's row, so each group of loads within 20 um gets a buffer of its own.
-set trunk [centre_buffer [port_buffer $block test_mode] BUFx12f_ASAP7_75t_L test_mode_load_buffer]
+set pin_net [port_buffer $block test_mode]
+set trunk [centre_buffer BUFx12f_ASAP7_75t_L test_mode_load_buffer $pin_net [loads_of $pin_net]]
 set radius [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set pending [loads_of $trunk]
 set group_index 0
@@ -109,20 +109,7 @@ while {[llength $pending]} {
     }
   }
   set pending $rest
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $group {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $group]
-  set output [new_buffer BUFx4_ASAP7_75t_R test_mode_group_buffer_$group_index $trunk \
-    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  foreach iterm $group {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  puts "test_mode group $group_index: $count loads"
+  centre_buffer BUFx4_ASAP7_75t_R test_mode_group_buffer_$group_index $trunk $group
+  puts "test_mode group $group_index: [llength $group] loads"
   incr group_index
 }

@@ -13,15 +13,7 @@ proc ins::scan_driver {net} {
 }
 
 set block [ord::get_db_block]
-set placed 0
-foreach inst [$block getInsts] {
-  if {[ins::is_scan $inst] || [string match DFFHQN* [[$inst getMaster] getName]]} {
-    set placed [expr {[$inst getPlacementStatus] ni {NONE UNPLACED}}]
-    break
-  }
-}
-
-if {!$placed} {
+if {![ins::flops_placed $block]} {
   ins::scan_swap $block scan_en
 } else {
   # A port that already has its output buffer is reached through the buffer's input, since
