@@ -55,7 +55,7 @@ TOP_OUT   := $(call results,top)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-abstract top-bumps
-.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images lane-image top-image clean-flow ci checks signoff handoff
+.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images congestion lane-image top-image clean-flow ci checks signoff handoff
 
 # lane
 lane-synth:
@@ -115,9 +115,12 @@ TOP_TYP_LIBS = \$$(TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fake
 HOLD_SDC_func  = constraints/ins_top_flow.sdc constraints/ins_top_func.sdc
 HOLD_SDC_shift = constraints/ins_top_shift.sdc
 # Hold margins by class: the ECO's 4 ps and the hold lost at the 95th percentile between the
-# session's estimate and the routed layout (top-11, scripts/hold_buffers.sh)
-TREE_HOLD_MARGINS = {scan input} 7 {register data} 9 {SRAM pin} 14 {lane pin} 5 {output port} 5
-GRT_HOLD_MARGINS  = {scan input} 7 {register data} 9 {SRAM pin} 12 {lane pin} 6 {output port} 10
+# session's estimate and the routed layout (top-11, scripts/hold_buffers.sh). The pclk
+# registers lost 40 ps at the 95th percentile from the global routes in shift (top-12).
+TREE_HOLD_MARGINS = {scan input} 7 {register data} 9 {pclk register data} 9 {SRAM pin} 14 \
+	{lane pin} 5 {output port} 5
+GRT_HOLD_MARGINS  = {scan input} 7 {register data} 9 {pclk register data} 45 {SRAM pin} 12 \
+	{lane pin} 6 {output port} 10
 hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(TREE_HOLD_MARGINS)" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
 # Six sessions of one kind, fast, typical and slow in the functional and the shift mode, each
@@ -209,6 +212,22 @@ lane-image: lane-final
 top-image: top-final
 	$(call script,top,flow/lib/image.tcl,image_route,IMAGE_SOURCE=6_final IMAGE_RESOLUTION=0.25 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" IMAGE_FILE=$(CURDIR)/runs/images/top_route.png)
 	magick runs/images/top_route.png -colors 16 PNG8:runs/images/top_route.png
+
+# Global-route congestion of both levels: pictures in runs/images and excerpts in the records of
+# the runs named by LANE_RUN and TOP_RUN
+LANE_RUN ?= lane-07
+TOP_RUN  ?= top-13
+CONGESTION = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4 flow/lib/congestion.tcl
+congestion:
+	mkdir -p runs/images runs/$(LANE_RUN) runs/$(TOP_RUN)
+	CONGESTION_DB=$(BUILD)/lane/results/5_1_grt.odb CONGESTION_RUN=$(LANE_RUN) CONGESTION_BANDS=1 \
+	  CONGESTION_WORST=8 CONGESTION_RESOLUTION=0.08 CONGESTION_IMAGE=runs/images/lane_congestion.png \
+	  CONGESTION_REPORT=runs/$(LANE_RUN)/congestion.txt $(CONGESTION)
+	CONGESTION_DB=$(BUILD)/top/results/5_1_grt.odb CONGESTION_RUN=$(TOP_RUN) CONGESTION_BANDS=0 \
+	  CONGESTION_WORST=10 CONGESTION_RESOLUTION=0.2 CONGESTION_IMAGE=runs/images/top_congestion.png \
+	  CONGESTION_REPORT=runs/$(TOP_RUN)/congestion.txt $(CONGESTION)
+	for image in runs/images/lane_congestion.png runs/images/top_congestion.png; do \
+	  magick $$image -colors 64 PNG8:$$image; done
 
 images:
 	mkdir -p runs/images

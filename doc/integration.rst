@@ -577,7 +577,10 @@ Chain ``4L + c`` runs from ``scan_in[4L + c]`` through chain ``c`` of lane
 ``L`` (the lane's ``scan_in[c]`` to ``scan_out[c]``) and then through the
 top's own flip-flops to ``scan_out[4L + c]``. Each chain's top segment holds
 flip-flops of one clock domain, and the first stage of a synchronizer never
-ends a chain. ASAP7's scan flip-flop has only an inverted output, so a chain
+ends a chain. The segments are cut by placement stripe and, once the clock
+tree is built, put in the order of its leaf buffers, so that a shift link
+seldom joins two leaves; the flip-flops of each chain and so its length stay
+as they were. ASAP7's scan flip-flop has only an inverted output, so a chain
 may invert its data from ``scan_in`` to ``scan_out``.
 
 The scan shift run (``scripts/scan_shift.sh top``) shifts a known pattern
@@ -726,10 +729,10 @@ crossing report, with the worst setup and hold slack of every crossing class
 at both corners, and the insertion and skew through the hierarchy. Its shift
 sessions write the insertion and spread of each domain on scan_clk.
 
-The hand-off copy of the crossing report is ``runs/crossings.txt``. It is
-written by ``scripts/flat_timing.sh`` when ``FLAT_CROSSINGS`` names it, and
-``make signoff`` refreshes it from the final layout. The copy now committed
-is from top-11 with lane-07: every class is met at SS and FF with no
+``make signoff`` writes the crossing report into its build folder
+(``build/signoff_run/sta/crossings.txt``), and ``make handoff`` takes it from
+there and fails without it. The copy kept in ``runs/crossings.txt`` belongs
+to a release record; the one now committed is from top-11 with lane-07: every class is met at SS and FF with no
 unchecked endpoint, and clk_s to clk_q, clk_q to clk_s, pclk to clk_s and
 clk_s to pclk have no path, as planned. The smallest setup slack is
 174.7 ps at SS (clk_q into clk_car) and the smallest hold slack 13.7 ps at
@@ -868,4 +871,4 @@ manifest). None is committed.
      - ``func`` and ``shift``
    * - Crossing report
      - ``ins_top`` with the lanes
-     - ``runs/crossings.txt``
+     - ``build/signoff_run/sta/crossings.txt``, from ``make signoff``

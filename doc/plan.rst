@@ -360,6 +360,11 @@ estimated, the worst of func and shift):
      - 4.8 ps
      - 9 ps
      - 9 ps
+   * - Register data on pclk
+     - (with register data)
+     - 40.3 ps (top-12)
+     - 9 ps
+     - 45 ps
    * - SRAM pin
      - 9.5 ps
      - 7.2 ps
@@ -376,9 +381,13 @@ estimated, the worst of func and shift):
      - 5 ps
      - 10 ps
 
-The few endpoints that lose more than that (at most 56 ps, on the shift
-paths into ``u_apb.lock_shadow`` behind a long clk_q branch) are left to the
-repair after global routing and to the ECO. The ECO's margin rose from 2 ps
+The pclk registers were counted with the other register data until top-12,
+whose routed pclk tree came out much slower than its global routes: their
+data pins lost 40.3 ps at the 95th percentile in shift at FF, against 2.9 to
+8.6 ps for the registers of the three gates, and the ECO could not mend six
+of them. They now form a class of their own. The clk_car and clk_q branch
+nets are split as pclk's are, since behind the longest clk_q branch the
+``u_apb`` shadow registers had lost up to 56 ps in top-11. The ECO's margin rose from 2 ps
 to 4 ps so that the routed layout keeps at least release 1.0's worst hold at
 FF (+3.2 ps func, +1.9 ps shift). Paths that leave a lane keep 10 ps.
 

@@ -19,3 +19,5 @@ top-09,ins_top,6_final,0 (+172.1 sign-off SS),0,-30.7 shift FF; -24.1 func FF (s
 top-10,ins_top,6_final,0 (+174.7 sign-off and flat SS),0,+1.7 sign-off (all corners and modes); flat shift FF -3.8 (one path from u_lane1),0 (global route),0 router,,,34624,hold on the global routes (2895 hold buffers); Vt-swap ECO; chains end on reset flops; pclk branches split; see record
 top-11,ins_top,6_final,0 (+174.7 sign-off and flat SS),0,+1.9 sign-off and flat (shift FF),0 (global route),0 router,,,34624,top-10 layout with the ECO of 34a3dc1 (clock leaf and the buffer above it to SLVT for a miss leaving a lane); make signoff in the working tree: 10 of 10 steps pass, both levels SIGNOFF PASS, flat timing pass
 release-1,ins_top+ins_lane,6_final,0 (+174.7 sign-off and flat SS),0,+1.9 sign-off and flat (shift FF),0 (global route),0 router,,,34624,make signoff from a clean clone of 34a3dc1: exit 0 in 11803 s; 10 of 10 steps; ins_lane SIGNOFF PASS (27) and ins_top SIGNOFF PASS (29; lock not applicable in the clone); layouts identical to lane-07 and top-11
+top-12,ins_top,6_final,0 (+172.7 SS at the tree; route not signed off),0,shift FF -10.9 after the ECO (6 pclk endpoints); func FF +4.0,0 (global route),0 router (231743 um of wire),,,32408,chains in leaf order; SRAM taps up the tree; clk_car/clk_q branches split; hold margins per class; 640 hold buffers; pclk registers lost 40 ps from global route to routed in shift; see record
+top-13,ins_top,5_route (ECO; sign-off running),not yet signed off,,+4.0 func and +4.0 shift at FF after the ECO (ECO timing),0 (global route),0 router (231856 um of wire),,,32566,top-12 with pclk register data repaired to 45 ps on the global routes; 798 hold buffers

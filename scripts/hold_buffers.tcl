@@ -18,6 +18,24 @@ proc ins::driver {net} {
   return ""
 }
 
+proc ins::clock_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [ins::driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![ins::is_buffer [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
 # Inputs of the registers and macros: {iterm pin_name class}, the class "clock" for clock pins
 proc ins::register_inputs {block} {
   set inputs {}
@@ -37,6 +55,9 @@ proc ins::register_inputs {block} {
         set class [expr {[$master getName] eq "ins_lane" ? "lane pin" : "SRAM pin"}]
       } else {
         set class [expr {$pin eq "SI" ? "scan input" : ($pin eq "SE" ? "scan enable" : "register data")}]
+        if {$class eq "register data" && [string match *u_mux_p* [ins::clock_root [[$inst findITerm CLK] getNet]]]} {
+          set class "pclk register data"
+        }
       }
       lappend inputs [list $iterm "[$inst getName]/$pin" $class]
     }
@@ -254,23 +275,6 @@ if {$unplaced} {
 # Each SI is traced back through buffers to the register, lane pin or port that drives it.
 # Relation of the two clock pins: the same leaf net, leaves of one root (the clock gate, root
 # mux or port above the tree's buffers), or different roots.
-proc ins::clock_root {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [ins::driver $net]
-    if {$driver eq ""} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {![ins::is_buffer [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return [$net getName]
-}
 
 set link_contexts $::env(HOLD_LINK_CONTEXTS)
 foreach context $link_contexts {

@@ -65,7 +65,26 @@ proc ins::count_hold {counts_name class pin margin_ps} {
   dict set counts $class [list $negative $marginal [expr {min($worst, $slack)}]]
 }
 
-# Hold endpoints of one class: scan input, register data, SRAM pin, lane pin or output port
+# The instance above a clock pin's buffers: a clock gate, a root mux or "" for a port
+proc ins::clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Hold endpoints of one class: scan input, register data, pclk register data (the data pins of
+# registers below the pclk root mux), SRAM pin, lane pin or output port
 proc ins::hold_pins {class} {
   if {$class eq "output port"} {
     return [all_outputs]
@@ -80,14 +99,20 @@ proc ins::hold_pins {class} {
     } else {
       continue
     }
+    unset -nocomplain root
     foreach iterm [$inst getITerms] {
       set name [[$iterm getMTerm] getName]
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
           [[$iterm getMTerm] getSigType] eq "CLOCK" || $name in {CLK clk_car wclk rclk}} {
         continue
       }
-      if {$kind eq "register"} {
-        set pin_class [expr {$name eq "SI" ? "scan input" : "register data"}]
+      if {$kind eq "register" && $name eq "SI"} {
+        set pin_class "scan input"
+      } elseif {$kind eq "register"} {
+        if {![info exists root]} {
+          set root [ins::clock_root [$inst findITerm CLK]]
+        }
+        set pin_class [expr {[string match *u_mux_p* $root] ? "pclk register data" : "register data"}]
       } else {
         set pin_class $kind
       }

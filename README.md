@@ -28,6 +28,14 @@ top-11 (identical final DEF, netlists and top SPEF), so the figures below
 name those runs and are release-1's as well. The RTL is frozen at commit
 836e71b. The run records in `runs/` hold the tool's lines.
 
+**Release 1.1, in progress (not signed off).** The flow of this commit
+rebuilds the top with its hold buffers removed at their causes (section
+"Release 1.1" below). Its working-tree layout, run top-13, has 798 hold
+buffers at the top where release 1.0 has 2,895, and the routed-layout ECO
+reads +4.0 ps of hold at FF in both modes. Its sign-off and the clean `make
+signoff` of release 1.1 have not run yet, so no figure of release 1.1 is
+signed off and the targets table below is still release 1.0's.
+
 ## Targets and measured results
 
 | Target (specification) | Limit | Measured | Run |
@@ -67,7 +75,7 @@ around it) use its typical-only Liberty and are estimates.
 
 Closed:
 - specification (`doc/interface.rst`, `doc/plan.rst`), review table
-  (`doc/design_review.rst`, rows R1 to R22, C1 to C4 and S1 to S15),
+  (`doc/design_review.rst`, rows R1 to R22, C1 to C4 and S1 to S16),
   integration notes (`doc/integration.rst`);
 - the bit-exact reference model (`model/`) and its cases (`tests/cases/`);
 - the RTL (`rtl/`), frozen at 836e71b, the self-checking top-level
@@ -105,9 +113,12 @@ Open (none is a failed check; each is listed as a weakness):
   processing"); lock tells a settled timing loop from a slipping one, not a
   carrier from an empty channel;
 - the lane's shift SDC still holds `scan_en` constant (the top's times it);
-- repeated code left where changing it would rebuild a signed-off level:
-  the lane's and the top's scan scripts and grids, and two shapes in the
-  top's tree scripts (`flow/top/balance.tcl`, `flow/top/pre_clock.tcl`).
+- release 1.1: top-13's sign-off and the clean `make signoff` have not run;
+  the routed pclk tree is much slower than its global routes estimate (the
+  pclk registers lost 40.3 ps of shift hold between them in top-12), and
+  the cause was not found; the pclk registers' 45 ps margin also applies in
+  the functional mode, where it cost 132 buffers that the measured loss does
+  not call for (top-13).
 
 ## Release 1.0
 
@@ -127,6 +138,38 @@ commits add records and documents only.
   7 of 7 steps in 830 s from a clean clone with an empty HOME), then `make
   signoff` and `make handoff`. The flow is deterministic at 8
   threads: release-1 gave the same layouts as the working-tree runs.
+
+## Release 1.1
+
+Release 1.1 recovers area and power at the top; the lane stays at lane-07
+and the RTL at 836e71b. The hold buffer table of release 1.0's layout
+(`scripts/hold_buffers.sh`, `runs/top-11/hold_buffers.txt`) put 1,573 of its
+2,895 hold buffers at the SRAM pins, 444 on shift links and 872 on register
+data. The flow now taps the SRAM clock pins higher in the tree, orders each
+scan chain by the tree's leaves once the tree is built, splits the clk_car
+and clk_q branch nets, and repairs hold with a margin for each class derived
+from the hold lost between each estimate and the routed layout (plan, "Hold
+repair at the top"). The functional mode's SI hold checks guard no
+behaviour with `scan_en` at 0, but they are still timed, since the new
+chain order leaves them almost free. The lane's and the top's scan and grid
+scripts now share `flow/lib`; floorplan and placement of both levels came
+out identical with them.
+
+| Figure (top) | Release 1.0 (release-1) | top-12 | top-13 |
+|---|---|---|---|
+| hold buffers | 2,895 | 640 | 798 |
+| top cells placed before fill | 34,624 | 32,408 (global route) | 32,566 |
+| wire length | 237,750 um | 231,743 um | 231,856 um |
+| hold at FF after the ECO, func / shift | +3.2 / +1.9 ps (sign-off) | +4.0 / -10.9 ps (ECO) | +4.0 / +4.0 ps (ECO) |
+| setup at SS, func | +174.7 ps (sign-off) | +172.7 ps (after the tree) | not yet signed off |
+
+`scripts/compare_signoff.py` puts the sign-off figures of two runs side by
+side (cell area, power, wire, setup and hold in each mode at SS, TT and FF,
+latency and skew) for the release record. `scripts/power_breakdown.tcl`
+splits sign-off's power by group (`runs/top-11/power.txt`: the hold buffers
+are 0.23 mW of 58.5 mW, the top's clock tree 3.9 mW). Release 1.0 stays
+rebuildable: `git checkout 34a3dc1`, then `make signoff` from a clean
+checkout.
 
 ## Tools
 
@@ -152,7 +195,15 @@ Icarus Verilog, KLayout, ImageMagick, GNU make and Python 3 with NumPy.
   four-state reset runs. 3 h 17 min on 8 threads in run release-1.
 - `make handoff`: the hand-off views of both levels (databases, GDS, LEF,
   Liberty and SPEF at SS, TT and FF, netlists, SDC of each mode, the
-  crossing report) with a manifest, in `build/handoff`.
+  crossing report that `make signoff` wrote to
+  `build/signoff_run/sta/crossings.txt`; it fails without it) with a
+  manifest, in `build/handoff`.
+- `make congestion`: global-route congestion pictures of both levels
+  (`runs/images/lane_congestion.png`, `top_congestion.png`) and excerpts
+  with the layer use in the lane's band rows.
+- `scripts/hold_buffers.sh`: the top's hold buffers by class, session and
+  slack before repair, the scan links by clock relation, and the hold lost
+  from each estimate to the routed layout.
 - `make lane-final`, `make top-final` and the single stages (`lane-place`,
   `top-cts` and so on); stages run again only when their inputs' content
   changes.
