@@ -20,4 +20,4 @@ top-10,ins_top,6_final,0 (+174.7 sign-off and flat SS),0,+1.7 sign-off (all corn
 top-11,ins_top,6_final,0 (+174.7 sign-off and flat SS),0,+1.9 sign-off and flat (shift FF),0 (global route),0 router,,,34624,top-10 layout with the ECO of 34a3dc1 (clock leaf and the buffer above it to SLVT for a miss leaving a lane); make signoff in the working tree: 10 of 10 steps pass, both levels SIGNOFF PASS, flat timing pass
 release-1,ins_top+ins_lane,6_final,0 (+174.7 sign-off and flat SS),0,+1.9 sign-off and flat (shift FF),0 (global route),0 router,,,34624,make signoff from a clean clone of 34a3dc1: exit 0 in 11803 s; 10 of 10 steps; ins_lane SIGNOFF PASS (27) and ins_top SIGNOFF PASS (29; lock not applicable in the clone); layouts identical to lane-07 and top-11
 top-12,ins_top,6_final,0 (+172.7 SS at the tree; route not signed off),0,shift FF -10.9 after the ECO (6 pclk endpoints); func FF +4.0,0 (global route),0 router (231743 um of wire),,,32408,chains in leaf order; SRAM taps up the tree; clk_car/clk_q branches split; hold margins per class; 640 hold buffers; pclk registers lost 40 ps from global route to routed in shift; see record
-top-13,ins_top,5_route (ECO; sign-off running),not yet signed off,,+4.0 func and +4.0 shift at FF after the ECO (ECO timing),0 (global route),0 router (231856 um of wire),,,32566,top-12 with pclk register data repaired to 45 ps on the global routes; 798 hold buffers
+top-13,ins_top,6_final,0 (+180.1 sign-off SS),0,+4.0 sign-off (func and shift FF); flat -1.1 (FF; lane1 into u_bond),0 (global route),0 router (231856 um of wire),,,32566,top-12 with pclk register data repaired to 45 ps on the global routes; 798 hold buffers; ins_lane SIGNOFF PASS; ins_top 29 passed, record failed (figures moved past 2%); flat timing failed (queue crossing skew 132 ps at SS, hold -1.1 ps FF)

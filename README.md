@@ -20,7 +20,8 @@ in 11,803 s on 8 threads and passed 10 of 10 steps: SIGNOFF PASS for
 four lanes with the crossing report and the insertion and skew reports, the
 layout targets of both levels, scan shift of both levels, the bump file and
 the four-state reset runs. `make handoff` then collected the 26 hand-off
-files. `signoff/pending` has no row. `signoff run --release` passes at both
+files. `signoff/pending` had no row then (its two rows now are release
+1.1's). `signoff run --release` passes at both
 levels (`runs/lane-07/release.txt`, `runs/top-11/release.txt`).
 
 The clean build gave the same layouts as the working-tree runs lane-07 and
@@ -31,10 +32,14 @@ name those runs and are release-1's as well. The RTL is frozen at commit
 **Release 1.1, in progress (not signed off).** The flow of this commit
 rebuilds the top with its hold buffers removed at their causes (section
 "Release 1.1" below). Its working-tree layout, run top-13, has 798 hold
-buffers at the top where release 1.0 has 2,895, and the routed-layout ECO
-reads +4.0 ps of hold at FF in both modes. Its sign-off and the clean `make
-signoff` of release 1.1 have not run yet, so no figure of release 1.1 is
-signed off and the targets table below is still release 1.0's.
+buffers at the top where release 1.0 has 2,895, 4,805.0 um2 of cells
+(4,951.8) and 58.41 mW (58.51), with hold at FF of +4.0 ps in both modes
+and setup at SS of +180.1 ps in sign-off. It is not signed off: sign-off's
+`record` check fails, since the recorded figures are release 1.0's, and the
+project's flat timing fails on the queues' crossing skew (132 ps at SS
+against 100 ps) and on one lane-to-top hold path (-1.1 ps at FF). Both
+stand in `signoff/pending`. No clean `make signoff` of release 1.1 has run,
+and the targets table below is still release 1.0's.
 
 ## Targets and measured results
 
@@ -113,7 +118,10 @@ Open (none is a failed check; each is listed as a weakness):
   processing"); lock tells a settled timing loop from a slipping one, not a
   carrier from an empty channel;
 - the lane's shift SDC still holds `scan_en` constant (the top's times it);
-- release 1.1: top-13's sign-off and the clean `make signoff` have not run;
+- release 1.1 (top-13, `runs/top-13.rst`): the SRAM clock taps open 132 ps
+  of crossing skew at the queues at SS (limit 100 ps), a lane path into a
+  split clk_car leaf misses flat hold by 1.1 ps at FF, sign-off's record
+  still holds release 1.0's figures, and no clean `make signoff` has run;
   the routed pclk tree is much slower than its global routes estimate (the
   pclk registers lost 40.3 ps of shift hold between them in top-12), and
   the cause was not found; the pclk registers' 45 ps margin also applies in
@@ -160,8 +168,15 @@ out identical with them.
 | hold buffers | 2,895 | 640 | 798 |
 | top cells placed before fill | 34,624 | 32,408 (global route) | 32,566 |
 | wire length | 237,750 um | 231,743 um | 231,856 um |
-| hold at FF after the ECO, func / shift | +3.2 / +1.9 ps (sign-off) | +4.0 / -10.9 ps (ECO) | +4.0 / +4.0 ps (ECO) |
-| setup at SS, func | +174.7 ps (sign-off) | +172.7 ps (after the tree) | not yet signed off |
+| cell area (sign-off) | 4,951.8 um2 | - | 4,805.0 um2 |
+| power (sign-off) | 58.51 mW | - | 58.41 mW |
+| hold at FF, func / shift | +3.2 / +1.9 ps (sign-off) | +4.0 / -10.9 ps (ECO) | +4.0 / +4.0 ps (sign-off) |
+| setup at SS, func | +174.7 ps (sign-off) | +172.7 ps (after the tree) | +180.1 ps (sign-off) |
+| clock latency / skew (sign-off) | 467.1 / 126.7 ps | - | 494.9 / 109.2 ps |
+| flat timing | pass | - | fail (queue crossing skew 132 ps at SS, hold -1.1 ps at FF) |
+
+The figures of top-13 come from `make signoff` in the working tree with
+the flow of 12cf713 (`runs/top-13.rst`, `runs/top-13/compare.txt`).
 
 `scripts/compare_signoff.py` puts the sign-off figures of two runs side by
 side (cell area, power, wire, setup and hold in each mode at SS, TT and FF,
