@@ -93,8 +93,9 @@ passed, with hold at FF of +4.0 ps in both modes and setup at SS of
   lanes by their views with 10 ps kept, read the path as met.
 
 The remaining steps (layout targets, scan shift of both levels, the
-four-state reset runs, the bumps) passed. ``signoff/pending`` lists the
-record and the flat timing rows.
+four-state reset runs, the bumps) passed. The record and the flat timing
+misses are listed in the README's open items; sign-off keeps a single list
+of open items, and the locked ``tb/pending`` is that list.
 
 Against release 1.0 (``runs/top-13/compare.txt``, sign-off figures):
 
