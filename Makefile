@@ -116,11 +116,15 @@ HOLD_SDC_func  = constraints/ins_top_flow.sdc constraints/ins_top_func.sdc
 HOLD_SDC_shift = constraints/ins_top_shift.sdc
 # Hold margins by class: the ECO's 4 ps and the hold lost at the 95th percentile between the
 # session's estimate and the routed layout (top-11, scripts/hold_buffers.sh). The pclk
-# registers lost 40 ps at the 95th percentile from the global routes in shift (top-12).
-TREE_HOLD_MARGINS = {scan input} 7 {register data} 9 {pclk register data} 9 {SRAM pin} 14 \
-	{lane pin} 5 {output port} 5
-GRT_HOLD_MARGINS  = {scan input} 7 {register data} 9 {pclk register data} 45 {SRAM pin} 12 \
-	{lane pin} 6 {output port} 10
+# registers lost 40 ps at the 95th percentile from the global routes in shift (top-12) and
+# 11 ps in func (top-13). Paths from a lane's outputs keep the ECO's 6 ps for the lanes' views
+# on top of the register data margin. One list for each mode.
+TREE_HOLD_MARGINS = {scan input} 7 {register data} 9 {pclk register data} 9 {lane output} 15 \
+	{SRAM pin} 14 {lane pin} 5 {output port} 5
+GRT_HOLD_MARGINS_func  = {scan input} 7 {register data} 9 {pclk register data} 15 {lane output} 15 \
+	{SRAM pin} 12 {lane pin} 6 {output port} 10
+GRT_HOLD_MARGINS_shift = {scan input} 7 {register data} 9 {pclk register data} 45 {lane output} 15 \
+	{SRAM pin} 12 {lane pin} 6 {output port} 10
 hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(TREE_HOLD_MARGINS)" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
 # Six sessions of one kind, fast, typical and slow in the functional and the shift mode, each
@@ -142,7 +146,7 @@ top-cts: top-place
 # the tree; the first reads the copy that grt.tcl writes, the last writes 5_1_grt.odb again.
 GRT_HOLD_IN = flow/top/grt_hold.tcl flow/top/route.tcl flow/lib/hold_classes.tcl \
 	flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/supplies.tcl
-grt_hold_session = $(call stage,top,grt_hold_$(1)_$(2),$(TOP_OUT)/$(3) $(GRT_HOLD_IN) $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(GRT_HOLD_MARGINS)" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+grt_hold_session = $(call stage,top,grt_hold_$(1)_$(2),$(TOP_OUT)/$(3) $(GRT_HOLD_IN) $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(GRT_HOLD_MARGINS_$(2))" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
 top-grt: top-cts
 	$(call stage,top,grt,$(TOP_OUT)/4_cts.odb $(TOP_BACK),do-5_1_grt,backend.mk)

@@ -300,6 +300,14 @@ reports that class if one appears. The sign-off figures for insertion and skew
 count the registers of one level only, so the script measures them on the
 routed layout through the hierarchy, at the slow and fast corners.
 
+The tree of each gate is aligned in the tree's estimate, with placement
+parasitics and the clock wire on M5. The clk_q registers have come out
+later against the clk_car registers in the routed layout than in that
+estimate: 24.9 ps later in top-13 (+15.7 ps estimated, +40.6 ps routed at
+SS), and 39.7 ps apart routed in top-11. The queues' crossings then reached
+93 to 98 ps. The alignment now counts the clk_q registers 25 ps later than
+estimated, so that the routed domains come out close to one another.
+
 Hold repair at the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -314,9 +322,20 @@ The SRAM clock pins were tapped at the level of their nearest leaf buffer.
 The SRAMs hold their inputs 50 ps after the clock, so 1,352 of those buffers
 mended endpoints that missed hold before any margin was applied. The inputs
 had 486 ps of setup slack at SS, so each SRAM clock pin is now tapped from the
-lowest net of its tree that is at least 120 ps (at the slow corner) ahead of
-the nearest leaf buffer. The read data leave the SRAM 196 ps after the clock
-at FF, which keeps their own hold.
+lowest net of its tree that is at least 80 ps (at the slow corner) ahead of
+the nearest leaf buffer, at most two buffers below its gate. The read data
+leave the SRAM 196 ps after the clock at FF, which keeps their own hold.
+
+The taps are bounded by the queues' crossings. In top-13 the write clock of
+``u_sram2`` was tapped 70 ps ahead of its leaf while the clk_q read pointers
+that reach its write enable sit about 40 ps later than the clk_car registers
+in the routed layout, and the crossing skew came out at 132.6 ps at SS
+against the 100 ps limit. The same pair was 108.6 ps apart in the tree's
+estimate and 124.7 ps on the global routes. So once the domains are aligned,
+each SRAM clock pin is kept within 65 ps of every register of the other
+clock that it has a path with, in the tree's estimate: the 100 ps limit less
+the 24 ps that pair moved and about 10 ps for the clock buffers that the ECO
+makes faster. A tap outside the bound moves down its tree a net at a time.
 
 The chains were stitched after global placement by stripe, before the tree
 existed. 1,874 of the 4,819 shift links then joined flops on different leaf
@@ -362,9 +381,14 @@ estimated, the worst of func and shift):
      - 9 ps
    * - Register data on pclk
      - (with register data)
-     - 40.3 ps (top-12)
+     - 11.0 ps func (top-13), 40.3 ps shift (top-12)
      - 9 ps
-     - 45 ps
+     - 15 ps func, 45 ps shift
+   * - Register data reached from a lane's outputs
+     - (with register data)
+     - (with register data)
+     - 15 ps
+     - 15 ps
    * - SRAM pin
      - 9.5 ps
      - 7.2 ps
@@ -390,6 +414,18 @@ nets are split as pclk's are, since behind the longest clk_q branch the
 ``u_apb`` shadow registers had lost up to 56 ps in top-11. The ECO's margin rose from 2 ps
 to 4 ps so that the routed layout keeps at least release 1.0's worst hold at
 FF (+3.2 ps func, +1.9 ps shift). Paths that leave a lane keep 10 ps.
+
+The pclk class's 45 ps came from shift mode, where scan_clk reaches the pclk
+registers through their own tree and the neighbours on their chains through
+the others. In top-13 it was also applied in the functional mode, where the
+same endpoints lost 11.0 ps at the 95th percentile, and it cost 132 buffers
+there; each mode now has its own list. The flow times a lane by its Liberty
+view, which read the paths leaving a lane up to 6 ps better than the flat
+timing of the lanes' netlists. In top-13 one such path, from ``u_lane1``
+into ``u_bond.te1[10]``, was left at +4 ps by the ECO with no cell to swap
+and read -1.1 ps flat at FF. The register data that a lane's outputs reach
+are therefore a class of their own, repaired to the register data margin
+plus the ECO's 6 ps for the view.
 
 Lane input path
 ~~~~~~~~~~~~~~~

@@ -239,6 +239,7 @@ foreach {clock root} $roots {
 
 set pins [clock_sinks]
 array unset latency
+array unset sink_clock
 set sinks {}
 foreach pin $pins {
   set name [get_full_name $pin]
@@ -269,6 +270,7 @@ foreach pin $pins {
   }
   set value [expr {$arrival - $origin($clock)}]
   set latency($instance,$clock) $value
+  set sink_clock($name) $clock
   lappend sinks [list $name $clock $scope $value]
 }
 if {![llength $sinks]} {
@@ -355,8 +357,12 @@ foreach {launch capture} {clk_s clk_car clk_car clk_s clk_car clk_q clk_q clk_ca
     if {[get_property $endpoint is_port]} {
       continue
     }
+    # Only the startpoints that are clock pins of the launch clock: an SRAM's read clock pin
+    # also feeds an endpoint that the write side's clock reaches, and the SRAM's latency on the
+    # launch clock is then its write clock's.
     foreach start [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled] {
-      if {![get_property $start is_port]} {
+      set start_name [get_full_name $start]
+      if {[info exists ::sink_clock($start_name)] && $::sink_clock($start_name) eq $launch} {
         add_pair $launch>$capture $start $endpoint $launch $capture
       }
     }

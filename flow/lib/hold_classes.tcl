@@ -83,12 +83,28 @@ proc ins::clock_root {iterm} {
   return ""
 }
 
+# Register data pins reached from a lane's outputs, by name. The lanes are timed in the flow by
+# their Liberty views, which read such a path up to 6 ps better than the project's flat timing
+# of the lanes' netlists (top-10, and top-13: u_lane1 into u_bond.te1[10], -1.1 ps flat at FF
+# where the ECO read at least +4 ps and had no cell left to swap).
+proc ins::lane_output_ends {} {
+  set ends [dict create]
+  set outputs [get_pins -of_objects [get_cells -filter "ref_name == ins_lane"] \
+    -filter "direction == output"]
+  foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+    dict set ends [get_full_name $end] 1
+  }
+  return $ends
+}
+
 # Hold endpoints of one class: scan input, register data, pclk register data (the data pins of
-# registers below the pclk root mux), SRAM pin, lane pin or output port
+# registers below the pclk root mux), lane output (register data reached from a lane's
+# outputs), SRAM pin, lane pin or output port. The classes do not overlap.
 proc ins::hold_pins {class} {
   if {$class eq "output port"} {
     return [all_outputs]
   }
+  set lane_ends [ins::lane_output_ends]
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -108,6 +124,8 @@ proc ins::hold_pins {class} {
       }
       if {$kind eq "register" && $name eq "SI"} {
         set pin_class "scan input"
+      } elseif {$kind eq "register" && [dict exists $lane_ends "[$inst getName]/$name"]} {
+        set pin_class "lane output"
       } elseif {$kind eq "register"} {
         if {![info exists root]} {
           set root [ins::clock_root [$inst findITerm CLK]]

@@ -332,7 +332,10 @@ estimate_parasitics -placement
 # kept. It stops two buffers below the gate: the wire to the SRAM loads the tap, and two SRAMs
 # tapped at the clk_q gate slowed its whole tree, which then took fewer delay buffers ahead of
 # the gate and left the gate's enable check 48 ps short of release 1.0's (a first try of top-12).
+# The taps are made before the domains are aligned, so that the alignment sees their load; the
+# nets tried are kept for the crossing bound at the end of this script.
 set sram_advance 80.0
+set sram_feeds [dict create]
 set lanes {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
@@ -363,6 +366,7 @@ foreach inst [$block getInsts] {
     set name [string map {. _} [$inst getName]]_${pin}_buffer
     set feed [[$leaf_buffer findITerm A] getNet]
     set best_feed ""
+    set feeds {}
     set x [expr {[$pin_box xMin] - 2000}]
     set y [$pin_box yMin]
     while {1} {
@@ -370,6 +374,7 @@ foreach inst [$block getInsts] {
       $iterm connect $net
       estimate_parasitics -placement
       set ahead [expr {$leaf_arrival - [arrival $iterm]}]
+      lappend feeds $feed
       if {$best_feed eq "" || $ahead > $best_ahead} {
         set best_feed $feed
         set best_ahead $ahead
@@ -387,6 +392,7 @@ foreach inst [$block getInsts] {
       set feed $next
     }
     $iterm connect [add_buffer $name $master_name $best_feed $x $y]
+    dict set sram_feeds $name [list $iterm [lrange $feeds 0 [lsearch -exact $feeds $best_feed]]]
     puts [format "%s/%s tapped from %s, %.1f ps ahead of %s" [$inst getName] $pin \
       [$best_feed getName] $best_ahead [$best getName]]
   }
@@ -396,20 +402,28 @@ estimate_parasitics -placement
 # gated clocks
 # The registers of the three gates are brought up to the latest of them, as it stands when
 # the round starts, by delay buffers ahead of the earlier gates. A buffer adds about 25 ps,
-# so a gate stops within 12 ps below the target or above it.
+# so a gate stops within 12 ps below the target or above it. The clk_q registers count 25 ps
+# later than this estimate puts them: against the clk_car registers they came out 24.9 ps
+# later routed than estimated here in top-13 (+15.7 ps estimated, +40.6 ps routed at SS), and
+# 39.7 ps later routed in top-11, which put the queues' crossings at 93 to 98 ps of skew.
+proc gate_offset {gate} {
+  return [expr {[string match *u_cg_q.* [$gate getName]] ? 25.0 : 0.0}]
+}
+
 proc align_gates {round} {
   set target ""
   for {set step 1} {$step <= 30} {incr step} {
     set means {}
     foreach gate [gates] {
-      lappend means [mean_register_arrival [[$gate findITerm GCLK] getNet]]
+      lappend means [expr {[mean_register_arrival [[$gate findITerm GCLK] getNet]] + [gate_offset $gate]}]
     }
     if {$target eq ""} {
       set target [tcl::mathfunc::max {*}$means]
     }
     set changed 0
     foreach gate [gates] mean $means {
-      puts [format "%s: registers at %.1f ps on average" [$gate getName] $mean]
+      puts [format "%s: registers at %.1f ps on average, %.1f ps as routed" [$gate getName] \
+        [expr {$mean - [gate_offset $gate]}] $mean]
       if {$mean < $target - 12.0} {
         delay_pin [$gate findITerm CLK] gate_delay_${round}_${step}_[string map {. _} [$gate getName]]
         set changed 1
@@ -547,4 +561,106 @@ for {set step 1} {$step <= 30} {incr step} {
   }
   delay_pin $enable clk_s_enable_delay_$step
   estimate_parasitics -placement
+}
+
+# SRAM taps against the crossings
+# An SRAM clock pin and every register of another clock that it has a path with stay within
+# the 100 ps of crossing skew less 35 ps. In top-13 the write clock of u_sram2, tapped 70 ps
+# ahead of its leaf, and the clk_q read pointers were 108.6 ps apart in this estimate, 124.7 ps
+# on the global routes and 132.6 ps routed at SS: 24 ps moved, and the ECO's faster clock
+# buffers may move a leaf some 10 ps more. Where a tap leaves the bound, it moves down the nets
+# that it was tried on, one a step, until it keeps the bound or reaches the lowest.
+set sram_skew_bound 65.0
+
+# Clock pins of the registers of other clocks than the SRAM pin's that have a path with the
+# pins of its port
+proc sram_partners {iterm} {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set pin [[$iterm getMTerm] getName]
+  set clock [get_name [lindex [get_property [sta_pin $iterm] clocks] 0]]
+  if {$pin eq "wclk"} {
+    set inputs {wen_in waddr_in* wdata_in* wmask_in*}
+    set outputs {}
+  } else {
+    set inputs {ren_in raddr_in*}
+    set outputs {rdata_out*}
+  }
+  set clock_pins {}
+  set ins [get_pins -quiet [lmap pattern $inputs {string cat $name / $pattern}]]
+  if {[llength $ins]} {
+    foreach start [get_fanin -to $ins -startpoints_only -flat] {
+      if {![get_property $start is_port]} {
+        lappend clock_pins $start
+      }
+    }
+  }
+  set outs [get_pins -quiet [lmap pattern $outputs {string cat $name / $pattern}]]
+  if {[llength $outs]} {
+    foreach end [get_fanout -from $outs -endpoints_only -flat] {
+      if {[get_property $end is_port]} {
+        continue
+      }
+      set end_name [get_full_name $end]
+      set clock_pin [sta::find_pin "[string range $end_name 0 [expr {[string last / $end_name] - 1}]]/CLK"]
+      if {$clock_pin ne "" && $clock_pin ne "NULL"} {
+        lappend clock_pins $clock_pin
+      }
+    }
+  }
+  set partners {}
+  foreach clock_pin $clock_pins {
+    set clocks [lmap found [get_property $clock_pin clocks] {get_name $found}]
+    if {[llength $clocks] && $clock ni $clocks} {
+      lappend partners $clock_pin
+    }
+  }
+  return [lsort -unique $partners]
+}
+
+# How far an SRAM pin's clock lies outside the bound of its partners, in ps (0 inside)
+proc crossing_excess {iterm partners bound} {
+  set arrival [arrival $iterm]
+  set excess 0.0
+  foreach partner $partners {
+    set other [get_property $partner arrival_max_rise]
+    set excess [expr {max($excess, abs($arrival - $other) - $bound)}]
+  }
+  return $excess
+}
+
+# A tap moved down unloads the nets above it, which moves the other taps below them; so the
+# pins are gone over again until none moves.
+set sram_taps [dict create]
+dict for {name entry} $sram_feeds {
+  lassign $entry iterm feeds
+  dict set sram_taps $name [list $iterm $feeds [sram_partners $iterm] [expr {[llength $feeds] - 1}]]
+}
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set moved 0
+  dict for {name entry} $sram_taps {
+    lassign $entry iterm feeds partners index
+    set buffer_input [[$block findInst $name] findITerm A]
+    while {[crossing_excess $iterm $partners $sram_skew_bound] > 0.0 && $index > 0} {
+      incr index -1
+      incr moved
+      $buffer_input disconnect
+      $buffer_input connect [lindex $feeds $index]
+      estimate_parasitics -placement
+    }
+    dict set sram_taps $name [list $iterm $feeds $partners $index]
+  }
+  if {!$moved} {
+    break
+  }
+}
+dict for {name entry} $sram_taps {
+  lassign $entry iterm feeds partners index
+  set excess [crossing_excess $iterm $partners $sram_skew_bound]
+  puts [format "%s/%s on %s against %d registers of other clocks: %.1f ps outside %.0f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[lindex $feeds $index] getName] \
+    [llength $partners] $excess $sram_skew_bound]
+  if {$excess > 0.0} {
+    puts "WARNING [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is outside the crossing bound at its lowest tap"
+  }
 }
