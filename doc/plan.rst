@@ -306,7 +306,11 @@ later against the clk_car registers in the routed layout than in that
 estimate: 24.9 ps later in top-13 (+15.7 ps estimated, +40.6 ps routed at
 SS), and 39.7 ps apart routed in top-11. The queues' crossings then reached
 93 to 98 ps. The alignment now counts the clk_q registers 25 ps later than
-estimated, so that the routed domains come out close to one another.
+estimated when it brings them up to the target, so that the routed domains
+come out close to one another. The target itself is the latest estimate of
+the three: counted in the target too (run top-14), the offset made clk_s and
+clk_car a buffer later, and the clk_s port and gate enable paths lost 37 ps
+of setup on the global routes.
 
 Hold repair at the top
 ~~~~~~~~~~~~~~~~~~~~~~

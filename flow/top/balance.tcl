@@ -402,10 +402,13 @@ estimate_parasitics -placement
 # gated clocks
 # The registers of the three gates are brought up to the latest of them, as it stands when
 # the round starts, by delay buffers ahead of the earlier gates. A buffer adds about 25 ps,
-# so a gate stops within 12 ps below the target or above it. The clk_q registers count 25 ps
-# later than this estimate puts them: against the clk_car registers they came out 24.9 ps
-# later routed than estimated here in top-13 (+15.7 ps estimated, +40.6 ps routed at SS), and
-# 39.7 ps later routed in top-11, which put the queues' crossings at 93 to 98 ps of skew.
+# so a gate stops within 12 ps below the target or above it. The clk_q registers are counted
+# 25 ps later than this estimate puts them when they are brought up, though not when the
+# target is set, so that the other gates take no delay for it: against the clk_car registers
+# they came out 24.9 ps later routed than estimated here in top-13 (+15.7 ps estimated, +40.6 ps
+# routed at SS), and 39.7 ps later routed in top-11, which put the queues' crossings at 93 to
+# 98 ps of skew. Counted in the target too (top-14), the offset made clk_s and clk_car a
+# buffer later, and the clk_s registers' port and gate enable paths lost 37 ps of setup.
 proc gate_offset {gate} {
   return [expr {[string match *u_cg_q.* [$gate getName]] ? 25.0 : 0.0}]
 }
@@ -415,16 +418,17 @@ proc align_gates {round} {
   for {set step 1} {$step <= 30} {incr step} {
     set means {}
     foreach gate [gates] {
-      lappend means [expr {[mean_register_arrival [[$gate findITerm GCLK] getNet]] + [gate_offset $gate]}]
+      lappend means [mean_register_arrival [[$gate findITerm GCLK] getNet]]
     }
     if {$target eq ""} {
       set target [tcl::mathfunc::max {*}$means]
     }
     set changed 0
     foreach gate [gates] mean $means {
-      puts [format "%s: registers at %.1f ps on average, %.1f ps as routed" [$gate getName] \
-        [expr {$mean - [gate_offset $gate]}] $mean]
-      if {$mean < $target - 12.0} {
+      set counted [expr {$mean + [gate_offset $gate]}]
+      puts [format "%s: registers at %.1f ps on average, counted at %.1f ps" [$gate getName] \
+        $mean $counted]
+      if {$counted < $target - 12.0} {
         delay_pin [$gate findITerm CLK] gate_delay_${round}_${step}_[string map {. _} [$gate getName]]
         set changed 1
       }
