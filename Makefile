@@ -118,12 +118,15 @@ HOLD_SDC_shift = constraints/ins_top_shift.sdc
 # session's estimate and the routed layout (top-11, scripts/hold_buffers.sh). The pclk
 # registers lost 40 ps at the 95th percentile from the global routes in shift (top-12) and
 # 11 ps in func (top-13). Paths from a lane's outputs keep the ECO's 6 ps for the lanes' views
-# on top of the register data margin. One list for each mode.
+# on top of the register data margin after the tree. On the global routes they lost up to
+# 7.3 ps to the routed layout and the views read them 4.3 ps better than flat timing (top-15,
+# where the class was empty and they were repaired as register data), so 4 + 7.3 + 4.3 ps.
+# One list for each mode.
 TREE_HOLD_MARGINS = {scan input} 7 {register data} 9 {pclk register data} 9 {lane output} 15 \
 	{SRAM pin} 14 {lane pin} 5 {output port} 5
-GRT_HOLD_MARGINS_func  = {scan input} 7 {register data} 9 {pclk register data} 15 {lane output} 15 \
+GRT_HOLD_MARGINS_func  = {scan input} 7 {register data} 9 {pclk register data} 15 {lane output} 16 \
 	{SRAM pin} 12 {lane pin} 6 {output port} 10
-GRT_HOLD_MARGINS_shift = {scan input} 7 {register data} 9 {pclk register data} 45 {lane output} 15 \
+GRT_HOLD_MARGINS_shift = {scan input} 7 {register data} 9 {pclk register data} 45 {lane output} 16 \
 	{SRAM pin} 12 {lane pin} 6 {output port} 10
 hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(TREE_HOLD_MARGINS)" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 

@@ -390,9 +390,9 @@ estimated, the worst of func and shift):
      - 15 ps func, 45 ps shift
    * - Register data reached from a lane's outputs
      - (with register data)
-     - (with register data)
+     - 7.3 ps, and 4.3 ps between the lane's view and flat timing (top-15)
      - 15 ps
-     - 15 ps
+     - 16 ps
    * - SRAM pin
      - 9.5 ps
      - 7.2 ps
@@ -428,8 +428,18 @@ view, which read the paths leaving a lane up to 6 ps better than the flat
 timing of the lanes' netlists. In top-13 one such path, from ``u_lane1``
 into ``u_bond.te1[10]``, was left at +4 ps by the ECO with no cell to swap
 and read -1.1 ps flat at FF. The register data that a lane's outputs reach
-are therefore a class of their own, repaired to the register data margin
-plus the ECO's 6 ps for the view.
+are therefore a class of their own, repaired after the tree to the register
+data margin plus the ECO's 6 ps for the view. On the global routes it
+takes the ECO's 4 ps, the 7.3 ps that ``u_bond.te1[13]`` lost from there to
+the routed layout and the 4.3 ps by which the view read ``u_bond.te1[1]``
+better than flat timing (top-15, where the class was empty because the
+database escapes the brackets of a register's name), 16 ps in all.
+
+The post-route step repairs slew on the global routes before the hold
+sessions. In top-15 it left a port buffer's net of 17 loads at 0.369 ns on
+a load pin at SS (limit 0.32 ns), and a second pass on the same routes
+mended it with one buffer; the hold sessions at the slow corner now repair
+slew once more after their hold repair.
 
 Lane input path
 ~~~~~~~~~~~~~~~

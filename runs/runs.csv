@@ -21,3 +21,5 @@ top-11,ins_top,6_final,0 (+174.7 sign-off and flat SS),0,+1.9 sign-off and flat 
 release-1,ins_top+ins_lane,6_final,0 (+174.7 sign-off and flat SS),0,+1.9 sign-off and flat (shift FF),0 (global route),0 router,,,34624,make signoff from a clean clone of 34a3dc1: exit 0 in 11803 s; 10 of 10 steps; ins_lane SIGNOFF PASS (27) and ins_top SIGNOFF PASS (29; lock not applicable in the clone); layouts identical to lane-07 and top-11
 top-12,ins_top,6_final,0 (+172.7 SS at the tree; route not signed off),0,shift FF -10.9 after the ECO (6 pclk endpoints); func FF +4.0,0 (global route),0 router (231743 um of wire),,,32408,chains in leaf order; SRAM taps up the tree; clk_car/clk_q branches split; hold margins per class; 640 hold buffers; pclk registers lost 40 ps from global route to routed in shift; see record
 top-13,ins_top,6_final,0 (+180.1 sign-off SS),0,+4.0 sign-off (func and shift FF); flat -1.1 (FF; lane1 into u_bond),0 (global route),0 router (231856 um of wire),,,32566,top-12 with pclk register data repaired to 45 ps on the global routes; 798 hold buffers; ins_lane SIGNOFF PASS; ins_top 29 passed, record failed (figures moved past 2%); flat timing failed (queue crossing skew 132 ps at SS, hold -1.1 ps FF)
+top-14,ins_top,5_1_grt,0 (+110.5 SS at the global routes),0,hold repaired to the class margins (645 hold buffers),0 (global route),not routed,,,,SRAM taps kept within 65 ps of the other clock's registers; clk_q aligned 25 ps early (also in the target); lane output class 15 ps; pclk 45 ps in shift only; stopped after global routing: clk_s a buffer later and setup 37 ps lower than top-13; see record
+top-15,ins_top,6_final,0 (+152.2 sign-off SS),0,+4.3 sign-off (func and shift FF); flat -0.0 (FF; lane1 into u_bond.te1[1]),0 (global route),1 router (M6 short with an obstruction; 231605 um of wire),,,32393,clk_q counted 25 ps late only when brought up; 621 hold buffers; crossing skew 48.4 / -68.3 ps at SS; signoff --record: SIGNOFF FAIL (27 passed; routing: 1 short; electrical: slew 0.379 ns on a port buffer net); lane output class empty (name escapes); see record

@@ -124,7 +124,9 @@ proc ins::hold_pins {class} {
       }
       if {$kind eq "register" && $name eq "SI"} {
         set pin_class "scan input"
-      } elseif {$kind eq "register" && [dict exists $lane_ends "[$inst getName]/$name"]} {
+      } elseif {$kind eq "register" &&
+                [dict exists $lane_ends [get_full_name [sta::find_pin "[$inst getName]/$name"]]]} {
+        # by the timer's name: the database escapes the brackets of a flat register's name
         set pin_class "lane output"
       } elseif {$kind eq "register"} {
         if {![info exists root]} {

@@ -20,6 +20,19 @@ ins::repair_hold_by_class $::env(HOLD_MARGINS)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+
+# Slew on the routes as they now stand, in the slow sessions: in top-15 the post-route step's
+# slew repair left a port buffer's net with 17 loads over 70 um at 0.369 ns on a load pin at
+# SS (limit 0.32; sign-off's electrical check failed), and a second pass on the same global
+# routes mended it with one buffer.
+if {$::env(CORNERS) eq "slow"} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design_helper
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+}
 source $::env(FLOW_LIB)/supplies.tcl
 
 estimate_parasitics -global_routing

@@ -30,17 +30,22 @@ name those runs and are release-1's as well. The RTL is frozen at commit
 
 **Release 1.1, in progress (not signed off).** The flow of this commit
 rebuilds the top with its hold buffers removed at their causes (section
-"Release 1.1" below). Its working-tree layout, run top-13, has 798 hold
-buffers at the top where release 1.0 has 2,895, 4,805.0 um2 of cells
-(4,951.8) and 58.41 mW (58.51), with hold at FF of +4.0 ps in both modes
-and setup at SS of +180.1 ps in sign-off. It is not signed off: sign-off's
-`record` check fails, since the recorded figures are release 1.0's, and the
-project's flat timing fails on the queues' crossing skew (132 ps at SS
-against 100 ps) and on one lane-to-top hold path (-1.1 ps at FF). Both
-are listed here and in the open items below rather than in
-`signoff/pending`: sign-off keeps one list of open items, and the locked
-`tb/pending` (one row, `*`) is that list. No clean `make signoff` of release 1.1 has run,
-and the targets table below is still release 1.0's.
+"Release 1.1" below). Its last routed layout, run top-15 (flow of 28c5b42,
+`runs/top-15.rst`), has 621 hold buffers at the top where release 1.0 has
+2,895, 4,793.3 um2 of cells (4,951.8) and 58.42 mW (58.51), hold at FF of
++4.3 ps in both modes and setup at SS of +152.2 ps in sign-off, and the
+queues' crossings at 48.4 and 68.3 ps of skew (limit 100 ps). It is not
+signed off: `ins_top` gave SIGNOFF FAIL with 27 checks passed (routing: one
+M6 short left by the detailed router; electrical: 0.379 ns of slew on a
+port buffer's net at SS against 0.32 ns), and the project's flat timing
+reads hold at -0.0 ps at FF from `u_lane1` into `u_bond.te1[1]`. The
+commit after it repairs slew once more on the global routes and makes the
+lane-output hold class work (it was empty in top-15); that layout has not
+been routed yet. These are listed here and in the open items below rather
+than in `signoff/pending`: sign-off keeps one list of open items, and the
+locked `tb/pending` (one row, `*`) is that list. No clean `make signoff`
+of release 1.1 has run, and the targets table below is still release
+1.0's.
 
 ## Targets and measured results
 
@@ -108,7 +113,8 @@ Closed:
   all pass on top-11;
 - CI: a clean clone at 88881a8 (the flow of 34a3dc1) ran `bash .ci/run`
   with an empty HOME, 7 of 7 steps passing in 830 s (the flow step 829 s,
-  beside the others).
+  beside the others); a clean clone at 28c5b42 (release 1.1's flow of
+  top-15) passed 7 of 7 in about 1,130 s, beside two flow runs.
 
 Open (none is a failed check; each is listed as a weakness):
 - the lane's channel inputs keep only 3 to 5 ps of margin, since their
@@ -119,15 +125,17 @@ Open (none is a failed check; each is listed as a weakness):
   processing"); lock tells a settled timing loop from a slipping one, not a
   carrier from an empty channel;
 - the lane's shift SDC still holds `scan_en` constant (the top's times it);
-- release 1.1 (top-13, `runs/top-13.rst`): the SRAM clock taps open 132 ps
-  of crossing skew at the queues at SS (limit 100 ps), a lane path into a
-  split clk_car leaf misses flat hold by 1.1 ps at FF, sign-off's record
-  still holds release 1.0's figures, and no clean `make signoff` has run;
-  the routed pclk tree is much slower than its global routes estimate (the
-  pclk registers lost 40.3 ps of shift hold between them in top-12), and
-  the cause was not found; the pclk registers' 45 ps margin also applies in
-  the functional mode, where it cost 132 buffers that the measured loss does
-  not call for (top-13).
+- release 1.1 (top-15, `runs/top-15.rst`): `ins_top` sign-off fails on
+  one M6 short that the detailed router left and on 0.379 ns of slew at SS
+  on a port buffer's net; flat hold reads -0.0 ps at FF from `u_lane1` into
+  `u_bond.te1[1]`; sign-off's record still holds release 1.0's figures,
+  and no clean `make signoff` of 1.1 has run. Setup at SS is +152.2 ps
+  against the job's +150 ps, led by `rst_div_n`, whose path took a fourth
+  hold buffer. The routed clock trees are slower than their global-route
+  estimates (the pclk registers lost 40.3 ps of shift hold between them in
+  top-12, and the clk_q registers about 25 ps against clk_car in top-13);
+  the cause was not found, and the flow carries margins and an alignment
+  offset measured on those runs.
 
 ## Release 1.0
 
@@ -164,20 +172,37 @@ chain order leaves them almost free. The lane's and the top's scan and grid
 scripts now share `flow/lib`; floorplan and placement of both levels came
 out identical with them.
 
-| Figure (top) | Release 1.0 (release-1) | top-12 | top-13 |
+After top-13 the SRAM taps are kept within 65 ps, in the tree's estimate,
+of every register of the other clock that they have a path with, since the
+taps had put the queues' crossing skew at 132 ps; the gate alignment counts
+the clk_q registers 25 ps later than estimated when it brings them up (they
+came out that much later against clk_car in the routed layout of top-13);
+the register data reached from a lane's outputs get a hold class of their
+own; the pclk registers keep 45 ps on the global routes in shift only
+(plan, "Hold repair at the top"). Run top-14 counted the clk_q offset in
+the alignment's target too, moved clk_s and clk_car a buffer later and lost
+37 ps of setup, and was stopped after global routing (`runs/top-14.rst`).
+
+| Figure (top) | Release 1.0 (release-1) | top-13 | top-15 |
 |---|---|---|---|
-| hold buffers | 2,895 | 640 | 798 |
-| top cells placed before fill | 34,624 | 32,408 (global route) | 32,566 |
-| wire length | 237,750 um | 231,743 um | 231,856 um |
-| cell area (sign-off) | 4,951.8 um2 | - | 4,805.0 um2 |
-| power (sign-off) | 58.51 mW | - | 58.41 mW |
-| hold at FF, func / shift | +3.2 / +1.9 ps (sign-off) | +4.0 / -10.9 ps (ECO) | +4.0 / +4.0 ps (sign-off) |
-| setup at SS, func | +174.7 ps (sign-off) | +172.7 ps (after the tree) | +180.1 ps (sign-off) |
-| clock latency / skew (sign-off) | 467.1 / 126.7 ps | - | 494.9 / 109.2 ps |
-| flat timing | pass | - | fail (queue crossing skew 132 ps at SS, hold -1.1 ps at FF) |
+| hold buffers | 2,895 | 798 | 621 |
+| top cells placed before fill | 34,624 | 32,566 | 32,393 |
+| wire length | 237,750 um | 231,856 um | 231,605 um |
+| cell area (sign-off) | 4,951.8 um2 | 4,805.0 um2 | 4,793.3 um2 |
+| power (sign-off) | 58.51 mW | 58.41 mW | 58.42 mW |
+| hold at FF, func / shift (sign-off) | +3.2 / +1.9 ps | +4.0 / +4.0 ps | +4.3 / +4.3 ps |
+| setup at SS, func (sign-off) | +174.7 ps | +180.1 ps | +152.2 ps |
+| clock latency / skew (sign-off) | 467.1 / 126.7 ps | 494.9 / 109.2 ps | 497.3 / 96.0 ps |
+| queue crossing skew at SS (flat) | 97.9 ps | 132.6 ps | 68.3 ps |
+| flat timing | pass | fail (crossing skew, hold -1.1 ps at FF) | fail (hold -0.0 ps at FF) |
+| sign-off `ins_top` | SIGNOFF PASS | 29 passed, record failed | SIGNOFF FAIL, 27 passed (routing, electrical) |
 
 The figures of top-13 come from `make signoff` in the working tree with
-the flow of 12cf713 (`runs/top-13.rst`, `runs/top-13/compare.txt`).
+the flow of 12cf713 (`runs/top-13.rst`, `runs/top-13/compare.txt`), those
+of top-15 from `signoff run --record` and `scripts/flat_timing.sh` on the
+layout of 28c5b42's flow (`runs/top-15.rst`, `runs/top-15/compare.txt`).
+top-13's queue crossing skew is the corrected script's (the first count
+paired an SRAM's read clock at its write clock's latency).
 
 `scripts/compare_signoff.py` puts the sign-off figures of two runs side by
 side (cell area, power, wire, setup and hold in each mode at SS, TT and FF,
