@@ -433,7 +433,11 @@ data margin plus the ECO's 6 ps for the view. On the global routes it
 takes the ECO's 4 ps, the 7.3 ps that ``u_bond.te1[13]`` lost from there to
 the routed layout and the 4.3 ps by which the view read ``u_bond.te1[1]``
 better than flat timing (top-15, where the class was empty because the
-database escapes the brackets of a register's name), 16 ps in all.
+database escapes the brackets of a register's name), 16 ps in all. A pclk
+register that a lane's output reaches stays in the pclk class, whose 45 ps
+in shift are the larger margin: in top-16 the lane-output class took
+``u_apb.u_status_sync.meta[1]`` from it and the routed layout missed shift
+hold there by 0.8 ps in sign-off.
 
 The post-route step repairs slew on the global routes before the hold
 sessions. In top-15 it left a port buffer's net of 17 loads at 0.369 ns on

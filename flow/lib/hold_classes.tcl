@@ -124,15 +124,21 @@ proc ins::hold_pins {class} {
       }
       if {$kind eq "register" && $name eq "SI"} {
         set pin_class "scan input"
-      } elseif {$kind eq "register" &&
-                [dict exists $lane_ends [get_full_name [sta::find_pin "[$inst getName]/$name"]]]} {
-        # by the timer's name: the database escapes the brackets of a flat register's name
-        set pin_class "lane output"
       } elseif {$kind eq "register"} {
+        # The pclk class comes first: its 45 ps in shift are the larger margin, and a pclk
+        # register that a lane's output reaches (u_apb.u_status_sync) missed shift hold by
+        # 16.5 ps on the lane-output margin in top-16. The lane's ends go by the timer's name,
+        # since the database escapes the brackets of a flat register's name.
         if {![info exists root]} {
           set root [ins::clock_root [$inst findITerm CLK]]
         }
-        set pin_class [expr {[string match *u_mux_p* $root] ? "pclk register data" : "register data"}]
+        if {[string match *u_mux_p* $root]} {
+          set pin_class "pclk register data"
+        } elseif {[dict exists $lane_ends [get_full_name [sta::find_pin "[$inst getName]/$name"]]]} {
+          set pin_class "lane output"
+        } else {
+          set pin_class "register data"
+        }
       } else {
         set pin_class $kind
       }

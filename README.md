@@ -30,19 +30,17 @@ name those runs and are release-1's as well. The RTL is frozen at commit
 
 **Release 1.1, in progress (not signed off).** The flow of this commit
 rebuilds the top with its hold buffers removed at their causes (section
-"Release 1.1" below). Its last routed layout, run top-15 (flow of 28c5b42,
-`runs/top-15.rst`), has 621 hold buffers at the top where release 1.0 has
-2,895, 4,793.3 um2 of cells (4,951.8) and 58.42 mW (58.51), hold at FF of
-+4.3 ps in both modes and setup at SS of +152.2 ps in sign-off, and the
-queues' crossings at 48.4 and 68.3 ps of skew (limit 100 ps). It is not
-signed off: `ins_top` gave SIGNOFF FAIL with 27 checks passed (routing: one
-M6 short left by the detailed router; electrical: 0.379 ns of slew on a
-port buffer's net at SS against 0.32 ns), and the project's flat timing
-reads hold at -0.0 ps at FF from `u_lane1` into `u_bond.te1[1]`. The
-commit after it repairs slew once more on the global routes and makes the
-lane-output hold class work (it was empty in top-15); that layout has not
-been routed yet. These are listed here and in the open items below rather
-than in `signoff/pending`: sign-off keeps one list of open items, and the
+"Release 1.1" below). Its last routed layout, run top-16 (flow of 78fec54,
+`runs/top-16.rst`), has 626 hold buffers at the top where release 1.0 has
+2,895, setup at SS of +153.5 ps and the queues' crossings at 50.5 and
+71.9 ps of skew (limit 100 ps); its sign-off figures are in
+`runs/top-16/compare.txt`. It is not signed off: `ins_top` fails hold in
+shift at FF by 0.8 ps on `u_apb.u_status_sync.meta[1]` (flat timing: 7.5 ps)
+and slew on the `scan_in[7]` port net (0.321 ns against 0.32 ns). The
+hold miss comes from the order of two hold classes, corrected in this
+commit; the slew miss is open. The layout of this commit's flow has not
+been routed. These are listed here and in the open items below rather than
+in `signoff/pending`: sign-off keeps one list of open items, and the
 locked `tb/pending` (one row, `*`) is that list. No clean `make signoff`
 of release 1.1 has run, and the targets table below is still release
 1.0's.
@@ -125,17 +123,22 @@ Open (none is a failed check; each is listed as a weakness):
   processing"); lock tells a settled timing loop from a slipping one, not a
   carrier from an empty channel;
 - the lane's shift SDC still holds `scan_en` constant (the top's times it);
-- release 1.1 (top-15, `runs/top-15.rst`): `ins_top` sign-off fails on
-  one M6 short that the detailed router left and on 0.379 ns of slew at SS
-  on a port buffer's net; flat hold reads -0.0 ps at FF from `u_lane1` into
-  `u_bond.te1[1]`; sign-off's record still holds release 1.0's figures,
-  and no clean `make signoff` of 1.1 has run. Setup at SS is +152.2 ps
-  against the job's +150 ps, led by `rst_div_n`, whose path took a fourth
-  hold buffer. The routed clock trees are slower than their global-route
-  estimates (the pclk registers lost 40.3 ps of shift hold between them in
-  top-12, and the clk_q registers about 25 ps against clk_car in top-13);
-  the cause was not found, and the flow carries margins and an alignment
-  offset measured on those runs.
+- release 1.1 (top-16, `runs/top-16.rst`): `ins_top` sign-off fails shift
+  hold at FF by 0.8 ps on `u_apb.u_status_sync.meta[1]`, a pclk register
+  that a lane's output reaches, which the new lane-output class gave 16 ps
+  where the pclk class gives 45 ps in shift (class order corrected, not yet
+  routed), and slew on the `scan_in[7]` port net, 0.321 ns at SS against
+  0.32 ns, where the input buffer sits 129 um from its pin and the flow
+  does not repair the port's own net (open). top-15 also left one M6 short
+  after detailed routing (top-16: none). Sign-off's record still holds
+  release 1.0's figures, and no clean `make signoff` of 1.1 has run. Setup
+  at SS is +152 to +154 ps in top-15 and top-16 against the job's
+  +150 ps, led by `rst_div_n`, whose path took a fourth hold buffer. The
+  routed clock trees are slower than their global-route estimates (the
+  pclk registers lost 40.3 ps of shift hold between them in top-12, and the
+  clk_q registers about 25 ps against clk_car in top-13); the cause was not
+  found, and the flow carries margins and an alignment offset measured on
+  those runs.
 
 ## Release 1.0
 
@@ -183,24 +186,25 @@ own; the pclk registers keep 45 ps on the global routes in shift only
 the alignment's target too, moved clk_s and clk_car a buffer later and lost
 37 ps of setup, and was stopped after global routing (`runs/top-14.rst`).
 
-| Figure (top) | Release 1.0 (release-1) | top-13 | top-15 |
-|---|---|---|---|
-| hold buffers | 2,895 | 798 | 621 |
-| top cells placed before fill | 34,624 | 32,566 | 32,393 |
-| wire length | 237,750 um | 231,856 um | 231,605 um |
-| cell area (sign-off) | 4,951.8 um2 | 4,805.0 um2 | 4,793.3 um2 |
-| power (sign-off) | 58.51 mW | 58.41 mW | 58.42 mW |
-| hold at FF, func / shift (sign-off) | +3.2 / +1.9 ps | +4.0 / +4.0 ps | +4.3 / +4.3 ps |
-| setup at SS, func (sign-off) | +174.7 ps | +180.1 ps | +152.2 ps |
-| clock latency / skew (sign-off) | 467.1 / 126.7 ps | 494.9 / 109.2 ps | 497.3 / 96.0 ps |
-| queue crossing skew at SS (flat) | 97.9 ps | 132.6 ps | 68.3 ps |
-| flat timing | pass | fail (crossing skew, hold -1.1 ps at FF) | fail (hold -0.0 ps at FF) |
-| sign-off `ins_top` | SIGNOFF PASS | 29 passed, record failed | SIGNOFF FAIL, 27 passed (routing, electrical) |
+| Figure (top) | Release 1.0 (release-1) | top-13 | top-15 | top-16 |
+|---|---|---|---|---|
+| hold buffers | 2,895 | 798 | 621 | 626 |
+| top cells placed before fill | 34,624 | 32,566 | 32,393 | 32,383 |
+| wire length | 237,750 um | 231,856 um | 231,605 um | 231,585 um |
+| cell area (sign-off) | 4,951.8 um2 | 4,805.0 um2 | 4,793.3 um2 | 4,791.5 um2 |
+| power (sign-off) | 58.51 mW | 58.41 mW | 58.42 mW | 58.42 mW |
+| hold at FF, func / shift (sign-off) | +3.2 / +1.9 ps | +4.0 / +4.0 ps | +4.3 / +4.3 ps | +5.5 / -0.8 ps |
+| setup at SS, func (sign-off) | +174.7 ps | +180.1 ps | +152.2 ps | +153.5 ps |
+| clock latency / skew (sign-off) | 467.1 / 126.7 ps | 494.9 / 109.2 ps | 497.3 / 96.0 ps | 498.0 / 101.7 ps |
+| queue crossing skew at SS (flat) | 97.9 ps | 132.6 ps | 68.3 ps | 71.9 ps |
+| flat timing | pass | fail (crossing skew, hold -1.1 ps at FF) | fail (hold -0.0 ps at FF) | fail (shift hold -7.5 ps at FF) |
+| sign-off `ins_top` | SIGNOFF PASS | 29 passed, record failed | SIGNOFF FAIL, 27 passed (routing, electrical) | SIGNOFF FAIL, 27 passed (slack, electrical) |
 
 The figures of top-13 come from `make signoff` in the working tree with
 the flow of 12cf713 (`runs/top-13.rst`, `runs/top-13/compare.txt`), those
-of top-15 from `signoff run --record` and `scripts/flat_timing.sh` on the
-layout of 28c5b42's flow (`runs/top-15.rst`, `runs/top-15/compare.txt`).
+of top-15 and top-16 from `signoff run --record` and
+`scripts/flat_timing.sh` on the layouts of the flows of 28c5b42 and 78fec54
+(`runs/top-15.rst`, `runs/top-16.rst`, and their `compare.txt`).
 top-13's queue crossing skew is the corrected script's (the first count
 paired an SRAM's read clock at its write clock's latency).
 
