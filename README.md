@@ -112,7 +112,8 @@ Closed:
 - CI: a clean clone at 88881a8 (the flow of 34a3dc1) ran `bash .ci/run`
   with an empty HOME, 7 of 7 steps passing in 830 s (the flow step 829 s,
   beside the others); a clean clone at 28c5b42 (release 1.1's flow of
-  top-15) passed 7 of 7 in about 1,130 s, beside two flow runs.
+  top-15) passed 7 of 7 in about 1,130 s, beside two flow runs, and one at
+  1b2b4d0 passed 7 of 7 in 1,013 s.
 
 Open (none is a failed check; each is listed as a weakness):
 - the lane's channel inputs keep only 3 to 5 ps of margin, since their
