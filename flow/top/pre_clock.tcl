@@ -113,3 +113,43 @@ while {[llength $pending]} {
   puts "test_mode group $group_index: [llength $group] loads"
   incr group_index
 }
+
+# port buffers at their pins
+# The placer may leave a port's buffer anywhere between the pin and the buffer's other net,
+# since every point on that line costs the same wire. In top-16 the scan_in[4..7] and paddr
+# input buffers sat 110 to 135 um from their pins, so that the outside driver of the
+# constraints drove the whole wire, which no repair sizes or splits: scan_in[7] reached
+# 0.321 ns of slew at SS after the detailed router's detour (0.199 ns on the global routes,
+# limit 0.32). The scan_out output buffers drove up to 37 fF onto their ports, 0.344 ns of
+# slew at the port, which sign-off does not judge (a port has no limit) but the chip sees.
+# Each such buffer is put at its pin here, where the next legalisation takes it, and the long
+# wire is then inside the block, on a net that the slew repair on the global routes sizes and
+# splits.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  switch [$bterm getIoType] {
+    INPUT { set ok [$iterm isInputSignal] }
+    OUTPUT { set ok [$iterm isOutputSignal] }
+    default { set ok 0 }
+  }
+  if {!$ok || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($dbu)}]
+  if {$distance > 10} {
+    $inst setLocation [$pin_box xMin] [$pin_box yMin]
+    $inst setPlacementStatus PLACED
+    puts [format "%s: buffer %s moved %.1f um to its pin" [$bterm getName] [$inst getName] $distance]
+    incr moved
+  }
+}
+puts "Port buffers moved to their pins: $moved"
