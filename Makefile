@@ -167,11 +167,17 @@ top-route: top-grt
 # $(call eco_session,corner,mode,source,target)
 ECO_SDC_func  = constraints/ins_top_func.sdc constraints/signoff/ins_top_func_scan.sdc
 ECO_SDC_shift = constraints/ins_top_shift.sdc
-eco_session = $(call stage,top,eco_$(1)_$(2),$(TOP_OUT)/$(3) $(TOP_OUT)/5_4_eco.spef flow/top/eco.tcl flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/hold_classes.tcl $(ECO_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(1) ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_$(2)))" ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_SPEF=5_4_eco.spef ECO_HOLD_MARGIN=4 ECO_LANE_MARGIN=6 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+eco_session = $(call stage,top,eco_$(1)_$(2),$(TOP_OUT)/$(3) $(TOP_OUT)/5_4_eco.spef flow/top/eco.tcl flow/top/eco_vt.tcl flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/hold_classes.tcl $(ECO_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(1) ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_$(2)))" ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_SPEF=5_4_eco.spef ECO_HOLD_MARGIN=4 ECO_LANE_MARGIN=6 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
+# Slew is mended first, at SS, by drivers swapped to a faster threshold voltage (eco_slew.tcl);
+# the hold sessions then leave those drivers as they are. The target keeps 10% of the kit's
+# 320 ps: the flow's extraction read top-16's worst pin as sign-off did (0.321 ns both), and
+# the hold sessions after it may swap other cells to slower ones.
+ECO_SLEW_TARGET = 288
 top-eco: top-route
 	$(call stage,top,eco_extract,$(TOP_OUT)/5_3_fillcell.odb flow/top/eco_extract.tcl,run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=5_4_eco.spef,backend.mk)
-	$(call six_sessions,eco_session,5_3_fillcell.odb,5_4_eco,5_route.odb)
+	$(call stage,top,eco_slew,$(TOP_OUT)/5_3_fillcell.odb $(TOP_OUT)/5_4_eco.spef flow/top/eco_slew.tcl flow/top/eco_vt.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(ECO_SDC_func),run RUN_SCRIPT=$(CURDIR)/flow/top/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew CORNERS=slow ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_func))" ECO_SOURCE=5_3_fillcell.odb ECO_TARGET=5_4_eco_0.odb ECO_SPEF=5_4_eco.spef ECO_SLEW_TARGET=$(ECO_SLEW_TARGET),backend.mk)
+	$(call six_sessions,eco_session,5_4_eco_0.odb,5_4_eco,5_route.odb)
 
 top-final: top-eco
 	$(call stage,top,final,$(TOP_OUT)/5_route.odb $(TOP_BACK) $(BUILD)/lane/results/6_final.gds,do-finish do-gds,backend.mk)

@@ -445,6 +445,33 @@ a load pin at SS (limit 0.32 ns), and a second pass on the same routes
 mended it with one buffer; the hold sessions at the slow corner now repair
 slew once more after their hold repair.
 
+Two slew misses came from nets that the repair on the global routes could
+not see or size. In top-16 the placer had left the input buffer of
+``scan_in[7]`` 129 um from its pin: a port's buffer costs the same wire
+anywhere between the pin and its one load, so the constraints' outside
+driver drove the whole wire, and no repair sizes a port's own net
+(0.199 ns on the global routes, 0.321 ns routed against 0.32 ns). Before
+the tree, every port buffer more than 10 um from its pin is now put at the
+pin (65 in top-17, from 11 to 143 um away, ``scan_in``, ``scan_out``,
+``paddr``, ``pwdata`` and resets among them), so that the long wire is
+inside the block. The routed nets still read slower than the global routes
+that the repair saw: in top-17 four pins with a limit read 320.7 to 326.0 ps
+at SS (three nets of 48 to 61 um across the lanes' rows and the new
+``scan_in[6]`` buffer's net), where the repair on the global routes had kept
+every net under 256 ps. The routed layout's last slew misses are therefore
+mended by an ECO session at SS ahead of the hold sessions
+(``flow/top/eco_slew.tcl``): the driver of each net whose worst load reads
+above 288 ps (10% under the kit's 320 ps) is swapped to a faster threshold
+voltage of the same footprint, which moves no route, and the hold sessions
+leave those drivers as they are. Nets into a lane's pins are counted too,
+though the lane's timing view carries no slew limit and sign-off judges
+none there. On top-17's routed database the session swapped 17 drivers (20 steps) and
+left 8 nets above 288 ps with no faster driver: one at 313.6 ps on a cell
+pin, and seven into lane pins, up to 369.0 ps at ``u_lane1/scan_in[2]``
+(the ``scan_in[6]`` buffer, now at its pin 133 um away) and 363.5 ps at
+``u_lane3/ch_valid``. A lane's flat netlist in the project's flat timing
+carries the slew into the lane; the lane pins' slew is listed as a weakness.
+
 Lane input path
 ~~~~~~~~~~~~~~~
 

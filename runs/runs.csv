@@ -24,3 +24,5 @@ top-13,ins_top,6_final,0 (+180.1 sign-off SS),0,+4.0 sign-off (func and shift FF
 top-14,ins_top,5_1_grt,0 (+110.5 SS at the global routes),0,hold repaired to the class margins (645 hold buffers),0 (global route),not routed,,,,SRAM taps kept within 65 ps of the other clock's registers; clk_q aligned 25 ps early (also in the target); lane output class 15 ps; pclk 45 ps in shift only; stopped after global routing: clk_s a buffer later and setup 37 ps lower than top-13; see record
 top-15,ins_top,6_final,0 (+152.2 sign-off SS),0,+4.3 sign-off (func and shift FF); flat -0.0 (FF; lane1 into u_bond.te1[1]),0 (global route),1 router (M6 short with an obstruction; 231605 um of wire),,,32393,clk_q counted 25 ps late only when brought up; 621 hold buffers; crossing skew 48.4 / -68.3 ps at SS; signoff --record: SIGNOFF FAIL (27 passed; routing: 1 short; electrical: slew 0.379 ns on a port buffer net); lane output class empty (name escapes); see record
 top-16,ins_top,6_final,0 (+153.5 sign-off SS),0,func FF +5.5 sign-off / +5.2 flat; shift FF -0.8 sign-off / -7.5 flat (u_lane1 into u_apb.u_status_sync.meta[1]),0 (global route),0 router (231585 um of wire),,,32383,lane-output hold class at work (404 endpoints; u_bond.te1 +5.2 ps flat); slew repaired again in the slow sessions on the global routes; 626 hold buffers; signoff --record: SIGNOFF FAIL (27 passed; slack: shift hold FF; electrical: 0.321 ns on the scan_in[7] port net); see record
+top-17,ins_top,6_final,0 (+152.5 sign-off SS),0,+3.8 sign-off and flat (func and shift FF),0 (global route),0 router (230767 um of wire),4802.6,32135,32424,port buffers at their pins (65 moved); signoff --record: SIGNOFF FAIL (28 passed; electrical: 4 pins at 0.321 to 0.326 ns at SS); flat timing pass; see record
+top-18,ins_top,6_final,0 (+152.5 sign-off SS),0,+3.8 sign-off and flat (func and shift FF),0 (global route),0 router (230767 um of wire),4802.6,32135,32424,top-17 with the slew ECO (20 drivers to a faster Vt); 613 hold buffers; 58.41 mW; signoff --record: SIGNOFF PASS (29 passed; lock included); flat timing pass; see record

@@ -13,16 +13,16 @@ ins_lane,synth_cells,17512
 ins_lane,timed_endpoints,3476
 ins_lane,wire_length_um,55017.7
 ins_top,bench_symbols_per_q_cycle,4
-ins_top,cell_area_um2,4951.82
+ins_top,cell_area_um2,4802.64
 ins_top,core_area_um2,39209.9
 ins_top,die_area_um2,40992
 ins_top,excepted_endpoints,786
 ins_top,exceptions,12
-ins_top,hold_slack_ns,0.001687
+ins_top,hold_slack_ns,0.003841
 ins_top,max_delays_ns,16.363
 ins_top,period_ns,0.909
-ins_top,power_mw,58.5108
-ins_top,setup_slack_ns,0.174718
+ins_top,power_mw,58.4106
+ins_top,setup_slack_ns,0.152461
 ins_top,synth_cells,32135
 ins_top,timed_endpoints,26103
-ins_top,wire_length_um,237750
+ins_top,wire_length_um,230767

@@ -1,66 +1,20 @@
 # Top hold ECO on the routed layout, one corner and one mode a session (CORNERS, ECO_SDC)
 # Parasitics are those that eco_extract.tcl extracted from the routes. The cells on the data
 # path of each hold miss are swapped to a slower threshold voltage of the same footprint (SLVT
-# to LVT to RVT), which the kit draws alike but for the implant, so that every route stands.
+# to LVT to RVT), which the kit draws alike but for the implant, so that every route stands;
+# a driver that the slew ECO before these sessions made faster (eco_slew.tcl) keeps its cell.
 # A hold buffer would need the detailed router, and in a session of its own that router routes
 # the whole top again (66 minutes; probe on top-08's routed database).
-source $::env(FLOW_LIB)/session.tcl
-# The SDC places the port delays at the clocks' mean register arrival, so the parasitics are
-# read before it, as sign-off reads them; with the SDC first, a port path read +2.7 ps here
-# and -7.4 ps in sign-off (top-10, shift at FF).
-ins::open_session $::env(ECO_SOURCE) {}
+source $::env(FLOW_DIR)/eco_vt.tcl
+ins::open_eco_session
 set corner $::env(CORNERS)
 set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
-read_spef -corner $corner $spef
-foreach sdc $::env(ECO_SDC) {
-  source $sdc
-}
 
 namespace eval ins {}
 source $::env(FLOW_LIB)/hold_classes.tcl
 set margin $::env(ECO_HOLD_MARGIN)
 # A cell is swapped only while the setup slack through it stays above this, in ps.
 set setup_floor 50.0
-
-# The same cell one threshold voltage step on, or "": steps maps each voltage to the next
-proc ins::vt_step {master steps} {
-  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base vt] ||
-      ![dict exists $steps $vt]} {
-    return ""
-  }
-  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $steps $vt]]
-  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] ||
-      [$other getHeight] != [$master getHeight]} {
-    return ""
-  }
-  return $other
-}
-
-proc ins::slower {master} {
-  return [ins::vt_step $master {SL L L R}]
-}
-
-proc ins::faster {master} {
-  return [ins::vt_step $master {R L L SL}]
-}
-
-proc ins::worst_setup {inst} {
-  set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "" || $pin eq "NULL"} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 
 puts "before the ECO at $corner:"
 report_worst_slack -min -digits 1
@@ -127,7 +81,8 @@ proc ins::swap_passes {label margin lane_margin lane_outputs corner spef setup_f
     dict for {name candidates} $misses {
       foreach inst $candidates {
         set slower [ins::slower [$inst getMaster]]
-        if {$slower eq "" || $inst in $changed || [ins::worst_setup $inst] < $setup_floor} {
+        if {$slower eq "" || $inst in $changed || [ins::slew_fixed $inst] ||
+            [ins::worst_setup $inst] < $setup_floor} {
           continue
         }
         $inst swapMaster $slower

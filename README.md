@@ -28,22 +28,18 @@ top-11 (identical final DEF, netlists and top SPEF), so the figures below
 name those runs and are release-1's as well. The RTL is frozen at commit
 836e71b. The run records in `runs/` hold the tool's lines.
 
-**Release 1.1, in progress (not signed off).** The flow of this commit
-rebuilds the top with its hold buffers removed at their causes (section
-"Release 1.1" below). Its last routed layout, run top-16 (flow of 78fec54,
-`runs/top-16.rst`), has 626 hold buffers at the top where release 1.0 has
-2,895, setup at SS of +153.5 ps and the queues' crossings at 50.5 and
-71.9 ps of skew (limit 100 ps); its sign-off figures are in
-`runs/top-16/compare.txt`. It is not signed off: `ins_top` fails hold in
-shift at FF by 0.8 ps on `u_apb.u_status_sync.meta[1]` (flat timing: 7.5 ps)
-and slew on the `scan_in[7]` port net (0.321 ns against 0.32 ns). The
-hold miss comes from the order of two hold classes, corrected in this
-commit; the slew miss is open. The layout of this commit's flow has not
-been routed. These are listed here and in the open items below rather than
-in `signoff/pending`: sign-off keeps one list of open items, and the
-locked `tb/pending` (one row, `*`) is that list. No clean `make signoff`
-of release 1.1 has run, and the targets table below is still release
-1.0's.
+**Release 1.1, candidate (layout signed off in the working tree, clean
+build not yet run).** The flow of this commit rebuilds the top with its hold
+buffers removed at their causes (section "Release 1.1" below). Its layout,
+run top-18 (`runs/top-18.rst`), gives SIGNOFF PASS at `ins_top` with 29
+checks passed, the lock included, and passes the project's flat timing: 613
+hold buffers at the top where release 1.0 has 2,895, cell area 4,802.6 um2,
+power 58.41 mW, setup +152.5 ps at SS and hold +3.8 ps at FF in both modes
+(`runs/top-18/compare.txt`). `runs/signoff.csv` is that run's record. No
+clean `make signoff` of this commit has run yet, so release 1.1 is not
+released, and the targets table below is still release 1.0's. The locked
+`tb/pending` (one row, `*`) is sign-off's list of open items; the items
+below are listed here rather than there.
 
 ## Targets and measured results
 
@@ -99,7 +95,8 @@ Closed:
   session of its own, repairs hold after the tree and again on the global
   routes in a session for each corner and mode, and mends the last misses
   on the routed layout by a scripted ECO (`make top-eco`: threshold-voltage
-  swaps that move no route, data cells to a slower Vt and, where none is
+  swaps that move no route, first the drivers of nets over 288 ps of slew at
+  SS to a faster Vt, then data cells to a slower Vt and, where none is
   left, a capture clock buffer to a faster one, with 10 ps kept on paths
   that leave a lane). Chains end on flops with a reset; the pclk tree has no
   register on a branch net;
@@ -124,22 +121,20 @@ Open (none is a failed check; each is listed as a weakness):
   processing"); lock tells a settled timing loop from a slipping one, not a
   carrier from an empty channel;
 - the lane's shift SDC still holds `scan_en` constant (the top's times it);
-- release 1.1 (top-16, `runs/top-16.rst`): `ins_top` sign-off fails shift
-  hold at FF by 0.8 ps on `u_apb.u_status_sync.meta[1]`, a pclk register
-  that a lane's output reaches, which the new lane-output class gave 16 ps
-  where the pclk class gives 45 ps in shift (class order corrected, not yet
-  routed), and slew on the `scan_in[7]` port net, 0.321 ns at SS against
-  0.32 ns, where the input buffer sits 129 um from its pin and the flow
-  does not repair the port's own net (open). top-15 also left one M6 short
-  after detailed routing (top-16: none). Sign-off's record still holds
-  release 1.0's figures, and no clean `make signoff` of 1.1 has run. Setup
-  at SS is +152 to +154 ps in top-15 and top-16 against the job's
-  +150 ps, led by `rst_div_n`, whose path took a fourth hold buffer. The
-  routed clock trees are slower than their global-route estimates (the
-  pclk registers lost 40.3 ps of shift hold between them in top-12, and the
-  clk_q registers about 25 ps against clk_car in top-13); the cause was not
-  found, and the flow carries margins and an alignment offset measured on
-  those runs.
+- release 1.1 (top-18, `runs/top-18.rst`): nets into a lane's pins are
+  judged by no limit, since the lane's timing view carries none; after the
+  slew ECO seven of them read 291.8 to 369.0 ps at SS (`u_lane1/scan_in[2]`
+  369.0 ps, `u_lane3/ch_valid` 363.5 ps), and one cell pin 313.6 ps (limit
+  320 ps). Setup at SS is +152.5 ps against the job's +150 ps, led by
+  `rst_div_n` into `u_clkgen.rst_s_n_sync`, whose path carries four hold
+  buffers for the port's hold. The routed clock trees and long nets are
+  slower than their global-route estimates (the pclk registers lost 40.3 ps
+  of shift hold between them in top-12, the clk_q registers about 25 ps
+  against clk_car in top-13, and 48 to 133 um nets 60 to 120 ps of slew in
+  top-16 and top-17); the cause was not found, and the flow carries margins,
+  an alignment offset and a slew ECO measured on those runs. top-15 left one
+  M6 short after detailed routing (top-16 to top-18: none); the flow does
+  not stop on a router violation, sign-off does.
 
 ## Release 1.0
 
@@ -187,25 +182,36 @@ own; the pclk registers keep 45 ps on the global routes in shift only
 the alignment's target too, moved clk_s and clk_car a buffer later and lost
 37 ps of setup, and was stopped after global routing (`runs/top-14.rst`).
 
-| Figure (top) | Release 1.0 (release-1) | top-13 | top-15 | top-16 |
-|---|---|---|---|---|
-| hold buffers | 2,895 | 798 | 621 | 626 |
-| top cells placed before fill | 34,624 | 32,566 | 32,393 | 32,383 |
-| wire length | 237,750 um | 231,856 um | 231,605 um | 231,585 um |
-| cell area (sign-off) | 4,951.8 um2 | 4,805.0 um2 | 4,793.3 um2 | 4,791.5 um2 |
-| power (sign-off) | 58.51 mW | 58.41 mW | 58.42 mW | 58.42 mW |
-| hold at FF, func / shift (sign-off) | +3.2 / +1.9 ps | +4.0 / +4.0 ps | +4.3 / +4.3 ps | +5.5 / -0.8 ps |
-| setup at SS, func (sign-off) | +174.7 ps | +180.1 ps | +152.2 ps | +153.5 ps |
-| clock latency / skew (sign-off) | 467.1 / 126.7 ps | 494.9 / 109.2 ps | 497.3 / 96.0 ps | 498.0 / 101.7 ps |
-| queue crossing skew at SS (flat) | 97.9 ps | 132.6 ps | 68.3 ps | 71.9 ps |
-| flat timing | pass | fail (crossing skew, hold -1.1 ps at FF) | fail (hold -0.0 ps at FF) | fail (shift hold -7.5 ps at FF) |
-| sign-off `ins_top` | SIGNOFF PASS | 29 passed, record failed | SIGNOFF FAIL, 27 passed (routing, electrical) | SIGNOFF FAIL, 27 passed (slack, electrical) |
+From top-17 on, every port buffer more than 10 um from its pin is put at
+its pin before the tree (the placer had left `scan_in[7]`'s 129 um away, so
+the constraints' outside driver drove 0.321 ns of slew onto it in top-16),
+and the routed layout's slew misses are mended by an ECO session at SS
+ahead of the hold sessions, which swaps each driver of a net above 288 ps
+to a faster threshold voltage of the same footprint (plan, "Hold repair at
+the top"; top-17 failed sign-off on four pins at 0.321 to 0.326 ns, top-18
+passes).
+
+| Figure (top) | Release 1.0 (release-1) | top-13 | top-15 | top-16 | top-18 |
+|---|---|---|---|---|---|
+| hold buffers | 2,895 | 798 | 621 | 626 | 613 |
+| top cells placed before fill | 34,624 | 32,566 | 32,393 | 32,383 | 32,424 |
+| wire length | 237,750 um | 231,856 um | 231,605 um | 231,585 um | 230,767 um |
+| cell area (sign-off) | 4,951.8 um2 | 4,805.0 um2 | 4,793.3 um2 | 4,791.5 um2 | 4,802.6 um2 |
+| power (sign-off) | 58.51 mW | 58.41 mW | 58.42 mW | 58.42 mW | 58.41 mW |
+| hold at FF, func / shift (sign-off) | +3.2 / +1.9 ps | +4.0 / +4.0 ps | +4.3 / +4.3 ps | +5.5 / -0.8 ps | +3.8 / +3.8 ps |
+| setup at SS, func (sign-off) | +174.7 ps | +180.1 ps | +152.2 ps | +153.5 ps | +152.5 ps |
+| clock latency / skew (sign-off) | 467.1 / 126.7 ps | 494.9 / 109.2 ps | 497.3 / 96.0 ps | 498.0 / 101.7 ps | 495.9 / 106.2 ps |
+| queue crossing skew at SS (flat) | 97.9 ps | 132.6 ps | 68.3 ps | 71.9 ps | 70.2 ps |
+| flat timing | pass | fail (crossing skew, hold -1.1 ps at FF) | fail (hold -0.0 ps at FF) | fail (shift hold -7.5 ps at FF) | pass |
+| sign-off `ins_top` | SIGNOFF PASS | 29 passed, record failed | SIGNOFF FAIL, 27 passed (routing, electrical) | SIGNOFF FAIL, 27 passed (slack, electrical) | SIGNOFF PASS, 29 passed |
 
 The figures of top-13 come from `make signoff` in the working tree with
 the flow of 12cf713 (`runs/top-13.rst`, `runs/top-13/compare.txt`), those
-of top-15 and top-16 from `signoff run --record` and
-`scripts/flat_timing.sh` on the layouts of the flows of 28c5b42 and 78fec54
-(`runs/top-15.rst`, `runs/top-16.rst`, and their `compare.txt`).
+of top-15, top-16 and top-18 from `signoff run --record` and
+`scripts/flat_timing.sh` on the layouts of the flows of 28c5b42, 78fec54
+and the commit that adds top-18's record (`runs/top-15.rst`,
+`runs/top-16.rst`, `runs/top-18.rst`, and their `compare.txt`). top-17
+(`runs/top-17.rst`) is top-18 before its slew ECO.
 top-13's queue crossing skew is the corrected script's (the first count
 paired an SRAM's read clock at its write clock's latency).
 
