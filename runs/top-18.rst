@@ -33,3 +33,15 @@ Flat timing (``runs/top-18/flat_timing.txt``) passes: setup +152.5 ps at SS,
 hold +3.8 ps at FF in both modes, queue crossings 49.3 and -70.2 ps at SS,
 insertion at most 423.5 ps (clk_s), 441.8 ps (clk_car) and 428.7 ps
 (clk_q).
+
+Hold buffers by class and session (``runs/top-18/hold_buffers.txt``,
+``scripts/hold_buffers.sh`` on top-18's databases): 613 in all, 113 at the
+SRAM pins, 6 at lane pins, 450 on register data (228 of them placed on the
+global routes in shift, the pclk registers' 45 ps class among them) and 44
+on scan inputs; 4,395 of the 4,819 shift links join flops of one leaf and
+take no buffer, and the 408 links between leaves of one root take 44.
+
+Power by group (``runs/top-18/power.txt``, ``scripts/power_breakdown.tcl``
+with sign-off's activity and TT parasitics from the ``--record`` run's
+folder, read through a link named ``build/so18/ins_top``): 58.411 mW, equal
+to sign-off's; hold buffers 0.067 mW (release-1: 0.234 mW).

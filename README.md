@@ -218,8 +218,14 @@ paired an SRAM's read clock at its write clock's latency).
 `scripts/compare_signoff.py` puts the sign-off figures of two runs side by
 side (cell area, power, wire, setup and hold in each mode at SS, TT and FF,
 latency and skew) for the release record. `scripts/power_breakdown.tcl`
-splits sign-off's power by group (`runs/top-11/power.txt`: the hold buffers
-are 0.23 mW of 58.5 mW, the top's clock tree 3.9 mW). Release 1.0 stays
+splits sign-off's power by group with the bench's activity at TT
+(`runs/top-11/power.txt` for release 1.0, `runs/top-18/power.txt`): from
+58.51 to 58.41 mW, the hold buffers went from 0.234 to 0.067 mW, the tree
+builder's buffers from 3.362 to 3.297 mW and the port buffers from 0.054 to
+0.037 mW, while `balance.tcl`'s trunk, split and SRAM clock buffers rose from
+0.110 to 0.189 mW (the split branches); registers and logic stayed within
+0.04 mW. The four SRAMs (21.4 mW) and the four lanes (17.3 mW) carry two
+thirds of the block's power, and this job changed neither. Release 1.0 stays
 rebuildable: `git checkout 34a3dc1`, then `make signoff` from a clean
 checkout.
 
