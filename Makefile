@@ -229,7 +229,7 @@ top-image: top-final
 # Global-route congestion of both levels: pictures in runs/images and excerpts in the records of
 # the runs named by LANE_RUN and TOP_RUN
 LANE_RUN ?= lane-07
-TOP_RUN  ?= top-13
+TOP_RUN  ?= top-18
 CONGESTION = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4 flow/lib/congestion.tcl
 congestion:
 	mkdir -p runs/images runs/$(LANE_RUN) runs/$(TOP_RUN)

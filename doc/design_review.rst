@@ -212,9 +212,10 @@ is not yet covered in full, and the row says what is missing.
      - Multipliers and the mu fan-out placed mainly in the lane's north and
        south thirds.
      - Congestion maps at global route, ``runs/images/lane_congestion.png``
-       (lane-07) and ``runs/images/top_congestion.png`` (top-13), with the
-       excerpts ``runs/lane-07/congestion.txt``, ``runs/top-11/congestion.txt``
-       and ``runs/top-13/congestion.txt`` (no overflow in any). In the lane's band rows M2 is 73.3%
+       (lane-07) and ``runs/images/top_congestion.png`` (top-18), with the
+       excerpts ``runs/lane-07/congestion.txt``, ``runs/top-11/congestion.txt``,
+       ``runs/top-13/congestion.txt`` and ``runs/top-18/congestion.txt`` (no
+       overflow in any). In the lane's band rows M2 is 73.3%
        used and M4 33.5%, against 63.0 to 66.0% and 32.3 to 38.6% north and
        south of the band (withheld tracks counted as used), and no gcell is
        over capacity.
