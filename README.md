@@ -35,9 +35,13 @@ run top-18 (`runs/top-18.rst`), gives SIGNOFF PASS at `ins_top` with 29
 checks passed, the lock included, and passes the project's flat timing: 613
 hold buffers at the top where release 1.0 has 2,895, cell area 4,802.6 um2,
 power 58.41 mW, setup +152.5 ps at SS and hold +3.8 ps at FF in both modes
-(`runs/top-18/compare.txt`). `runs/signoff.csv` is that run's record. No
-clean `make signoff` of this commit has run yet, so release 1.1 is not
-released, and the targets table below is still release 1.0's. The locked
+(`runs/top-18/compare.txt`). `runs/signoff.csv` is that run's record.
+`signoff run --release` passes on top-18 (30 passed) and on lane-07 (28
+passed), the lock included at both levels (`runs/release-1.1/`). The flow
+is that of commit 815e4eb; later commits add records and documents, and
+`make congestion` names top-18. A clean `make signoff` of 815e4eb was
+started and has not ended at this commit, so release 1.1 is not released,
+and the targets table below is still release 1.0's. The locked
 `tb/pending` (one row, `*`) is sign-off's list of open items; the items
 below are listed here rather than there.
 
