@@ -15,7 +15,7 @@ and top-09, S16 from top-10.
 Bench runs are named by their ``+test=`` argument, sign-off checks are
 those of the installed ``signoff`` command, and runs such as top-06 are the
 records in ``runs/``. The bench runs pass in the sign-off ``bench`` check of
-top-11 and of release-1, the clean build of release 1.0. A row marked open
+top-11 and of release-1, the clean build of release 1.0, and of release-1.1. A row marked open
 is not yet covered in full, and the row says what is missing.
 
 .. list-table::

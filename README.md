@@ -11,71 +11,62 @@ four two-clock SRAMs from which a round-robin arbiter fills one 96-bit
 AXI4-Stream at four symbols per clk_q cycle. The top level is `ins_top`, the
 lane `ins_lane` (instances `u_lane0` to `u_lane3`).
 
-![Top level routed, run top-10 (the routes of top-11 and release-1)](runs/images/top_route.png)
+![Top level routed, run release-1.1 (the routes of top-18)](runs/images/top_route.png)
 
-**Status: release 1.0, signed off.** `make signoff` from a clean checkout
-of commit 34a3dc1 (run release-1, `runs/release-1.rst`) ended with exit 0
-in 11,803 s on 8 threads and passed 10 of 10 steps: SIGNOFF PASS for
-`ins_lane` and for `ins_top`, the project's flat timing of the top with its
-four lanes with the crossing report and the insertion and skew reports, the
-layout targets of both levels, scan shift of both levels, the bump file and
-the four-state reset runs. `make handoff` then collected the 26 hand-off
-files. No open item was listed. `signoff run --release` passes at both
-levels (`runs/lane-07/release.txt`, `runs/top-11/release.txt`).
+**Status: release 1.1, signed off.** `make signoff` from a clean checkout
+of commit 815e4eb beside the locked limits and testbench, with an empty HOME
+(run release-1.1, `runs/release-1.1.rst`), ended with exit 0 in 12,997 s
+on 8 threads and passed 10 of 10 steps: SIGNOFF PASS for `ins_lane`
+(28 passed) and for `ins_top` (30 passed), the project's flat timing of the
+top with its four lanes with the crossing report and the insertion and skew
+reports, the layout targets of both levels, scan shift of both levels, the
+bump file and the four-state reset runs. `make handoff` then collected the
+hand-off files (26 files, HANDOFF PASS). `signoff run --release` passes at both
+levels (`runs/release-1.1/`). The clean build gave the same layouts as the
+working-tree runs lane-07 and top-18 (identical final DEF, netlists and top
+SPEF after their date lines), so the figures below name those runs and are
+release-1.1's as well. The RTL is frozen at commit 836e71b. Later commits
+add records and documents only (and `make congestion` names top-18).
 
-The clean build gave the same layouts as the working-tree runs lane-07 and
-top-11 (identical final DEF, netlists and top SPEF), so the figures below
-name those runs and are release-1's as well. The RTL is frozen at commit
-836e71b. The run records in `runs/` hold the tool's lines.
-
-**Release 1.1, candidate (layout signed off in the working tree, clean
-build not yet run).** The flow of this commit rebuilds the top with its hold
-buffers removed at their causes (section "Release 1.1" below). Its layout,
-run top-18 (`runs/top-18.rst`), gives SIGNOFF PASS at `ins_top` with 29
-checks passed, the lock included, and passes the project's flat timing: 613
-hold buffers at the top where release 1.0 has 2,895, cell area 4,802.6 um2,
-power 58.41 mW, setup +152.5 ps at SS and hold +3.8 ps at FF in both modes
-(`runs/top-18/compare.txt`). `runs/signoff.csv` is that run's record.
-`signoff run --release` passes on top-18 (30 passed) and on lane-07 (28
-passed), the lock included at both levels (`runs/release-1.1/`). The flow
-is that of commit 815e4eb; later commits add records and documents, and
-`make congestion` names top-18. A clean `make signoff` of 815e4eb was
-started and has not ended at this commit, so release 1.1 is not released,
-and the targets table below is still release 1.0's. The locked
-`tb/pending` (one row, `*`) is sign-off's list of open items; the items
-below are listed here rather than there.
+Release 1.1 meets every target of its job against release 1.0: 613 hold
+buffers at the top (at most 1,000; release 1.0: 2,895), top cell area
+4,802.6 um2 (below 4,951.8) and power 58.41 mW (below 58.51), hold at FF
++3.8 ps in both modes (at least +3.2 func and +1.9 shift), setup at SS
++152.5 ps (at least +150), and every check of release 1.0 still passes. The
+locked `tb/pending` (one row, `*`) is sign-off's list of open items; the
+weaknesses below are listed here rather than there.
 
 ## Targets and measured results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, `bench_symbols_per_q_cycle` | at least 4.0 | 4.0 | bench `+test=workload`, RTL |
-| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (27 passed in release-1; 28 with the lock and `--release`) | lane-07, release-1 |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 passed in release-1.1, the lock included; 28 also with `--release`) | lane-07, release-1.1 |
 | Lane setup slack, SS, clk_car 1,818 ps | >= 0 | +5.0 ps (routed, extracted), at a channel input | lane-07 sign-off |
 | Lane hold slack, FF | >= 0 | +2.8 ps, at a channel input | lane-07 sign-off |
 | Lane IR drop | at most 0.6% | 0.51% VDD, 0.50% VSS | lane-07 sign-off |
 | Lane die area (goal) | at most 4,215 um2 | 4,078.8 um2 | lane-07 sign-off |
 | Lane outline and utilization | 1.6:1 at 54% routed | 80.784 x 50.490 um (1.6:1) at 56.0% (56.5% with taps) | lane-07, `scripts/layout_targets.tcl` |
 | M6 reserved in the lane | a third of the horizontal tracks | 263 of 789 tracks, no wire and no side pin in the band | lane-07, `scripts/layout_targets.tcl` |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 passed in release-1; 30 with the lock, also with `--release`) | top-11, release-1 |
-| Top setup slack, SS, every clock | >= 0 | +174.7 ps (sign-off and flat) | top-11 |
-| Top hold slack, every corner and mode | >= 0 | sign-off +3.2 ps FF, +12.1 TT, +18.0 SS (func) and +1.9 ps FF, +8.8 TT, +13.2 SS (shift); flat: func +3.2 ps and shift +1.9 ps at FF (top-10: -3.8 ps) | top-11 |
-| Top power | (estimate) | 58.5 mW | release-1 sign-off |
-| Insertion through the hierarchy, SS | clk_s at most 600 ps, clk_car and clk_q at most 710 ps | clk_s 399.6, clk_car 419.6, clk_q 469.2 ps at most; shift: the domains' means within 44.9 ps | top-11 flat (`scripts/clock_insertion.tcl`) |
-| Crossing slack, every class, both corners | none negative or unconstrained | all classes met at SS and FF, none unchecked (`runs/crossings.txt`) | top-11 flat |
-| Top IR drop | at most 2.4% | 1.60% VDD, 1.57% VSS | release-1 sign-off |
-| Top routing, DRC and LVS | clean | no router violation, DRC and LVS pass | release-1 sign-off |
-| Channels between lanes | at most 12 um | 10.566 um | release-1, `scripts/layout_targets.tcl` |
-| Top M6 corridors | no M6 shape or pin | none in any of the four corridors | release-1, `scripts/layout_targets.tcl` |
-| Hold buffers at the top | (symptom, no limit) | 2,895 (2,470 after the tree, 425 on the global routes); 1,245 in top-08, 1,140 of them a weak cell outside the flow's list | top-11 (as top-10) |
-| Cells, four lanes and top | about 102,000 | 103,020 placed (4 x 17,099 + 34,624, without tap and fill cells) | lane-07, top-11 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (30 passed in release-1.1, the lock and record included; 30 also with `--release`) | top-18, release-1.1 |
+| Top setup slack, SS, every clock | >= 0 | +152.5 ps (sign-off and flat; release 1.0: +174.7 ps) | top-18 |
+| Top hold slack, every corner and mode | >= 0 | sign-off +3.8 ps FF, +12.0 TT, +23.3 SS (func) and +3.8 ps FF, +12.0 TT, +18.7 SS (shift); flat: +3.8 ps at FF in both modes (release 1.0: +3.2 func, +1.9 shift) | top-18 |
+| Top power | (estimate) | 58.41 mW (release 1.0: 58.51 mW) | top-18 sign-off |
+| Insertion through the hierarchy, SS | clk_s at most 600 ps, clk_car and clk_q at most 710 ps | clk_s 423.5, clk_car 441.8, clk_q 428.7 ps at most; shift: the domains' means within 61.7 ps | top-18 flat (`scripts/clock_insertion.tcl`) |
+| Crossing slack, every class, both corners | none negative or unconstrained | all classes met at SS and FF, none unchecked; queue crossing skew 49.3 / -70.2 ps at SS (`runs/crossings.txt`) | release-1.1 flat |
+| Top IR drop | at most 2.4% | 1.60% VDD, 1.56% VSS | top-18 sign-off |
+| Top routing, DRC and LVS | clean | no router violation, DRC and LVS pass | top-18, release-1.1 sign-off |
+| Channels between lanes | at most 12 um | 10.566 um | release-1.1, `scripts/layout_targets.tcl` |
+| Top M6 corridors | no M6 shape or pin | none in any of the four corridors | release-1.1, `scripts/layout_targets.tcl` |
+| Hold buffers at the top | at most 1,000 (release 1.1) | 613 (release 1.0: 2,895); by class in `runs/top-18/hold_buffers.txt` | top-18 |
+| Cells, four lanes and top | about 102,000 | 100,820 placed (4 x 17,099 + 32,424, without tap and fill cells; release 1.0: 103,020) | lane-07, top-18 |
 | Loop latency, lane | at most 8 clk_car | 6 | model self-test, lane unit test |
 | Loop latency, shared estimate | at most 12 clk_car | 11 | model self-test |
 | Coverage | 90% lines and branches | top 99.8% / 98.7%, lane 100% / 100% with its own bench | CI function runs at 1739582 |
 | Mutants | every one caught or argued | top 100%, lane 100% (default draw); seed-2 and seed-3 survivors argued in the plan | CI function runs, plan "Mutants" |
-| Scan shift | every chain | lane 4 chains, top 16 chains (4,819 top flops and 3,316 lane flops), no mismatch | lane-07, top-11, `scripts/scan_shift.sh` |
-| Four-state reset | no control output unknown | RTL and final netlist pass | top-11 |
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS, project checks pass | 10 of 10 steps pass, exit 0, 11,803 s | release-1 at 34a3dc1 |
+| Scan shift | every chain | lane 4 chains, top 16 chains (4,819 top flops and 3,316 lane flops), no mismatch | lane-07, release-1.1, `scripts/scan_shift.sh` |
+| Four-state reset | no control output unknown | RTL and final netlist pass | release-1.1 |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS, project checks pass | 10 of 10 steps pass, exit 0, 12,997 s (release-1: 11,803 s) | release-1.1 at 815e4eb |
 
 Figures that rest on the SRAM (timing at its pins, its power and the drop
 around it) use its typical-only Liberty and are estimates.
@@ -110,6 +101,10 @@ Closed:
   layout targets (`scripts/layout_targets.tcl`), scan shift of both levels,
   the four-state reset run, the own IR estimate (`scripts/ir_estimate.tcl`);
   all pass on top-11;
+- release 1.1: the top rebuilt with its hold buffers removed at their
+  causes (613 against 2,895), SIGNOFF PASS at both levels in the clean build
+  release-1.1 of 815e4eb and under `--release`, the project's checks passing
+  (`runs/release-1.1.rst`);
 - CI: a clean clone at 88881a8 (the flow of 34a3dc1) ran `bash .ci/run`
   with an empty HOME, 7 of 7 steps passing in 830 s (the flow step 829 s,
   beside the others); a clean clone at 28c5b42 (release 1.1's flow of
@@ -160,6 +155,49 @@ commits add records and documents only.
   threads: release-1 gave the same layouts as the working-tree runs.
 
 ## Release 1.1
+
+Release 1.1 is the design and flow of commit 815e4eb, signed off by run
+release-1.1 (`make signoff` from a clean checkout of that commit beside the
+locked limits and testbench, `runs/release-1.1.rst`); `signoff run
+--release` passes at both levels and `make handoff` collected the hand-off
+files. The lane is lane-07 as in release 1.0 and the RTL stays at 836e71b.
+Rebuild: clone the repository, run `bash .ci/run`, then `make signoff` and
+`make handoff`; the flow is deterministic at 8 threads (release-1.1 gave the
+same layouts as the working-tree runs lane-07 and top-18).
+
+Before and after, from sign-off's reports of the two clean runs
+(`scripts/compare_signoff.py`, `runs/release-1.1/compare.txt`; hold buffers
+counted in each final DEF), and from the project's flat timing:
+
+| Figure (top) | Release 1.0 (release-1) | Release 1.1 (release-1.1) |
+|---|---|---|
+| hold buffers | 2,895 | 613 |
+| placed cells | 34,624 | 32,424 |
+| cell area, um2 | 4,951.8 | 4,802.6 |
+| power, mW | 58.51 | 58.41 |
+| clock power, mW | 3.87 | 3.89 |
+| wire length, um | 237,750 | 230,767 |
+| vias | 327,028 | 312,504 |
+| setup func SS, ps | +174.7 | +152.5 |
+| setup func TT, ps | +275.6 | +257.0 |
+| setup func FF, ps | +326.0 | +312.8 |
+| hold func SS, ps | +18.0 | +23.3 |
+| hold func TT, ps | +12.1 | +12.0 |
+| hold func FF, ps | +3.2 | +3.8 |
+| setup shift SS, ps | +2190.8 | +2188.8 |
+| setup shift TT, ps | +2891.1 | +2897.0 |
+| setup shift FF, ps | +3214.3 | +3223.1 |
+| hold shift SS, ps | +13.2 | +18.7 |
+| hold shift TT, ps | +8.8 | +12.0 |
+| hold shift FF, ps | +1.9 | +3.8 |
+| clock latency, ps | 467.1 | 495.9 |
+| clock skew, ps | 126.7 | 106.2 |
+| port skew, ps | 77.5 | 73.2 |
+| insertion at SS, flat, clk_s / clk_car / clk_q (at most) | 399.6 / 419.6 / 469.2 ps | 423.5 / 441.8 / 428.7 ps |
+| queue crossing skew at SS, flat (limit 100 ps) | 97.9 ps | 70.2 ps |
+| lane clock skew, flat | 10.4 ps | 10.4 ps |
+
+The rest of this section tells how the job got there.
 
 Release 1.1 recovers area and power at the top; the lane stays at lane-07
 and the RTL at 836e71b. The hold buffer table of release 1.0's layout
