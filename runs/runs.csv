@@ -26,3 +26,4 @@ top-15,ins_top,6_final,0 (+152.2 sign-off SS),0,+4.3 sign-off (func and shift FF
 top-16,ins_top,6_final,0 (+153.5 sign-off SS),0,func FF +5.5 sign-off / +5.2 flat; shift FF -0.8 sign-off / -7.5 flat (u_lane1 into u_apb.u_status_sync.meta[1]),0 (global route),0 router (231585 um of wire),,,32383,lane-output hold class at work (404 endpoints; u_bond.te1 +5.2 ps flat); slew repaired again in the slow sessions on the global routes; 626 hold buffers; signoff --record: SIGNOFF FAIL (27 passed; slack: shift hold FF; electrical: 0.321 ns on the scan_in[7] port net); see record
 top-17,ins_top,6_final,0 (+152.5 sign-off SS),0,+3.8 sign-off and flat (func and shift FF),0 (global route),0 router (230767 um of wire),4802.6,32135,32424,port buffers at their pins (65 moved); signoff --record: SIGNOFF FAIL (28 passed; electrical: 4 pins at 0.321 to 0.326 ns at SS); flat timing pass; see record
 top-18,ins_top,6_final,0 (+152.5 sign-off SS),0,+3.8 sign-off and flat (func and shift FF),0 (global route),0 router (230767 um of wire),4802.6,32135,32424,top-17 with the slew ECO (20 drivers to a faster Vt); 613 hold buffers; 58.41 mW; signoff --record: SIGNOFF PASS (29 passed; lock included); flat timing pass; see record
+release-1.1,ins_top+ins_lane,6_final,0 (+152.5 sign-off and flat SS),0,+3.8 sign-off and flat (func and shift FF),0 (global route),0 router,4802.6,32135,32424,make signoff from a clean clone of 815e4eb beside the locked limits: exit 0 in 12997 s; 10 of 10 steps; ins_lane SIGNOFF PASS (28) and ins_top SIGNOFF PASS (30); same layouts as lane-07 and top-18; 613 hold buffers; see record
