@@ -109,7 +109,7 @@ Closed:
   with an empty HOME, 7 of 7 steps passing in 830 s (the flow step 829 s,
   beside the others); a clean clone at 28c5b42 (release 1.1's flow of
   top-15) passed 7 of 7 in about 1,130 s, beside two flow runs, and one at
-  1b2b4d0 passed 7 of 7 in 1,013 s.
+  1b2b4d0 passed 7 of 7 in 1,013 s, and one at 635055d (release 1.1 with its records) passed 7 of 7, the flow step 1,363 s.
 
 Open (none is a failed check; each is listed as a weakness):
 - the lane's channel inputs keep only 3 to 5 ps of margin, since their
