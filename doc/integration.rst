@@ -765,12 +765,18 @@ In the GDS the SRAMs are empty cells.
 Known weaknesses
 ----------------
 
-``sts_lock`` (``STATUS`` bits 3:0) counts quiet detector outputs only, as the
-specification's lock rule states. It reads 1 once 32 consecutive detector
-outputs lie below ``cfg_lock_level``. An empty channel gives detector
-outputs of 0, so a lane with no carrier reads locked. The reference model's
-self-test shows this. Software must not take ``sts_lock`` as a sign that a
-carrier is present.
+``sts_lock`` (``STATUS`` bits 3:0) needs a signal beside a quiet detector
+since release 1.2: a lane's lock score grows only on quiet detector outputs
+whose symbol reaches the presence floor of 64 on either rail, so an empty
+channel or noise below the floor never reads locked (the plan's *Lock*
+paragraph). The floor is a fixed level, so software should know its limits.
+An empty channel whose neighbours carry more than about 300 per rail can
+read locked for short spells from their leakage through the filter bank, and
+from about 420 per rail for a large part of the time. A QPSK carrier needs
+about 72 per rail (-29.1 dBFS) to hold lock. Lock clears on every gap in
+``smp_valid`` and after each restart of the sample stream, and returns about
+87 clk_car cycles after the stream resumes. The figures come from the
+reference model (``runs/release-1.2/lock_expectations.rst``).
 
 What is measured and what is not
 --------------------------------

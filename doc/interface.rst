@@ -176,11 +176,13 @@ lane on clk_car.
    * - ``cfg_lock_level[15:0]``
      - in
      - north
-     - Detector magnitude below which a symbol counts towards lock
+     - Detector magnitude at or above which a detector output clears the
+       lock score
    * - ``sts_lock``, ``sts_clamp``
      - out
      - north
-     - Lock flag; interval register holding a clamped value
+     - Lock flag, bit 5 of the lane's lock score (the plan, section
+       "Signal processing"); interval register holding a clamped value
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - south
@@ -236,13 +238,16 @@ length with every clock running (clk_car and clk_q run only while
        reset, so the bank restarts on the decimation phase that E0 sets.
        After release the edges follow E0 as above, ``ch_valid`` returns
        with the first output whose newest sample was captured at or after
-       E0, and the lanes resume from the state they froze in.
+       E0, and the lanes resume from the state they froze in. Their first
+       clk_car edges capture outputs with ``ch_valid`` = 0, so each lock
+       score clears at E4.
    * - ``rst_s_n``
      - 8 clk_s cycles
      - Clears the filter bank's delay line and pipeline and the DFT output
        register. ``ch_valid`` is 0 during the reset and until the first
        output whose newest sample arrived after the release, so the lanes
-       pause (they hold their state and produce nothing) and then continue.
+       pause (they hold their state and produce nothing, but their lock
+       scores clear) and then continue.
    * - ``rst_car_n``
      - 4 clk_q cycles
      - Clears the lanes, the bonding estimator, the clk_car shadow
@@ -305,7 +310,11 @@ an error. Reset values are 0 unless the table says otherwise.
      - ``STATUS``
      - RO
      - Bits 3:0 lock of lanes 0 to 3, bits 11:8 clamp of lanes 0 to 3,
-       synchronized from ``sts_``
+       synchronized from ``sts_``. A lock bit is bit 5 of that lane's lock
+       score, which needs quiet detector outputs with symbols of at least 64
+       and clears while the lane's channel has no valid output. The bits
+       read 0 until two pclk cycles after the synchronized release of
+       ``presetn``
    * - 0x00C
      - ``OVERFLOW``
      - W1C
@@ -339,7 +348,9 @@ an error. Reset values are 0 unless the table says otherwise.
    * - 0x110 + 0x20 L
      - ``LANE_LOCK`` L
      - RW
-     - Bits 15:0 lock level
+     - Bits 15:0 lock level, compared with the detector magnitude. The
+       symbol floor of 64 and the score's steps (+1 up to 63, -4) are
+       fixed
 
 L is the lane number, 0 to 3. The APB registers are only a staging area:
 lanes, bonding and queues use clk_car shadow copies, which change together
@@ -485,7 +496,10 @@ one beat. The rules, in order:
 2. The members of one group are never more than one position apart in what
    has been read.
 3. A group with nothing releasable is passed over. A beat carries one entry
-   (``tkeep = 12'h03F``) only if no second releasable entry exists.
+   (``tkeep = 12'h03F``) only if no second releasable entry exists in the
+   clk_q cycle in which the beat is formed. Such a beat is sent like a full
+   one and never waits for the output register, so with ``m_axis_tready``
+   high a beat leaves in every clk_q cycle in which an entry is releasable.
 4. When a member's next entry has a position above the group's next
    position (the position was dropped at that member), the entries of that
    position at the other members are read and discarded, so a drop on one

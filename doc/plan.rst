@@ -150,10 +150,256 @@ valid. The output register ``ted_err`` takes ``E`` one edge later, with
 ``ted_int`` is a registered copy of ``I``. ``kp`` and ``ki`` are
 ``cfg_kp`` and ``cfg_ki``.
 
-*Lock.* A counter of consecutive detector outputs with ``|E| <
-cfg_lock_level`` saturates at 32 and clears on any other output.
-``sts_lock`` is 1 while it stands at 32. Note that a quiet detector is all
-this measures, so an empty channel also reads as locked.
+*Lock.* In release 1.1 ``sts_lock`` only said that the detector was quiet,
+and the detector is just as quiet on an empty channel, so the lock now also
+asks for symbols that reach a floor.
+The lane keeps a 6-bit lock score in its ``lock_count`` register, which was
+the plain counter of release 1.1, so the rule adds no register. On each
+clk_car edge of an enabled lane the first row that applies sets the score:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Before the edge
+     - Score after the edge
+   * - Reset, or ``cfg_enable`` = 0
+     - 0
+   * - ``C.valid`` = 0
+     - 0
+   * - ``E`` valid and ``|E| >= cfg_lock_level``
+     - 0
+   * - ``E`` valid and ``|sym_i| >= 64`` or ``|sym_q| >= 64``
+     - score + 1, at most 63
+   * - ``E`` valid, symbol below 64 on both rails
+     - score - 4, at least 0
+   * - Otherwise
+     - unchanged
+
+``sts_lock`` is bit 5 of the score, so it reads 1 while the score is 32 or
+more. The rails are two's complement, so -64 reaches the floor and -63 does
+not. From 0 a carrier locks with its 32nd consecutive counting output, as
+in release 1.1. A symbol below the floor costs 4 instead of clearing the
+score, so a stream with fewer than one below-floor symbol in five gains
+score on average and one with more loses it. From a full score
+(63) lock falls with the 8th below-floor output (63 to 31).
+
+The score moves on the edge after ``E`` is valid, the same edge as ``P``
+and ``I`` (c+3 from the interpolant register at c). On that edge the symbol
+register still holds the on-time interpolant of the same output, loaded at
+c+1, because on-time interpolants are at least two clk_car cycles apart.
+A register put between ``E`` and the score would make the compare read the
+next symbol, so none may be added unless ``sym_i`` and ``sym_q`` are
+delayed with it. The compare adds a path of one clk_car cycle from the
+symbol register and ``C.valid`` to the score, without a multicycle
+exception. The scan chains do not change.
+
+The floor applies to the interpolant, not to the channel samples. Channel
+samples that never leave +/-63 can still give a symbol at the floor (-63,
+63, 63, -63 in ``D3`` to ``D0`` at ``mu`` = 512 give 78). The floor is 1/32
+of a rail's full scale after the bank (2048), or -30.1 dBFS. Because the
+lane has no matched filter, the on-time symbol of a QPSK carrier is not its
+amplitude. With four equal 250 Mbaud carriers in the model (so each channel
+also carries its neighbours' leakage), max(``|sym_i|``, ``|sym_q|``) has
+its 1st percentile at 0.63 to 0.69 of the amplitude and its 5th at 0.78 to
+0.82. What the score makes of that, per amplitude at the input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Amplitude per rail
+     - Outputs below the floor
+     - Time locked after start-up
+   * - 64
+     - 23%
+     - 5 to 11%
+   * - 72
+     - 10%
+     - 97 to 100%
+   * - 80
+     - 4.2%
+     - 100%
+   * - 96
+     - 0.8%
+     - 100%
+   * - 240 (the test cases)
+     - 0.01%
+     - 82 to 89%
+
+A QPSK carrier therefore holds lock from about 72 per rail (-29.1 dBFS),
+and the cases' carriers are 10.5 dB above that. At 240 the time unlocked
+comes from ``|E| >= 768``, exactly as in release 1.1, and not from the
+floor. 32APSK (rate 3/4, ring ratios 2.84 and 5.27) at 240 rms per rail has
+its inner ring at about 58 per rail, one symbol in eight. A stream with one
+below-floor symbol in eight gains 7 - 4 = 3 every 8 outputs, and from a
+score of 36 it never unlocks. Through the bank and the lane the model
+gives 4.5% of its outputs below the floor, because intersymbol interference
+lifts part of the inner ring. Over 50,000 outputs the lane reads locked for
+76% of them (81% with release 1.1's rule, 19% if each below-floor symbol
+cleared lock), and all the loss comes from ``|E| >= 768``. Without that
+term it would read locked for 99.9%.
+
+The plan supports carriers of up to 250 Mbaud per channel (the bank's
+passband), and the cases run at 200 and 250 Mbaud. The score depends only on
+the detector outputs, which come every 2 ``W`` clk_car cycles at any
+interval that the NCO allows (``W`` from 1 to 16 samples), and on-time
+interpolants stay two cycles apart at every ``W``. A slower carrier
+therefore takes longer to reach 32 (352 cycles at 50 Mbaud). The figures in
+this section are for 250 Mbaud. The cases use
+``cfg_lock_level`` 768 on every lane, except 30000 on lane 1 of
+``fullscale`` and 1024 on lane 2 of ``regroup`` after its commit.
+
+Cycle numbers below count clk_car cycles from cycle 0, the first cycle in
+which ``C`` holds channel output 0 (channel output ``m`` is in ``C`` in
+cycle ``m``). The usual situations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Situation
+     - Lock
+   * - Empty channel, or noise below the floor
+     - Never gains score, although the detector is quiet (the ``noise``
+       case has a largest symbol of 38).
+   * - Noise above the floor, no carrier
+     - Gains score and can lock. With white Gaussian noise at the input
+       and the lanes open loop at ``W`` = 1.1 samples, 200 rms per rail
+       (105 in the channel) puts 78% of the symbols at the floor and reads
+       locked 14 to 28% of the time, 250 rms (-18.3 dBFS, 131 in the
+       channel) 85% and 93 to 98%, and 300 rms (157 in the channel) 90% and
+       78 to 83% (model, 50,000 outputs on each of four lanes, two seeds).
+       The detector stays quiet on noise, with ``E`` about 2
+       sigma\ :sup:`2`/256 rms for a channel rms of sigma, and only 0.35% of
+       its outputs reach 768 at 300. A carrier that fades into noise of that
+       level therefore keeps lock.
+   * - Carrier present from enable
+     - Locks at cycle 87 at 250 Mbaud and 103 at 200 Mbaud in the cases
+       (78 and 95 in release 1.1). The first three to five outputs come
+       while the bank's delay line fills, and their symbols are below the
+       floor. At 250 Mbaud lock comes at cycle 78, 84, 87 or 89 when 0, 3,
+       4 or 5 of the first outputs are below the floor, and 87 is the
+       figure of ``singles`` and of start-up in the cases. A lane enabled
+       in mid-traffic sees a full bank from its first output and locks
+       after 32 outputs (about 80 cycles).
+   * - Carrier that appears later
+     - Locks with the 32nd counting output after its symbols reach the
+       floor (``fade`` lane 0, ramp in cycles 1100 to 1320, lock at 1250).
+   * - Carrier that fades out
+     - Lock falls with the 8th below-floor output after a full score and
+       returns as from 0 (``fade`` lane 2, ramp down from cycle 2200, lock falls at
+       2413 and returns at 3456).
+   * - Gap in ``smp_valid``, or a stream that stops
+     - The score clears on the edge after ``C`` first holds an output with
+       ``ch_valid`` = 0, so ``sts_lock`` reads 0 from the next cycle (cycle
+       221 in ``singles``, whose first invalid output is 220). The
+       ``ch_valid`` of output ``m`` is the valid of its newest sample
+       ``x[2m]`` only. A gap that covers an even input index clears the
+       score, but a one-sample gap at an odd index (``x[2m+1]`` only) never
+       does, although the zero that it puts in the bank disturbs outputs
+       ``m+1`` to ``m+16``. The bank is causal, so only the outputs after
+       the gap carry its transient. Lock returns 87 cycles after ``C``
+       holds the first valid output in ``singles`` (103 at 200 Mbaud), as
+       at start-up.
+   * - Group membership
+     - Changes neither the rule nor the score.
+   * - ``rst_car_n``, the lane's ``rst_n``, a disable
+     - Clear the score.
+   * - ``rst_s_n``
+     - ``ch_valid`` is 0 during the reset, so the score clears and lock
+       returns as after a gap.
+   * - ``rst_div_n``
+     - clk_car stops, so the score and ``sts_lock`` are frozen, and
+       ``STATUS`` keeps reporting the frozen lock while the lane produces
+       nothing. The same reset holds the filter bank and the DFT output
+       register in reset on clk_s, and after the release that register
+       holds outputs with ``ch_valid`` = 0 until output 0 of the restarted
+       bank, which it loads at E10. The lane captures these invalid outputs
+       on its first five clk_car edges (E2 to E10), so the score clears on
+       E4 and lock returns as after a gap, counted from output 0. The rest
+       of the lane resumes from its frozen state.
+   * - ``presetn``
+     - Leaves the lanes running. ``STATUS`` shows their lock again once its
+       synchronizer has refilled, two pclk cycles after the release.
+
+``sts_lock`` therefore means a quiet detector with a signal above the floor.
+It does not say that a carrier is present. The floor is a level test and
+cannot tell noise, leakage and a carrier apart. A test of timing content
+would, for example one that compares on-time with midpoint power over many
+symbols, but it needs registers and is not part of this release.
+
+The floor is absolute, so it cannot tell a carrier from a neighbour's
+leakage of the same size, and the score only raises the level at which
+leakage locks. We put two 250 Mbaud QPSK carriers of amplitude A per rail in
+channels 0 and 2 and ran the model for about 50,000 detector outputs on
+each of the empty lanes 1 and 3. Their detectors are quiet on every output.
+We also worked out, from the measured share of outputs at the floor, the
+chance that a score with independent steps reaches 32 within 100,000
+outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 12 16 34
+
+   * - A
+     - Leakage rms per rail
+     - Outputs at the floor
+     - Mean step
+     - Independent steps, P(32)
+     - Model, two lanes
+   * - 240
+     - 64
+     - 46%
+     - -1.71
+     - 1.4e-6
+     - never locks (best score 21)
+   * - 270
+     - 72
+     - 54%
+     - -1.31
+     - 3.6e-4
+     - never locks (best score 26)
+   * - 300
+     - 80
+     - 60%
+     - -1.0
+     - 0.02 to 0.03
+     - locks in 6 of 8 runs (4 seeds), under 0.1% of the time
+   * - 360
+     - 97
+     - 70%
+     - -0.48
+     - 0.999
+     - locks within 2,000 outputs, 0.5 to 1.1% of the time
+   * - 420
+     - 113
+     - 77%
+     - -0.14
+     - 1
+     - locked 18 to 21% of the time
+   * - 480
+     - 129
+     - 82%
+     - +0.10
+     - 1
+     - locked 74 to 77% of the time
+
+So an empty channel can read locked once its neighbours reach about 300 per
+rail, 1.9 dB above the cases' carriers, and reads locked most of the time
+from 480. Up to 270 per rail it never locked in these runs, and the
+``sts_lock`` of an empty channel means something only while its neighbours
+stay below about 270 per rail. The leakage comes from the bank's own overlap
+of adjacent channels (the prototype is 1.3 dB down at the half spacing of
+137.5 MHz and 6 dB down at 165 MHz), so a narrower carrier spectrum does not
+reduce it. With the same two carriers the model gives 0.26 A per rail in
+each empty channel at roll-off 0.05, 0.27 A at 0.1, 0.28 A at 0.2 and
+0.31 A at 0.35. Independent
+steps understate the risk, because the leakage of successive symbols is
+correlated. Release 1.1 read every empty channel as
+locked. Lane 3 of ``fullscale`` sees clipping products with 32% of its
+symbols below the floor and no longer locks, and lanes 0 and 2 stay
+unlocked because ``|E|`` is not quiet for 32 outputs in a row.
 
 *Loop latency.* From the interpolant register (edge c) the lane's own loop
 reaches ``G`` at c+1, ``E`` at c+2, ``P`` and ``I`` at c+3, ``W`` at c+4,
@@ -240,9 +486,21 @@ clk_s edges given in the interface document (section "Clocks"), so every
 path between clk_s, clk_car and clk_q is timed at its real edge relation. A
 multicycle path between them is allowed only where an RTL enable guarantees
 it, with a written reason in the SDC and an assertion in the testbench. The
-plan needs none. In shift mode ``test_mode`` and ``scan_en`` are held at 1
-by case analysis. The lane's SDC defines clock clk_car on its ``clk_car``
-port in func and clock scan_clk on the same port in shift.
+plan needs none. In shift mode ``test_mode`` is held at 1 by case analysis.
+``scan_en`` stays timed at both levels, since the tester switches it
+between shift and capture cycles. The lane's SDC defines clock clk_car on
+its ``clk_car`` port in func and clock scan_clk on the same port in shift.
+
+The lane's scan_en budget in shift is taken from the top's tree. In release
+1.1's top, scan_en runs from its port (0 to 5,000 ps after the mean scan_clk
+arrival) through a chain of up to 14 buffers to the lanes' pins. Against
+scan_clk at the same lane's ``clk_car`` pin it arrives at most 6,864.8 ps
+late (``u_lane0`` at SS) and at least 71.2 ps early (``u_lane3`` at FF,
+116.2 ps at SS). The lane counts its input delays from the register that
+sees scan_clk nearest the mean, 111.2 ps (early) to 132.9 ps (late) after
+the pin at SS and 66.1 to 78.2 ps at FF, so the budget is 6,732 ps late and 5 ps early at
+both corners. On the released lane, scan_en then keeps 2,211 ps of setup at
+SS and 5.5 ps of hold at FF (``u_farrow.f2_d1_i[9]``).
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -505,6 +763,90 @@ The farthest ``ch_`` pins lie about 150 um from ``ins_dft4`` at the column's
 mid-height. For hold, the capture register may see its edge up to 100 ps
 after the launch, so the short paths to the two middle lanes may need hold
 buffers near the lane pins.
+
+Lane pin limits
+~~~~~~~~~~~~~~~
+
+The top times a lane by its Liberty view, which ``write_timing_model`` writes
+without a ``max_transition`` on the inputs or a ``max_capacitance`` on the
+outputs. Without them the top judges a net into a lane by no limit, although
+inside the lane the same net ends on cell pins that the kit holds to 320 ps.
+Each view session therefore adds both limits after writing its view
+(``flow/lib/view_limits.tcl``, which hands a table to
+``scripts/lib_pin_limits.py`` to edit the file). The figures come from the
+cells behind each pin and from the session's own parasitics at that corner,
+so they follow the lane's layout.
+
+For an input, we put a step on the pin and read the slew d that the lane's
+own wire gives at each cell pin behind it. The timer adds d to the slew at the
+pin, so a sink with the limit L stays within it while the pin stays within
+L - d. The pin's limit is the least L - d over its sinks, rounded down to
+0.01 ps. This is tighter than the root-sum-square bound sqrt(L\ :sup:`2` -
+d\ :sup:`2`), so it also holds where a delay model combines the two slews
+that way. The session then drives each input at its limit and stops if any
+sink reads more than its own. For an output, the limit is the driving cell's
+``max_capacitance`` less the lane's own wire and pin load on the net, measured
+without the constraints' 4 fF of outside load, so the top may add the rest.
+For example, ``scan_in[2]`` ends on a hold buffer at the pin whose wire gives
+0.37 ps at SS, so the pin's limit is 319.63 ps. The BUFx2 that drives
+``sym_q[1]`` allows 92.16 fF and the lane's wire takes 4.37 fF, so the top
+may add 87.79 fF.
+
+Every lane input ends on one input or hold buffer at its pin and every
+output leaves from an output buffer, so the limits lie within 5 ps and 5 fF
+of the kit's figures. The table gives them for the routed lane of release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - ``max_transition`` (121 inputs)
+     - ``max_capacitance`` (80 outputs)
+     - Tightest pins
+   * - SS
+     - 315.39 to 319.91 ps
+     - 87.79 to 92.07 fF
+     - ``cfg_rate[31]``, ``sym_q[1]``
+   * - FF
+     - 315.27 to 319.90 ps
+     - 87.79 to 92.07 fF
+     - ``cfg_rate[31]``, ``sym_q[1]``
+   * - TT
+     - 315.34 to 319.91 ps
+     - 87.79 to 92.07 fF
+     - ``cfg_rate[31]``, ``sym_q[1]``
+
+The three corners read the same extracted wire, so they differ only by the
+cells' pin capacitances.
+
+``clk_car`` keeps no limit, because its slew belongs to the top's clock tree.
+The session lists its figure all the same (303.86 ps at SS, since the lane's
+wire to its root buffer gives 16.1 ps). The supply pins get no limit.
+
+With the new SS view, the released top (top-18) fails the slew check at two
+lane pins and passes the load check at every lane output (OpenSTA on the
+routed top with its extracted parasitics). Six other nets into lane pins read
+291.8 to 312.8 ps. They are above the slew ECO's 288 ps target, which is a
+repair margin, but within their limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Lane pin, top-18 at SS
+     - Limit (ps)
+     - Slew (ps)
+     - Slack (ps)
+   * - ``u_lane1/scan_in[2]``
+     - 319.6
+     - 369.0
+     - -49.4
+   * - ``u_lane3/ch_valid``
+     - 319.9
+     - 333.3
+     - -13.4
 
 Crossings with pclk
 ~~~~~~~~~~~~~~~~~~~
@@ -932,6 +1274,21 @@ not. A third run gives lane 3 shared estimates near both limits at its
 ``rate_`` port for 100 cycles each, so that its integral saturates at both
 ends once the estimate is gone. Sign-off runs it as an extra bench of ``ins_lane``, which counts for
 coverage and mutants but not at a release.
+
+Release 1.2's lock definition adds runs to both benches, also as extra
+benches (the top's own bench has its twelve). The lane bench keeps a lock
+score of its own, written from the *Lock* paragraph, and checks it in every
+cycle of every run. Its runs take the cases ``empty``, ``noise`` and
+``fade``, whose texts give the cycles where lock must rise and clear.
+``+test=floor`` drives constant channel levels that the interpolator passes
+unchanged (64 on one rail locks with the 32nd output, 63 on both never
+gains score), and ``+test=score`` shows that one symbol below the floor
+keeps lock at a score of 63, that the eighth in a row drops it, and that
+one invalid sample clears it. The top bench's ``lock_empty``, ``lock_noise``
+and ``lock_fade`` read ``STATUS`` throughout the same cases and check the
+stream as every other run does. ``lock_noise`` runs two single lanes beside
+a bonded pair at 950 Msym/s, which is the mix that found the arbiter's
+one-entry beats waiting for the output register (review row A1).
 
 Sign-off is the installed ``signoff`` command, run on ``ins_lane`` and then on
 ``ins_top`` from their configurations in ``signoff/``. The project's own

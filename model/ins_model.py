@@ -15,6 +15,9 @@ TAPS_TABLE = {
 }
 
 ONE = 1 << 28
+LOCK_FLOOR = 64
+LOCK_FULL = 63
+LOCK_PENALTY = 4
 K_GROUP = {1: 65536, 2: 32768, 3: 21845}
 
 
@@ -209,17 +212,25 @@ def lane_step(s, cfg, ch_i, ch_q, ch_valid, rate_val, rate_valid):
     n["ted_err"] = s["e"]
     n["ted_valid"] = s["e_v"]
 
-    # loop filter and lock
+    # loop filter
     if s["e_v"]:
         e = s["e"]
         n["p"] = sat(32, e << cfg.kp)
         if not s["rv"]:
             n["i"] = sat(32, s["i"] + ((e << cfg.ki) >> 8))
-        if abs(e) < cfg.lock_level:
-            n["lock_count"] = min(s["lock_count"] + 1, 32)
-        else:
-            n["lock_count"] = 0
-        n["sts_lock"] = 1 if n["lock_count"] == 32 else 0
+
+    # lock score
+    # sym still holds the on-time interpolant of the output in E, loaded two edges back
+    present = max(abs(s["sym_i"]), abs(s["sym_q"])) >= LOCK_FLOOR
+    if not s["c_v"]:
+        n["lock_count"] = 0
+    elif s["e_v"] and abs(s["e"]) >= cfg.lock_level:
+        n["lock_count"] = 0
+    elif s["e_v"] and present:
+        n["lock_count"] = min(s["lock_count"] + 1, LOCK_FULL)
+    elif s["e_v"]:
+        n["lock_count"] = max(s["lock_count"] - LOCK_PENALTY, 0)
+    n["sts_lock"] = n["lock_count"] >> 5
     if s["rv"]:
         n["i"] = s["r"]
     n["ted_int"] = s["i"]

@@ -26,6 +26,7 @@ RATE_250 = 0x1199999A
 RATE_200 = 0x16000000
 TAPS = model.channelize.__defaults__[0]
 LANE_OUTPUTS = ("sym_i", "sym_q", "sym_v", "ted_err", "ted_valid", "ted_int", "sts_lock", "clamp")
+LOCK_TRACE = ("e", "e_v", "lock_count")
 
 # Slot s of a carrier has its centre at input sample CENTRE + s * period. The first on-time
 # interpolant sits at input time -13.3 (channel index -0.9 behind the bank's 11.5-sample delay),
@@ -130,6 +131,59 @@ CASES = {
             dict(baud=250e6, ppm=-100, skew=5, bonded=1, group=1, holdback=0),
         ],
     ),
+    "empty": dict(
+        samples=4400,
+        below_floor=True,
+        text="All four lanes enabled on an input of zeros, lanes 0 and 1 bonded in group 0. "
+             "Every symbol is 0, below the lock floor, so sts_lock stays 0 on every lane.",
+        lock_report=True,
+        lane_outputs=(2, 3),
+        lanes=[
+            dict(baud=250e6, ppm=0, skew=0, bonded=1, group=0, holdback=0, amplitude=0, free=True),
+            dict(baud=250e6, ppm=0, skew=0, bonded=1, group=0, holdback=0, amplitude=0, free=True),
+            dict(baud=250e6, ppm=0, skew=0, bonded=0, group=0, holdback=0, amplitude=0, free=True),
+            dict(baud=200e6, ppm=0, skew=0, bonded=0, group=0, holdback=0, amplitude=0, free=True,
+                 rate=RATE_200),
+        ],
+    ),
+    "noise": dict(
+        samples=8800,
+        text="White Gaussian noise alone at the input (no carrier), so every channel carries noise "
+             "that keeps every on-time interpolant below the lock floor. The detector is quiet "
+             "(|E| far below the lock level), which the lock of release 1.1 counted as lock. "
+             "Lanes 2 and 3 are bonded in group 1. sts_lock stays 0 on every lane.",
+        noise=16.0,
+        below_floor=True,
+        lock_report=True,
+        lane_outputs=(0, 1),
+        lanes=[
+            dict(baud=250e6, ppm=0, skew=0, bonded=0, group=0, holdback=0, amplitude=0, free=True),
+            dict(baud=200e6, ppm=0, skew=0, bonded=0, group=0, holdback=0, amplitude=0, free=True,
+                 rate=RATE_200),
+            dict(baud=250e6, ppm=0, skew=0, bonded=1, group=1, holdback=0, amplitude=0, free=True),
+            dict(baud=250e6, ppm=0, skew=0, bonded=1, group=1, holdback=0, amplitude=0, free=True),
+        ],
+    ),
+    "fade": dict(
+        samples=13200,
+        text="Carriers that come and go. Channel 0's carrier is absent until input sample 2200 "
+             "and ramps up over 440 samples, so lane 0 locks only after it arrives. Channel 2's "
+             "carrier ramps down from sample 4400, is absent from 4840 to 6600 and ramps up "
+             "again by 7040, so lane 2's lock clears and is regained. Lanes 1 and 3 carry "
+             "200 Mbaud carriers at -300 and +300 ppm throughout. All lanes single.",
+        lock_report=True,
+        lane_outputs=(0, 2),
+        lanes=[
+            dict(baud=250e6, ppm=100, skew=0, bonded=0, group=0, holdback=0,
+                 envelope=[(0, 0), (2200, 0), (2640, 1)]),
+            dict(baud=200e6, ppm=-300, skew=0, bonded=0, group=0, holdback=0, rate=RATE_200,
+                 centre=3.75 + 0.15 * 5.5),
+            dict(baud=250e6, ppm=-300, skew=0, bonded=0, group=0, holdback=0,
+                 envelope=[(0, 1), (4400, 1), (4840, 0), (6600, 0), (7040, 1)]),
+            dict(baud=200e6, ppm=300, skew=0, bonded=0, group=0, holdback=0, rate=RATE_200,
+                 centre=3.75 + 0.15 * 5.5),
+        ],
+    ),
 }
 
 
@@ -144,10 +198,16 @@ def build_input(case, seed):
         first_slot = int(np.floor(-centre / period)) - 16
         last_slot = int(np.ceil((samples - centre) / period)) + 16
         symbols = stimulus.qpsk_symbols(rng, last_slot - first_slot + 1)
-        total += stimulus.carrier(samples, lane, symbols, first_slot, baud=spec["baud"],
-                                  ppm=spec["ppm"], centre=centre,
-                                  amplitude=spec.get("amplitude", AMPLITUDE))
+        wave = stimulus.carrier(samples, lane, symbols, first_slot, baud=spec["baud"],
+                                ppm=spec["ppm"], centre=centre,
+                                amplitude=spec.get("amplitude", AMPLITUDE))
+        if "envelope" in spec:
+            points, gains = zip(*spec["envelope"])
+            wave *= np.interp(np.arange(samples), points, gains)
+        total += wave
         data.append((first_slot, symbols))
+    if "noise" in case:
+        total += case["noise"] * (rng.standard_normal(samples) + 1j * rng.standard_normal(samples))
     peak = max(np.abs(total.real).max(), np.abs(total.imag).max())
     if peak > 2047 and not case.get("clip"):
         raise SystemExit(f"input clips: peak {peak:.0f}")
@@ -225,6 +285,63 @@ def write_lane_outputs(path, records):
             out.write("%019X\n" % word)
 
 
+def lock_summary(name, case, trace, cycles):
+    """Check the lock expectations of a case made for the lock floor and describe its lock."""
+    column = {key: index for index, key in
+              enumerate(("sts_lock", "g", "ted_int") + LANE_OUTPUTS + LOCK_TRACE)}
+    level = [spec.get("lock", LOCK_LEVEL) for spec in case["lanes"]]
+    lines = []
+    for lane, spec in enumerate(case["lanes"]):
+        records = trace[lane]
+        lock = [record[0] for record in records]
+        rises = [c for c in range(len(lock)) if lock[c] and (c == 0 or not lock[c - 1])]
+        clears = [c for c in range(1, len(lock)) if lock[c - 1] and not lock[c]]
+        symbols = [max(abs(r[column["sym_i"]]), abs(r[column["sym_q"]])) for r in records if r[column["sym_v"]]]
+
+        # the symbol register holds the symbol of the detector output that is valid
+        counted = [max(abs(r[column["sym_i"]]), abs(r[column["sym_q"]])) for r in records
+                   if r[column["e_v"]] and abs(r[column["e"]]) < level[lane]
+                   and max(abs(r[column["sym_i"]]), abs(r[column["sym_q"]])) >= model.LOCK_FLOOR]
+
+        silent = spec.get("amplitude", AMPLITUDE) == 0
+        if silent and case.get("below_floor") and max(symbols) >= model.LOCK_FLOOR:
+            raise SystemExit(f"{name}: lane {lane} has an on-time interpolant of {max(symbols)}")
+        if silent and rises:
+            raise SystemExit(f"{name}: lane {lane} locks at cycle {rises[0]} with no carrier")
+        # the drain after the input has no valid channel output, which clears every score
+        if not silent and not lock[cycles - 1]:
+            raise SystemExit(f"{name}: lane {lane} is not locked at the end of the input")
+        if any(lock[cycles + 1:]):
+            raise SystemExit(f"{name}: lane {lane} reads locked after the channel stops")
+
+        # no lock where the carrier has been absent for 100 input samples (50 cycles)
+        absent = []
+        envelope = spec.get("envelope", [])
+        for (start, gain), (stop, next_gain) in zip(envelope, envelope[1:]):
+            if gain == 0 and next_gain == 0:
+                absent.append((start // 2 + (50 if start else 0), stop // 2))
+        for first, last in absent:
+            if any(lock[first:last]):
+                raise SystemExit(f"{name}: lane {lane} reads locked between cycles {first} and {last}")
+
+        text = "Lane %d: lock rises at %s and clears at %s." % (
+            lane, ", ".join(map(str, rises)) or "no cycle", ", ".join(map(str, clears)) or "no cycle")
+        if counted:
+            text += " Smallest counted symbol %d (%.1f dB above the floor)." % (
+                min(counted), 20 * np.log10(min(counted) / model.LOCK_FLOOR))
+        if silent and max(symbols) == 0:
+            text += " Every on-time interpolant is 0."
+        elif silent:
+            text += " Largest on-time interpolant %d (%.1f dB below the floor)." % (
+                max(symbols), 20 * np.log10(model.LOCK_FLOOR / max(symbols)))
+        lines.append(text)
+    lines.append("A symbol is max(|sym_i|, |sym_q|) of an on-time interpolant, and the lock floor is %d."
+                 % model.LOCK_FLOOR)
+    lines.append("C holds no valid channel output from cycle %d, where the input ends, so every lock "
+                 "clears at %d." % (cycles, cycles + 1))
+    return lines
+
+
 def write_case(name, case, seed):
     folder = os.path.join(ROOT, "tests", "cases", name)
     os.makedirs(folder, exist_ok=True)
@@ -241,7 +358,7 @@ def write_case(name, case, seed):
         lanes_after, bond_after = configure(case, later)
         commit_cycle = (case["gap"][0] + case["gap"][1]) // 4
         commits = {commit_cycle: (lanes_after, bond_after)}
-    symbols, trace = model.run_lanes(ch_i, ch_q, ch_valid, lanes, bond, trace=("sts_lock", "g", "ted_int") + LANE_OUTPUTS,
+    symbols, trace = model.run_lanes(ch_i, ch_q, ch_valid, lanes, bond, trace=("sts_lock", "g", "ted_int") + LANE_OUTPUTS + LOCK_TRACE,
                                      commits=commits)
 
     with open(os.path.join(folder, "input.hex"), "w") as out:
@@ -253,11 +370,13 @@ def write_case(name, case, seed):
 
     # channel samples and every output of a lane in every clk_car cycle, for the lane's own bench
     for lane in case.get("lane_outputs", ()):
+        if case["lanes"][lane]["bonded"]:
+            raise SystemExit(f"{name}: lane {lane} is bonded, so its own bench cannot run it")
         with open(os.path.join(folder, "channel_lane%d.hex" % lane), "w") as out:
             out.write(HEADER + "\n")
             for m in range(len(ch_valid)):
                 out.write("%07X\n" % (int(ch_valid[m]) << 24 | word12(ch_q[lane][m]) << 12 | word12(ch_i[lane][m])))
-        write_lane_outputs(os.path.join(folder, "outputs_lane%d.hex" % lane), [record[3:] for record in trace[lane]])
+        write_lane_outputs(os.path.join(folder, "outputs_lane%d.hex" % lane), [record[3:3 + len(LANE_OUTPUTS)] for record in trace[lane]])
 
     # the same lane with shared estimates given at its rate_ port for a few windows
     if "lane_rate" in case:
@@ -317,7 +436,9 @@ def write_case(name, case, seed):
             continue
         # the carriers run on through a regrouping gap while the lanes stand still
         skipped = round((case["gap"][1] - case["gap"][0]) / 4.4) if "regroup" in case else 0
-        found = slot_offsets(symbols, data, lane, settle, skipped)
+        # a slower carrier in a long case settles on its own last 600 symbols
+        start = settle if len(symbols[lane]) - 32 - settle >= 100 else len(symbols[lane]) - 600
+        found = slot_offsets(symbols, data, lane, start, skipped)
         if len(found) != 1:
             raise SystemExit(f"{name}: lane {lane} symbols do not match its data ({found})")
         offsets.append(found.pop())
@@ -332,16 +453,20 @@ def write_case(name, case, seed):
     for lane in range(4):
         locked = [c for c, record in enumerate(trace[lane]) if record[0]]
         lock_cycle.append(locked[0] if locked else None)
+    lock_lines = lock_summary(name, case, trace, len(ch_valid)) if case.get("lock_report") else []
 
     lines = [HEADER.replace("// ", ""), "", case["text"], "",
              "Input: %d samples at 1.1 GS/s (%.1f us), sample 0 captured on a clk_q edge." %
              (len(i), len(i) / 1.1e3)]
-    if "clip" in case or "bond_ki" in case:
+    listed = "clip" in case or "bond_ki" in case or case.get("lock_report")
+    if listed:
         lines.append("Carrier amplitude per rail as listed (RRC roll-off 0.1), TAPS %d, BOND ki %d and %d." %
                      ((TAPS,) + bond.ki))
     else:
         lines.append("Carrier amplitude %d per rail (RRC roll-off 0.1), TAPS %d, BOND ki %d for both groups." %
                      (AMPLITUDE, TAPS, BOND_KI))
+    if "noise" in case:
+        lines.append("Complex white Gaussian noise at the input, sigma %.0f per rail." % case["noise"])
     if "gap" in case:
         lines.append("smp_valid low for samples %d to %d." % (case["gap"][0], case["gap"][1] - 1))
     lines += ["", "lane  channel  Mbaud  ppm   cfg_rate    kp  ki  lock  bonded  group  hold-back  skew  symbols  first lock  slot offset"]
@@ -349,11 +474,16 @@ def write_case(name, case, seed):
         lines.append("%4d  %7d  %5.0f  %+4d  0x%08X  %2d  %2d  %4d  %6d  %5s  %9d  %4d  %7d  %10s  %11s" % (
             lane, lane, spec["baud"] / 1e6, spec["ppm"], cfg.rate, cfg.kp, cfg.ki, cfg.lock_level,
             spec["bonded"], spec["group"] if spec["bonded"] else "-", spec["holdback"], spec["skew"],
-            len(symbols[lane]), lock_cycle[lane], "-" if offsets[lane] is None else offsets[lane]))
-    if "clip" in case or "bond_ki" in case:
+            len(symbols[lane]), "never" if lock_cycle[lane] is None else lock_cycle[lane], "-" if offsets[lane] is None else offsets[lane]))
+    if listed:
         lines.append("")
         for lane, spec in enumerate(case["lanes"]):
-            lines.append("Lane %d: carrier amplitude %d." % (lane, spec.get("amplitude", AMPLITUDE)))
+            text = "Lane %d: carrier amplitude %d" % (lane, spec.get("amplitude", AMPLITUDE))
+            if "envelope" in spec:
+                text += ", gain %s at input samples %s, linear in between" % (
+                    " ".join("%g" % gain for _, gain in spec["envelope"]),
+                    " ".join(str(point) for point, _ in spec["envelope"]))
+            lines.append(text + ".")
     if "clip" in case:
         lines.append("")
         for lane in range(4):
@@ -363,6 +493,8 @@ def write_case(name, case, seed):
                              lane, np.sum(scaled > 32767), np.sum(scaled < -32768),
                              np.sum((scaled > 32703) & (scaled <= 32767)) +
                              np.sum((scaled < -32704) & (scaled >= -32768))))
+    if lock_lines:
+        lines += [""] + lock_lines
     if commits:
         seeds = {g: [j for j in range(4) if later[j]["bonded"] and later[j]["group"] == g]
                  for g in range(2)}

@@ -171,12 +171,118 @@ check(len(changed) > 100 and all(error_valid[changed]),
       "ted_err changes only with ted_valid (%d changes)" % len(changed))
 
 
-# an empty channel reads locked too, since lock counts quiet detector outputs only
+# lock score: a quiet output at the floor adds 1 up to 63, one below it takes 4, no channel clears
+
+def lock_run(ch_i, ch_q, bond=None, names=("sts_lock",), valid=None, hook=None):
+    lanes = [model.LaneConfig(kp=13, ki=12, lock_level=768) for _ in range(4)]
+    if valid is None:
+        valid = np.ones(ch_i.shape[1], int)
+    return model.run_lanes(ch_i, ch_q, valid, lanes, bond or model.BondConfig(),
+                           trace=names, hook=hook)[1]
+
+
+def first_lock(records):
+    return next((c for c, record in enumerate(records) if record[0]), None)
+
 
 empty = np.zeros((4, 600), np.int64)
-quiet = [model.LaneConfig(kp=13, ki=12, lock_level=768) for _ in range(4)]
-_, empty_trace = model.run_lanes(empty, empty, np.ones(600, int), quiet, model.BondConfig(), trace=("sts_lock",))
-check(empty_trace[1][-1][0] == 1, "a lane with an empty channel reads locked")
+empty_trace = lock_run(empty, empty, model.BondConfig(bonded=(1, 1, 0, 0)), names=("sts_lock", "lock_count"))
+check(all(not record[0] and record[1] == 0 for lane in range(4) for record in empty_trace[lane]),
+      "an all-zero channel never gains score, bonded or not")
+
+rng = np.random.default_rng(11)
+noise_i = rng.integers(-40, 41, (4, 2000))
+noise_q = rng.integers(-40, 41, (4, 2000))
+noise_trace = lock_run(noise_i, noise_q, names=("sts_lock", "sym_i", "sym_q", "sym_v", "e", "e_v", "lock_count"))
+peak = max(max(abs(r[1]), abs(r[2])) for lane in range(4) for r in noise_trace[lane] if r[3])
+quiet = sum(1 for lane in range(4) for r in noise_trace[lane] if r[5] and abs(r[4]) < 768)
+check(peak < 64 and quiet > 1000 and all(r[6] == 0 for lane in range(4) for r in noise_trace[lane]),
+      "noise below the floor never gains score (largest symbol %d, %d quiet detector outputs)" % (peak, quiet))
+
+# a constant channel gives symbols equal to it and a zero detector
+for level_i, level_q, counts in ((-64, 0, True), (-63, -63, False), (64, 0, True), (63, 63, False),
+                                 (0, -64, True), (0, 63, False)):
+    ch_i = np.full((4, 300), level_i, np.int64)
+    ch_q = np.full((4, 300), level_q, np.int64)
+    locked = first_lock(lock_run(ch_i, ch_q)[1])
+    check((locked is not None) == counts, "symbol (%d, %d) %s towards lock (first lock %s)"
+          % (level_i, level_q, "counts" if counts else "does not count", locked))
+
+# the same channel on a bonded and a single lane locks in the same cycle
+ch_i = np.full((4, 300), -64, np.int64)
+bonded_trace = lock_run(ch_i, np.zeros((4, 300), np.int64), model.BondConfig(bonded=(1, 1, 0, 0)))
+check(first_lock(bonded_trace[0]) == first_lock(bonded_trace[2]) is not None,
+      "group membership does not move lock (bonded %s, single %s)"
+      % (first_lock(bonded_trace[0]), first_lock(bonded_trace[2])))
+
+# -64 for 400 outputs, 0 for 100, then -64 again
+steps = np.concatenate([np.full(400, -64), np.zeros(100, np.int64), np.full(400, -64)])
+step_trace = lock_run(np.array([steps] * 4), np.zeros((4, 900), np.int64),
+                      names=("sts_lock", "sym_i", "sym_q", "sym_v", "e_v", "lock_count"))[1]
+lock = [r[0] for r in step_trace]
+score = [r[5] for r in step_trace]
+check(max(score) == 63 and score[399] == 63, "the score saturates at 63 (%d at cycle 399)" % score[399])
+
+low = [c for c in range(400, 600) if step_trace[c][3] and abs(step_trace[c][1]) < 64]
+costs = [score[c + 1] - score[c + 2] for c in low[:8]]
+check(costs == [4] * 8, "each of the first 8 symbols below the floor costs 4 (%s)" % costs)
+cleared = next((c for c in range(400, 900) if not lock[c]), None)
+check(cleared == low[7] + 2 and all(lock[300:cleared]),
+      "lock falls with the 8th symbol below the floor (symbol at %d, lock falls at %s)" % (low[7], cleared))
+
+back = next(c for c in range(500, 900) if step_trace[c][3] and abs(step_trace[c][1]) >= 64)
+outputs = [c for c in range(back + 1, 900) if step_trace[c][4]]
+regained = next((c for c in range(back, 900) if lock[c]), None)
+check(score[back] == 0 and regained == outputs[31] + 1 and score[outputs[30] + 1] == 31,
+      "lock comes back with the 32nd counting output (first at %d, lock at %s)" % (outputs[0], regained))
+
+# a gap in the channel clears the score one edge after C holds the first invalid output
+valid = np.ones(900, int)
+valid[500:520] = 0
+gap_trace = lock_run(np.full((4, 900), 64, np.int64), np.zeros((4, 900), np.int64), valid=valid,
+                     names=("sts_lock", "lock_count", "e_v"))[0]
+check(gap_trace[500][1] == 63 and gap_trace[501][1] == 0 and gap_trace[500][0] == 1 and gap_trace[501][0] == 0,
+      "a gap clears the score at once (%d in cycle 500, %d in cycle 501)" % (gap_trace[500][1], gap_trace[501][1]))
+outputs = [c for c in range(520, 900) if gap_trace[c][2]]
+regained = next(c for c in range(520, 900) if gap_trace[c][0])
+check(regained == outputs[31] + 1 and all(r[1] == 0 for r in gap_trace[501:521]),
+      "after the gap lock returns with the 32nd output (lock at %d)" % regained)
+
+
+# every 8th symbol forced onto an inner ring below the floor, as 32APSK at 240 per rail
+def inner_ring(every):
+    loaded = [0] * 4
+
+    def hook(cycle, states, estimator):
+        for lane, state in enumerate(states):
+            if state["sym_v"]:
+                loaded[lane] += 1
+                if loaded[lane] % every == 0:
+                    state["sym_i"], state["sym_q"] = 58, -58
+    return hook
+
+
+# one in 5 leaves the score where it starts, so from 0 it never locks
+for every, holds in ((8, True), (5, False), (4, False)):
+    trace = lock_run(np.full((4, 3000), 100, np.int64), np.full((4, 3000), -100, np.int64),
+                     names=("sts_lock", "lock_count"), hook=inner_ring(every))[0][:3000]
+    start = first_lock(trace)
+    steady = next((c for c, r in enumerate(trace) if r[1] >= 36), None)
+    held = steady is not None and all(r[0] for r in trace[steady:])
+    check(held == holds and (start is not None) == holds,
+          "one symbol in %d below the floor: first lock %s, locked throughout from score 36 at %s, "
+          "top score %d" % (every, start, steady, max(r[1] for r in trace)))
+
+# the symbol register still holds an output's symbol while E is valid, even at the fastest
+# strobe rate (W clamped to one sample)
+fast = [model.LaneConfig(rate=1 << 20, lock_level=768) for _ in range(4)]
+ramp = np.array([np.arange(400) % 256 - 128] * 4)
+_, fast_trace = model.run_lanes(ramp, ramp, np.ones(400, int), fast, model.BondConfig(),
+                                trace=("sym_v", "e_v", "clamp"))
+overlap = sum(1 for r in fast_trace[0] if r[0] and r[1])
+outputs = sum(r[1] for r in fast_trace[0])
+check(overlap == 0 and outputs > 90 and fast_trace[0][-1][2] == 1,
+      "no symbol load while E is valid at the clamped rate (%d outputs, %d overlaps)" % (outputs, overlap))
 
 
 # queue write side: pairs, hold-back changes in traffic and the drop flag
