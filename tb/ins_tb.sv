@@ -2296,6 +2296,179 @@ module ins_tb;
     finish_case();
   endtask
 
+  // lock against the carriers
+  // STATUS is read back to back while a case's samples are fed. Each read is kept with the
+  // index of the input sample being fed when it returns.
+  localparam int STATUS_MAX = 4096;
+  int status_count;
+  int status_sample [STATUS_MAX];
+  logic [31:0] status_value [STATUS_MAX];
+
+  // Lanes of never_locked are judged at each read, ahead of any stream error.
+  task automatic read_status_while_feeding(input logic [3:0] never_locked = 4'b0000);
+    logic [31:0] data;
+    logic [3:0] reported;
+    status_count = 0;
+    reported = 4'b0000;
+    while (feeding && status_count < STATUS_MAX) begin
+      apb_read(ADDR_STATUS, data);
+      status_sample[status_count] = feed_index;
+      status_value[status_count] = data;
+      status_count = status_count + 1;
+      for (int lane = 0; lane < lanes; lane++)
+        if (never_locked[lane] && data[lane] && !reported[lane]) begin
+          fail($sformatf("lane %0d reads locked at input sample %0d (STATUS %08h), no lock expected", lane, feed_index,
+                         data));
+          reported[lane] = 1'b1;
+        end
+      if (data[11:8] != 0)
+        fail($sformatf("clamp at input sample %0d, STATUS %08h", feed_index, data));
+      if ((data & ~32'h0000_0F0F) != 0)
+        fail($sformatf("STATUS reserved bits %08h", data));
+    end
+    $display("%0d STATUS reads while %0d input samples were fed", status_count, input_len);
+  endtask
+
+  // Lock edges of a lane in clk_car cycles, from the line "Lane L: lock rises at ... and
+  // clears at ..." of the case text
+  int lock_rises [64];
+  int lock_clears [64];
+  int rise_count;
+  int clear_count;
+
+  task automatic read_lock_edges(input string name, input int lane);
+    int fd;
+    int split;
+    int value;
+    bit in_number;
+    bit found;
+    byte character;
+    string line;
+    string head;
+    rise_count = 0;
+    clear_count = 0;
+    found = 1'b0;
+    fd = $fopen({"tests/cases/", name, "/case.txt"}, "r");
+    if (fd == 0) begin
+      fail({"missing the case text of ", name});
+      return;
+    end
+    head = $sformatf("Lane %0d: lock rises at ", lane);
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() > head.len() && line.substr(0, head.len() - 1) == head) begin
+        found = 1'b1;
+        split = line.len();
+        for (int k = head.len(); k + 10 <= line.len(); k++)
+          if (line.substr(k, k + 9) == " clears at")
+            split = k;
+        value = 0;
+        in_number = 1'b0;
+        character = 8'h20;
+        for (int k = head.len(); k <= line.len() && character != 8'h2E; k++) begin
+          character = (k < line.len()) ? line[k] : 8'h2E;
+          if (character >= 8'h30 && character <= 8'h39) begin
+            value = value * 10 + int'(character - 8'h30);
+            in_number = 1'b1;
+          end else begin
+            if (in_number && k <= split && rise_count < 64) begin
+              lock_rises[rise_count] = value;
+              rise_count = rise_count + 1;
+            end else if (in_number && k > split && clear_count < 64) begin
+              lock_clears[clear_count] = value;
+              clear_count = clear_count + 1;
+            end
+            value = 0;
+            in_number = 1'b0;
+          end
+        end
+      end
+    end
+    $fclose(fd);
+    if (!found)
+      fail($sformatf("no lock edges of lane %0d in the case text of %s", lane, name));
+  endtask
+
+  // Every STATUS read against the lock edges of the case text. Channel output c is in C
+  // while input sample 2c is fed, plus the bank's delay, so a read that returns at input
+  // sample f shows lock of a cycle no later than f / 2. LOCK_DELAY_SAMPLES covers the
+  // bank, the lane, the STATUS synchronizer and the read the other way.
+  localparam int LOCK_DELAY_SAMPLES = 200;
+
+  task automatic expect_lock_edges(input string name, input int lane);
+    int edges [130];
+    int edge_count;
+    int rises;
+    int clears;
+    int first;
+    int last;
+    bit locked;
+    int reads;
+    int wrong;
+    read_lock_edges(name, lane);
+
+    // window boundaries in cycles, in order
+    edge_count = 0;
+    rises = 0;
+    clears = 0;
+    while (rises < rise_count || clears < clear_count) begin
+      if (clears >= clear_count || (rises < rise_count && lock_rises[rises] < lock_clears[clears])) begin
+        edges[edge_count] = lock_rises[rises];
+        rises = rises + 1;
+      end else begin
+        edges[edge_count] = lock_clears[clears];
+        clears = clears + 1;
+      end
+      edge_count = edge_count + 1;
+    end
+
+    // windows: before the first edge, then between edges, alternating from unlocked
+    reads = 0;
+    wrong = 0;
+    for (int w = 0; w <= edge_count; w++) begin
+      locked = w % 2 == 1;
+      first = (w == 0) ? 0 : 2 * edges[w - 1] + LOCK_DELAY_SAMPLES;
+      last = (w == edge_count) ? input_len + 1 : 2 * edges[w];
+      for (int n = 0; n < status_count; n++)
+        if (status_sample[n] >= first && status_sample[n] < last) begin
+          reads = reads + 1;
+          if (status_value[n][lane] != locked) begin
+            wrong = wrong + 1;
+            if (wrong == 1)
+              fail($sformatf("lane %0d reads %0s at input sample %0d (STATUS %08h), the case text gives %0s from cycle %0d",
+                             lane, status_value[n][lane] ? "locked" : "unlocked", status_sample[n], status_value[n],
+                             locked ? "lock" : "no lock", (w == 0) ? 0 : edges[w - 1]));
+          end
+        end
+    end
+    if (reads == 0)
+      fail($sformatf("lane %0d: no STATUS read inside its lock windows", lane));
+    $display("lane %0d: %0d lock edges from the case text, %0d reads inside their windows, %0d wrong", lane,
+             edge_count, reads, wrong);
+  endtask
+
+  // Enabled lanes with no carrier above the floor, bonded or not, never read locked.
+  task automatic test_lock_absent(input string name);
+    begin_case(name);
+    read_status_while_feeding(4'b1111);
+    for (int lane = 0; lane < lanes; lane++)
+      expect_lock_edges(name, lane);
+    finish_case();
+    apb_expect(ADDR_STATUS, 32'h0, "after the case, on an input of zeros");
+  endtask
+
+  // Carriers that arrive and fade (case fade). Every lane clears when the input ends, because
+  // C then holds no valid channel output.
+  task automatic test_lock_fade();
+    begin_case("fade");
+    read_status_while_feeding();
+    for (int lane = 0; lane < lanes; lane++)
+      expect_lock_edges("fade", lane);
+    finish_case();
+    apb_expect(ADDR_STATUS, 32'h0, "after the input ends");
+  endtask
+
   // run selection
   initial begin
     real watchdog_ns;
@@ -2326,21 +2499,39 @@ module ins_tb;
     join_none
 
     $display("test %s, seed %0d, clk_s period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "holdback": test_holdback();
-      "pair": test_pair();
-      "stall": test_stall();
-      "reset_div": test_reset_div();
-      "reset_s": test_reset_s();
-      "reset_car": test_reset_car();
-      "reset_q": test_reset_q();
-      "reset_apb": test_reset_apb();
-      "reset_all": test_reset_all();
-      "config": test_config();
-      "apb": test_apb();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // Icarus cannot compare strings in a case statement, so the run is picked by if.
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "holdback")
+      test_holdback();
+    else if (test_name == "pair")
+      test_pair();
+    else if (test_name == "stall")
+      test_stall();
+    else if (test_name == "reset_div")
+      test_reset_div();
+    else if (test_name == "reset_s")
+      test_reset_s();
+    else if (test_name == "reset_car")
+      test_reset_car();
+    else if (test_name == "reset_q")
+      test_reset_q();
+    else if (test_name == "reset_apb")
+      test_reset_apb();
+    else if (test_name == "reset_all")
+      test_reset_all();
+    else if (test_name == "config")
+      test_config();
+    else if (test_name == "apb")
+      test_apb();
+    else if (test_name == "lock_empty")
+      test_lock_absent("empty");
+    else if (test_name == "lock_noise")
+      test_lock_absent("noise");
+    else if (test_name == "lock_fade")
+      test_lock_fade();
+    else
+      fail({"unknown test ", test_name});
     $display("%0d beats, %0d clk_q cycles, %0.1f ns", beats, q_count, $realtime);
     finish_run();
   end
