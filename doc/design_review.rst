@@ -10,7 +10,9 @@ to R22 come from the first reading. C1 to C4 come from a second reading of
 the fixed plan, which looked again at resets and configuration changes.
 S1 to S11 come from the sign-off runs of the first routed tops (top-05,
 top-06) and from the bench's lowered hold-backs, S12 to S15 from top-08
-and top-09, S16 from top-10.
+and top-09, S16 from top-10. L1 to L7 come from two readings of release
+1.2's lock definition, the second of the definition fixed after the first,
+and A1 from a bench run that the new lock cases added.
 
 Bench runs are named by their ``+test=`` argument, sign-off checks are
 those of the installed ``signoff`` command, and runs such as top-06 are the
@@ -363,8 +365,10 @@ is not yet covered in full, and the row says what is missing.
      - A lane reads locked on an empty channel, because lock counts quiet
        detector outputs only.
      - minor
-     - None: the weakness is listed in the integration notes and the README.
-     - Model self-test of an empty channel. Open as a weakness.
+     - Release 1.2: a symbol must reach the presence floor for an output to
+       count (L1 to L7).
+     - Top bench ``lock_empty`` and ``lock_noise``, lane runs of the
+       ``empty`` and ``noise`` cases.
 
    * - S12
      - The kit's clock gates carry a condition on their clock arc under
@@ -420,6 +424,81 @@ is not yet covered in full, and the row says what is missing.
        shortfall against its own margin (``flow/top/eco.tcl``, 34a3dc1).
      - Flat timing of top-11 and release-1 (``scripts/flat_timing.sh``):
        +1.9 ps on that path; sign-off ``slack`` met.
+
+   * - L1
+     - A gap in ``smp_valid``, or a sample stream that stops, left
+       ``sts_lock`` at 1: no detector output arrives in a gap, and the
+       counter changed only on one.
+     - serious
+     - The score clears on every edge on which the capture register's valid
+       is 0.
+     - Lane bench ``+test=score`` and the lane runs of ``singles`` (gap at
+       input sample 440); model self-test.
+   * - L2
+     - One symbol below the floor cleared the counter: a 32APSK carrier at
+       240 per rail has its inner ring at 58 per rail, so one symbol in
+       eight cleared lock, and a QPSK carrier without a matched filter lost
+       lock on its rare low symbols.
+     - serious
+     - Lock score: +1 on a quiet output at the floor, -4 on a quiet output
+       below it, saturating at 63; lock at 32 or more.
+     - Lane bench ``+test=score`` and ``+test=floor``; model self-test (one
+       symbol in eight below the floor keeps lock).
+   * - L3
+     - The floor is a level test. Leakage of neighbours at 300 per rail and
+       more (0.27 A per rail through the bank's channel overlap), or noise of
+       250 rms per rail at the input, passes it on most symbols while the
+       detector stays quiet, so an empty channel can read locked, and a
+       carrier that fades into such noise keeps lock.
+     - serious
+     - None in release 1.2: a test of timing content needs registers. The
+       plan and the integration notes say that ``sts_lock`` means a quiet
+       detector with a signal above the floor, and give the neighbour and
+       noise levels.
+     - Model studies in ``runs/release-1.2/lock_expectations.rst``. Open as
+       a weakness.
+   * - L4
+     - The edge on which the counter reads the symbol register was not
+       stated, and a register added between E and the counter would pair E
+       with the next symbol.
+     - minor
+     - The plan states the edge (c+3, with P and I) and forbids such a
+       register unless the symbol is delayed with it.
+     - Lane bench, every output against the model in every cycle.
+   * - L5
+     - Lock figures had no origin, and the lock levels and the rate range
+       behind them were not given.
+     - minor
+     - Origins, levels (768, 1024 and 30000 in the cases) and the range
+       stated.
+     - Case texts in ``tests/cases``.
+   * - L6
+     - A one-sample gap at an odd input index never clears the score, since
+       ``ch_valid`` of output m is the valid of x[2m] alone.
+     - minor
+     - The plan states the parity rule.
+     - A model run outside the bench (``runs/release-1.2/lock_expectations.rst``).
+       Open: no bench run covers it.
+   * - L7
+     - The plan said lock clears after ``rst_div_n`` without naming the
+       mechanism.
+     - minor
+     - The plan names it: the bank and the DFT output register are held in
+       reset, the lane captures ``ch_valid`` = 0 after the release and the
+       score clears on E4.
+     - A simulation outside the bench. Open: no bench run covers it.
+   * - A1
+     - With two single lanes and a bonded pair (950 Msym/s), lane 0's queue
+       filled and dropped one entry in five: a one-entry beat waited while
+       the output register was taken, and rule 3 let the pair go first, so
+       the single lane was read only beside the other. A single lane beside
+       a pair, or a group of three alone, was carried only up to about 180
+       Mbaud a lane.
+     - serious
+     - A one-entry beat is sent like a full one (interface document, rule 3
+       of "Release and arbitration"), made on the routed top as part of the
+       release 1.2 ECO.
+     - Top bench ``lock_noise``; ``runs/release-1.2/arbiter.rst``.
 
 A later change to the architecture is read the same way and adds its rows
 here.
