@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Flat timing of ins_top with its four lanes in OpenSTA, one session a corner and mode, with the
-# crossing report in the func sessions and clock insertion in both modes.
+# crossing report in the func sessions, clock insertion in both modes and the slew at every cell
+# pin against its Liberty limit in each mode of the corners in FLAT_SLEW_CORNERS (slow by default).
 # Usage: scripts/flat_timing.sh [top|lane]
 # TOP_DIR and LANE_DIR name the flow results; TOP_NETLIST, LANE_NETLIST, TOP_SPEF and LANE_SPEF
 # override single files (%s in a SPEF path stands for the corner). FLAT_CORNERS, FLAT_MODES,
@@ -62,6 +63,55 @@ for corner in $corners; do
   liberty[$corner]="$cells $sram"
 done
 
+# Slew limits of each corner in FLAT_SLEW_CORNERS, in ps: the cell pin's own max_transition,
+# else its library's default
+slew_corners=${FLAT_SLEW_CORNERS:-slow}
+for corner in $slew_corners; do
+  [[ " $corners " == *" $corner "* ]] || continue
+  limits=$out/slew_limits_$corner.txt
+  : >"$limits"
+  for file in ${liberty[$corner]}; do
+    case $file in
+      *.gz) reader=zcat ;;
+      *) reader=cat ;;
+    esac
+    $reader "$file" | awk '
+      function group_name(text) {
+        sub(/^[^(]*\([ \t"]*/, "", text)
+        sub(/[ \t"]*\).*$/, "", text)
+        return text
+      }
+      function ps(value) {
+        return scale == "" ? "none" : value * scale
+      }
+      /^[ \t]*time_unit[ \t]*:/ {
+        unit = $0
+        gsub(/[^0-9a-z.]|time_unit/, "", unit)
+        number = unit + 0
+        sub(/^[0-9.]+/, "", unit)
+        scale = unit == "ps" ? number : unit == "ns" ? number * 1000 : ""
+      }
+      /^[ \t]*default_max_transition[ \t]*:/ { fallback = $3 + 0; has_fallback = 1 }
+      {
+        if ($0 ~ /^[ \t]*cell[ \t]*\(/) {
+          cell = group_name($0)
+          cell_depth = depth
+          print "cell", cell, has_fallback ? ps(fallback) : "none"
+        } else if (cell != "" && $0 ~ /^[ \t]*(pin|bus)[ \t]*\(/) {
+          pin = group_name($0)
+          pin_depth = depth
+        } else if (pin != "" && $0 ~ /^[ \t]*max_transition[ \t]*:/) {
+          print "pin", cell, pin, ps($3 + 0)
+        }
+        line = $0
+        depth += gsub(/{/, "{", line) - gsub(/}/, "}", line)
+        if (pin != "" && depth <= pin_depth) pin = ""
+        if (cell != "" && depth <= cell_depth) cell = ""
+      }' >>"$limits" || fail "slew limits: $file can't be read"
+  done
+  grep -q '^cell ' "$limits" || fail "no slew limits read for $corner"
+done
+
 # A SPEF older than its netlist belongs to an earlier run.
 for corner in $corners; do
   pairs="$LANE_NETLIST $(printf "$LANE_SPEF" "$corner")"
@@ -88,6 +138,8 @@ run_session() {
     extra="$PWD/scripts/clock_insertion.tcl"
     rm -f "$out/insertion_${mode}_$corner.txt"
   fi
+  local slew_limits=""
+  [[ " $slew_corners " == *" $corner "* ]] && slew_limits=$out/slew_limits_$corner.txt
   rm -rf "$dir"
   mkdir -p "$dir"
   # the sign-off's own exceptions of the mode, where it has any
@@ -99,7 +151,7 @@ run_session() {
     FLAT_LIBERTY="${liberty[$corner]}" FLAT_DEVELOPMENT=$development \
     FLAT_TOP_NETLIST=$TOP_NETLIST FLAT_LANE_NETLIST=$LANE_NETLIST \
     FLAT_TOP_SPEF=$(printf "$TOP_SPEF" "$corner") FLAT_LANE_SPEF=$(printf "$LANE_SPEF" "$corner") \
-    FLAT_SDC="$sdc" FLAT_EXTRA=$extra \
+    FLAT_SDC="$sdc" FLAT_EXTRA=$extra FLAT_SLEW_LIMITS=$slew_limits \
     timeout "${FLAT_TIMEOUT:-5400}" sta -no_init -no_splash -exit -threads "$per_session" \
     scripts/flat_timing.tcl >"$dir/sta.log" 2>&1
   echo $? >"$dir/status"
@@ -145,7 +197,7 @@ for session in "${sessions[@]}"; do
     continue
   fi
   number='-?[0-9]+(\.[0-9]+)?'
-  unparsed=$(grep -Ev "^(cells [0-9]+|annotation [0-9]+ [0-9]+ [0-9]+|note \S+ \S+|slack (setup|hold) \S+ $number \S+ \S+|worst (setup|hold) $number|setup_check [a-z]+ [0-9]+|class \S+ ($number|none|exempt) ($number|none|exempt) [0-9]+ [0-9]+|basis \S+ .+|insertion \S+ \S+ [0-9]+ $number $number $number|lane_skew \S+ \S+ [0-9]+ $number|window [0-9]+ $number $number|crossing_skew \S+ [0-9]+ ($number|none) \S+ \S+|spread $number $number|domain_skew \S+ [0-9]+ $number \S+ \S+|done [a-z_]+)$" "$dir/results.txt")
+  unparsed=$(grep -Ev "^(cells [0-9]+|annotation [0-9]+ [0-9]+ [0-9]+|note \S+ \S+|slack (setup|hold) \S+ $number \S+ \S+|worst (setup|hold) $number|setup_check [a-z]+ [0-9]+|class \S+ ($number|none|exempt) ($number|none|exempt) [0-9]+ [0-9]+|basis \S+ .+|insertion \S+ \S+ [0-9]+ $number $number $number|lane_skew \S+ \S+ [0-9]+ $number|window [0-9]+ $number $number|crossing_skew \S+ [0-9]+ ($number|none) \S+ \S+|spread $number $number|domain_skew \S+ [0-9]+ $number \S+ \S+|slew_checked [0-9]+|slew_worst \S+ $number $number|slew_over \S+ $number $number \S+|done [a-z_]+)$" "$dir/results.txt")
   if [ -n "$unparsed" ]; then
     fail "$label: unparsed result line: $(head -1 <<<"$unparsed")"
   fi
@@ -155,6 +207,9 @@ for session in "${sessions[@]}"; do
   elif [ "$level" = top ]; then
     sections="$sections|insertion|spread|domain_skew|done clock_insertion"
   fi
+  if [[ " $slew_corners " == *" $corner "* ]]; then
+    sections="$sections|slew_checked|slew_worst|done slew_check"
+  fi
   IFS='|' read -ra wanted <<<"$sections"
   for section in "${wanted[@]}"; do
     grep -q "^$section" "$dir/results.txt" || fail "$label: no '$section' in the results"
@@ -162,6 +217,9 @@ for session in "${sessions[@]}"; do
   awk -v corner="$corner" -v mode="$mode" '
     $1 == "slack" { printf "%-6s %-6s %-6s %-14s %10s  %s\n", corner, mode, $2, $3, $4, $6 }
     $1 == "setup_check" && $2 == "unconstrained" { printf "%-6s %-6s %-6s %-14s %10s\n", corner, mode, "ends", "unconstrained", $3 }
+    $1 == "slew_checked" { printf "%-6s %-6s %-6s %-14s %10s\n", corner, mode, "slew", "pins checked", $2 }
+    $1 == "slew_worst" { printf "%-6s %-6s %-6s %-14s %10s  %s (%s ps, limit %s)\n", corner, mode, "slew", "worst margin", $4 - $3, $2, $3, $4 }
+    $1 == "slew_over" { printf "%-6s %-6s %-6s %-14s %10s  %s (%s ps, limit %s, net %s)\n", corner, mode, "slew", "over", $4 - $3, $2, $3, $4, $5 }
   ' "$dir/results.txt" >>"$summary"
 done
 cat "$summary"

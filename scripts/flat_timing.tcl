@@ -289,6 +289,69 @@ foreach key {unconstrained unclocked multiclocked loops generated outputs} {
   }
 }
 
+# slew at every leaf pin against its Liberty limit
+# A net into a lane pin is judged at the cells inside the lane that it drives.
+if {[info exists ::env(FLAT_SLEW_LIMITS)] && $::env(FLAT_SLEW_LIMITS) ne ""} {
+  set handle [open $::env(FLAT_SLEW_LIMITS)]
+  while {[gets $handle line] >= 0} {
+    switch -- [lindex $line 0] {
+      cell { set default_limit([lindex $line 1]) [lindex $line 2] }
+      pin { set pin_limit([lindex $line 1],[lindex $line 2]) [lindex $line 3] }
+      default { fail "slew limits, unparsed line: $line" }
+    }
+  }
+  close $handle
+
+  set checked 0
+  set over {}
+  set worst ""
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+      continue
+    }
+    set ref [get_property $cell ref_name]
+    if {![info exists default_limit($ref)]} {
+      fail "slew: no Liberty limit for [get_full_name $cell] ($ref)"
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      set port [get_property $pin lib_pin_name]
+      regsub {\[[0-9]+\]$} $port "" bus
+      if {[info exists pin_limit($ref,$port)]} {
+        set limit $pin_limit($ref,$port)
+      } elseif {[info exists pin_limit($ref,$bus)]} {
+        set limit $pin_limit($ref,$bus)
+      } else {
+        set limit $default_limit($ref)
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew < 0 || ![string is double -strict $limit]} {
+        fail "slew at [get_full_name $pin] can't be read (slew '$slew', limit '$limit')"
+        continue
+      }
+      incr checked
+      if {$slew > $limit} {
+        lappend over [list [get_full_name $pin] $slew $limit [get_full_name [get_nets -of_objects $pin]]]
+      }
+      if {$worst eq "" || $slew - $limit > [lindex $worst 1] - [lindex $worst 2]} {
+        set worst [list [get_full_name $pin] $slew $limit]
+      }
+    }
+  }
+  if {$checked == 0} {
+    fail "slew: no pin read in $mode at $corner"
+  } else {
+    result slew_checked $checked
+    result slew_worst [lindex $worst 0] [ps [lindex $worst 1]] [ps [lindex $worst 2]]
+  }
+  foreach item [lsort -real -decreasing -index 1 $over] {
+    lassign $item name slew limit net
+    result slew_over $name [ps $slew] [ps $limit] $net
+    fail "slew [ps $slew] ps over the limit of [ps $limit] ps at $name (net $net) in $mode at $corner"
+  }
+  result done slew_check
+}
+
 # crossing report and insertion, in the same session
 if {[info exists ::env(FLAT_EXTRA)]} {
   foreach script $::env(FLAT_EXTRA) {

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Tests of flat_timing.sh on the routed lane (LANE_DIR) and top (TOP_DIR): the lane passes at
-# the slow corner in func, the top's crossing report passes at both corners, its shift insertion
-# report passes at the slow corner, and each fault below fails with its own message.
+# the slow corner in func, slew check included, the top's crossing report passes at both corners,
+# its shift insertion report passes at the slow corner, and each fault below fails with its own
+# message.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -38,6 +39,12 @@ expect_fail "truncated netlist" "FAIL lane func at slow: sta stopped" LANE_NETLI
 # The SPEF ends after a whole net, so it reads without an error and most nets have no parasitics.
 awk '/^\*D_NET/ { nets++ } nets > 2000 { exit } { print }' "$lane/views_slow.spef" >"$work/cut_slow.spef"
 expect_fail "SPEF cut short" "drivers with loads have no parasitics" LANE_SPEF="$work/cut_%s.spef"
+
+# The largest buffers swapped for BUFx2 on the same wires, so their nets slow down past 320 ps.
+sed -E 's/\bBUFx12f?_ASAP7_75t_([RL]) /BUFx2_ASAP7_75t_\1 /' "$lane/6_final.v" >"$work/weak.v"
+touch -r "$lane/6_final.v" "$work/weak.v"
+expect_fail "largest buffers weakened to BUFx2" "FAIL .*slew [0-9.]* ps over the limit of 320.0 ps at " \
+  LANE_NETLIST="$work/weak.v"
 
 mkdir -p "$work/sdc"
 sed 's/-period 1818/-period 1700/' "$sdc_dir/ins_lane_func.sdc" >"$work/sdc/ins_lane_func.sdc"

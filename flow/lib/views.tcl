@@ -29,3 +29,8 @@ if {$corner eq "slow" && $::env(DESIGN_NAME) eq "ins_lane"} {
 } elseif {$corner eq "slow"} {
   write_abstract_lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# The lane's pins get the slew and load limits of the cells behind them.
+if {$::env(DESIGN_NAME) eq "ins_lane"} {
+  source $::env(FLOW_LIB)/view_limits.tcl
+}
