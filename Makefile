@@ -9,12 +9,15 @@ PYTHON_EXE ?= python3
 # twin, so every flop is mapped to DFFHQN and swapped to SDFH later.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# $(call orfs,level,configuration,work folder): the work folder is the level's unless named.
+# LANE_WORK names the lane whose views and GDS the top reads.
+LANE_WORK ?= lane
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(or $(2),config.mk) WORK_HOME=$(BUILD)/$(1) \
-	RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
-	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(or $(2),config.mk) WORK_HOME=$(BUILD)/$(or $(3),$(1)) \
+	RESULTS_DIR=$(BUILD)/$(or $(3),$(1))/results LOG_DIR=$(BUILD)/$(or $(3),$(1))/logs \
+	REPORTS_DIR=$(BUILD)/$(or $(3),$(1))/reports OBJECTS_DIR=$(BUILD)/$(or $(3),$(1))/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
-	LANE_VIEWS=$(BUILD)/lane/views LANE_GDS=$(BUILD)/lane/results/6_final.gds
+	LANE_VIEWS=$(BUILD)/$(LANE_WORK)/views LANE_GDS=$(BUILD)/$(LANE_WORK)/results/6_final.gds
 
 # an own script in a stage's environment: $(call script,level,script,log,more variables)
 script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) $(4)
@@ -22,16 +25,17 @@ script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) 
 results = $(BUILD)/$(1)/results
 
 # A stage runs again only when the content of one of its inputs or its command changes. The
-# stamp holds the hash of both. An optional fifth argument names the stage's configuration.
+# stamp holds the hash of both. An optional fifth argument names the stage's configuration, and
+# a sixth its work folder.
 define stage
-	@mkdir -p $(BUILD)/$(1)
+	@mkdir -p $(BUILD)/$(or $(6),$(1))
 	@sum=$$( { echo '$(4)'; sha256sum $(sort $(3)); } | sha256sum | cut -c1-64 ); \
-	stamp=$(BUILD)/$(1)/$(2).stamp; \
+	stamp=$(BUILD)/$(or $(6),$(1))/$(2).stamp; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
-	  echo "$(1)-$(2): up to date"; \
+	  echo "$(or $(6),$(1))-$(2): up to date"; \
 	else \
-	  rm -f $$stamp && start=$$(date +%s) && $(call orfs,$(1),$(5)) $(4) && echo $$sum > $$stamp && \
-	  echo "$(1)-$(2): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/stage_times.txt; \
+	  rm -f $$stamp && start=$$(date +%s) && $(call orfs,$(1),$(5),$(6)) $(4) && echo $$sum > $$stamp && \
+	  echo "$(or $(6),$(1))-$(2): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(or $(6),$(1))/stage_times.txt; \
 	fi
 endef
 
@@ -55,6 +59,7 @@ TOP_OUT   := $(call results,top)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-abstract top-bumps
+.PHONY: base eco-rtl lane-eco lane-eco-abstract top-eco-synth top-lane-eco top-eco-abstract
 .PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images congestion lane-image top-image clean-flow ci checks signoff handoff
 
 # lane
@@ -86,14 +91,20 @@ lane-final: lane-route
 # views come from the routed lane with extracted parasitics.
 LANE_VIEW_SOURCE ?= 6_final
 VIEW_ARGS = VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SDC=$(CURDIR)/constraints/ins_lane_func.sdc VIEW_DIR=$(BUILD)/lane/views
-VIEW_IN = $(LANE_OUT)/$(LANE_VIEW_SOURCE).odb flow/lib/views.tcl flow/lib/extract.tcl constraints/ins_lane_func.sdc
+VIEW_SCRIPTS = flow/lib/views.tcl flow/lib/extract.tcl flow/lib/view_limits.tcl scripts/lib_pin_limits.py \
+	constraints/ins_lane_func.sdc
+VIEW_IN = $(LANE_OUT)/$(LANE_VIEW_SOURCE).odb $(VIEW_SCRIPTS)
+# $(call lane_views,work folder,inputs,arguments): the slow, fast and typical views
+define lane_views
+	$(call stage,lane,views_slow,$(2),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(3),backend.mk,$(1))
+	$(call stage,lane,views_fast,$(2),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(3),backend.mk,$(1))
+	$(call stage,lane,views_typ,$(2),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES="\$$(TC_NLDM_LIB_FILES)" $(3),backend.mk,$(1))
+endef
 # CI takes the views from the placed lane (LANE_VIEW_SOURCE = 3_place), so that it need not
 # route; that run overwrites the routed views in the same folder.
 LANE_VIEW_STAGE = $(if $(filter 3_place,$(LANE_VIEW_SOURCE)),lane-place,lane-final)
 lane-abstract: $(LANE_VIEW_STAGE)
-	$(call stage,lane,views_slow,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(VIEW_ARGS),backend.mk)
-	$(call stage,lane,views_fast,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(VIEW_ARGS),backend.mk)
-	$(call stage,lane,views_typ,$(VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES="\$$(TC_NLDM_LIB_FILES)" $(VIEW_ARGS),backend.mk)
+	$(call lane_views,lane,$(VIEW_IN),$(VIEW_ARGS))
 
 # top
 # The top links the lanes by their abstract from the routed lane. The typical view is written
@@ -111,7 +122,7 @@ top-place: top-floorplan
 
 # Hold is repaired in one session for each corner and mode, fast first; the last writes
 # 4_cts.odb. $(call hold_session,corner,mode,source,target)
-TOP_TYP_LIBS = \$$(TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(BUILD)/lane/views/ins_lane_typ.lib
+TOP_TYP_LIBS = \$$(TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(BUILD)/$(LANE_WORK)/views/ins_lane_typ.lib
 HOLD_SDC_func  = constraints/ins_top_flow.sdc constraints/ins_top_func.sdc
 HOLD_SDC_shift = constraints/ins_top_shift.sdc
 # Hold margins by class: the ECO's 4 ps and the hold lost at the 95th percentile between the
@@ -175,7 +186,7 @@ eco_session = $(call stage,top,eco_$(1)_$(2),$(TOP_OUT)/$(3) $(TOP_OUT)/5_4_eco.
 # the hold sessions after it may swap other cells to slower ones.
 ECO_SLEW_TARGET = 288
 top-eco: top-route
-	$(call stage,top,eco_extract,$(TOP_OUT)/5_3_fillcell.odb flow/top/eco_extract.tcl,run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=5_4_eco.spef,backend.mk)
+	$(call stage,top,eco_extract,$(TOP_OUT)/5_3_fillcell.odb flow/lib/eco_extract.tcl,run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_SOURCE=5_3_fillcell.odb ECO_SPEF=5_4_eco.spef,backend.mk)
 	$(call stage,top,eco_slew,$(TOP_OUT)/5_3_fillcell.odb $(TOP_OUT)/5_4_eco.spef flow/top/eco_slew.tcl flow/top/eco_vt.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(ECO_SDC_func),run RUN_SCRIPT=$(CURDIR)/flow/top/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew CORNERS=slow ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_func))" ECO_SOURCE=5_3_fillcell.odb ECO_TARGET=5_4_eco_0.odb ECO_SPEF=5_4_eco.spef ECO_SLEW_TARGET=$(ECO_SLEW_TARGET),backend.mk)
 	$(call six_sessions,eco_session,5_4_eco_0.odb,5_4_eco,5_route.odb)
 
@@ -191,6 +202,75 @@ top-abstract: top-final
 	$(call stage,top,views_slow,$(TOP_VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(TOP_VIEW_ARGS),backend.mk)
 	$(call stage,top,views_fast,$(TOP_VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(TOP_VIEW_ARGS),backend.mk)
 	$(call stage,top,views_typ,$(TOP_VIEW_IN) $(BUILD)/lane/views/ins_lane_typ.lib,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES="$(TOP_TYP_LIBS)" $(TOP_VIEW_ARGS),backend.mk)
+
+# Release 1.2: ECOs on the released layouts
+# Release 1.1 is rebuilt by its own make from the project's history, in a folder of its own, and
+# the ECO stages start from its routed databases.
+RELEASE_1_1 = 815e4eb10d4d087813b001b610a334bd667656d0
+BASE       = $(CURDIR)/build/release-1.1
+BASE_FLOW  = $(BASE)/src/build/flow
+base:
+	@if [ "$$(cat $(BASE)/commit 2>/dev/null)" != "$(RELEASE_1_1)" ]; then \
+	  rm -rf $(BASE) && mkdir -p $(BASE)/src && \
+	  git archive $(RELEASE_1_1) | tar -x -C $(BASE)/src && echo $(RELEASE_1_1) > $(BASE)/commit; \
+	fi
+	$(MAKE) --no-print-directory -C $(BASE)/src top-abstract NUM_CORES=$(NUM_CORES)
+
+# Parasitics of an ECO's database in a session of its own, and its timing with any repair by
+# sizing: $(call eco_extract,level,work folder,results)
+eco_extract = $(call stage,$(1),eco_extract,$(3)/5_3_eco.odb flow/lib/eco_extract.tcl,run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_SOURCE=5_3_eco.odb ECO_SPEF=5_4_eco.spef,backend.mk,$(2))
+ECO_SIZE_IN = flow/lib/eco_size.tcl flow/lib/liberty.tcl
+
+# The lock presence patch (eco/) goes into the routed lane; the ORFS finishing steps then write
+# the final database, netlist, parasitics and GDS as they do for the lane itself.
+LANE_ECO_OUT = $(BUILD)/lane_eco/results
+LANE_ECO_IN  = $(BASE_FLOW)/lane/results/6_final.odb eco/lane_lock_cells.v flow/lane/eco.tcl flow/lib/eco_route.tcl \
+	flow/lane/band.tcl flow/lane/route.tcl flow/lib/liberty.tcl flow/lib/extract.tcl $(LANE_BACK)
+# The RTL changes stand in eco/ as patches on release 1.1's RTL; applied to a copy, they must
+# give rtl/.
+eco-rtl: base
+	rm -rf $(BUILD)/eco_rtl && mkdir -p $(BUILD)/eco_rtl && cp -r $(BASE)/src/rtl $(BUILD)/eco_rtl/rtl
+	for patch in eco/*_rtl.patch; do patch -s -p1 -d $(BUILD)/eco_rtl < $$patch || exit 1; done
+	diff -r $(BUILD)/eco_rtl/rtl rtl
+
+lane-eco: eco-rtl
+	$(call stage,lane,eco,$(LANE_ECO_IN),run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=5_3_eco ECO_START=$(BASE_FLOW)/lane/results/6_final.odb ECO_PATCH=$(CURDIR)/eco/lane_lock_cells.v ECO_SDC=$(CURDIR)/constraints/ins_lane_func.sdc ECO_TARGET=5_3_eco.odb,backend.mk,lane_eco)
+	$(call eco_extract,lane,lane_eco,$(LANE_ECO_OUT))
+	$(call stage,lane,eco_size,$(LANE_ECO_OUT)/5_3_eco.odb $(LANE_ECO_OUT)/5_4_eco.spef $(ECO_SIZE_IN) constraints/ins_lane_func.sdc,run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_size.tcl RUN_LOG_NAME_STEM=5_5_eco_size ECO_SOURCE=5_3_eco.odb ECO_SPEF=5_4_eco.spef ECO_SDC=$(CURDIR)/constraints/ins_lane_func.sdc ECO_TARGET=5_route.odb,backend.mk,lane_eco)
+	cp $(BASE_FLOW)/lane/results/5_route.sdc $(LANE_ECO_OUT)/5_route.sdc
+	$(call stage,lane,eco_final,$(LANE_ECO_OUT)/5_route.odb $(LANE_ECO_OUT)/5_route.sdc $(LANE_BACK),do-finish do-gds,backend.mk,lane_eco)
+
+lane-eco-abstract: lane-eco
+	$(call lane_views,lane_eco,$(LANE_ECO_OUT)/6_final.odb $(VIEW_SCRIPTS),VIEW_SOURCE=6_final VIEW_SDC=$(CURDIR)/constraints/ins_lane_func.sdc VIEW_DIR=$(BUILD)/lane_eco/views)
+
+# The top reads the changed lane's views, whose pins carry their limits, and mends the nets over
+# them on release 1.1's routed top; the finishing steps and the redraw of the lane's cells follow
+# as for the top itself.
+TOP_ECO_OUT = $(BUILD)/top_eco/results
+LANE_ECO_VIEWS = $(addprefix $(BUILD)/lane_eco/views/,ins_lane.lef ins_lane_slow.lib ins_lane_fast.lib ins_lane_typ.lib)
+TOP_ECO_IN = $(BASE_FLOW)/top/results/6_final.odb $(BASE_FLOW)/top/results/6_final.spef $(LANE_ECO_VIEWS) eco/top_arbiter.txt flow/top/eco_pins.tcl flow/lib/eco_route.tcl flow/top/route.tcl \
+	flow/lib/liberty.tcl flow/lib/extract.tcl $(ECO_SDC_func) $(TOP_SET) flow/top/backend.mk
+top-eco-synth top-lane-eco top-eco-abstract: LANE_WORK = lane_eco
+
+# the changed top RTL's synthesis, for the equivalence of the ECO's netlist
+top-eco-synth: lane-eco-abstract
+	$(call stage,top,synth,$(TOP_RTL) $(TOP_SET) $(LANE_ECO_VIEWS),do-yosys-canonicalize do-yosys do-1_synth,,top_eco)
+
+top-lane-eco: eco-rtl lane-eco-abstract
+	$(call stage,top,eco_pins,$(TOP_ECO_IN),run RUN_SCRIPT=$(CURDIR)/flow/top/eco_pins.tcl RUN_LOG_NAME_STEM=5_3_eco_pins CORNERS=slow ECO_START=$(BASE_FLOW)/top/results/6_final.odb ECO_START_SPEF=$(BASE_FLOW)/top/results/6_final.spef ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_func))" ECO_TARGET=5_3_eco.odb ECO_BUFFER=BUFx6f_ASAP7_75t_L ECO_ARBITER_PATCH=$(CURDIR)/eco/top_arbiter.txt ECO_TIE=TIEHIx1_ASAP7_75t_R,backend.mk,top_eco)
+	$(call eco_extract,top,top_eco,$(TOP_ECO_OUT))
+	$(call stage,top,eco_size,$(TOP_ECO_OUT)/5_3_eco.odb $(TOP_ECO_OUT)/5_4_eco.spef $(ECO_SIZE_IN) $(LANE_ECO_VIEWS) $(ECO_SDC_func),run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_size.tcl RUN_LOG_NAME_STEM=5_5_eco_size CORNERS=slow ECO_SOURCE=5_3_eco.odb ECO_SPEF=5_4_eco.spef ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_func))" ECO_TARGET=5_route.odb,backend.mk,top_eco)
+	cp $(BASE_FLOW)/top/results/5_route.sdc $(TOP_ECO_OUT)/5_route.sdc
+	$(call stage,top,eco_final,$(TOP_ECO_OUT)/5_route.odb $(TOP_ECO_OUT)/5_route.sdc $(TOP_BACK) $(BUILD)/lane_eco/results/6_final.gds,do-finish do-gds,backend.mk,top_eco)
+	$(PYTHON_EXE) scripts/gds_lane_cells.py $(TOP_ECO_OUT)/6_final.gds $(BUILD)/lane_eco/results/6_final.gds \
+	  $(TOP_ECO_OUT)/6_final.def $(BUILD)/top_eco/objects/klayout.lyt
+
+TOP_ECO_VIEW_IN = $(TOP_ECO_OUT)/6_final.odb flow/lib/views.tcl flow/lib/extract.tcl constraints/ins_top_func.sdc $(LANE_ECO_VIEWS)
+TOP_ECO_VIEW_ARGS = VIEW_SOURCE=6_final VIEW_SDC=$(CURDIR)/constraints/ins_top_func.sdc VIEW_DIR=$(BUILD)/top_eco/views
+top-eco-abstract: top-lane-eco
+	$(call stage,top,views_slow,$(TOP_ECO_VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow $(TOP_ECO_VIEW_ARGS),backend.mk,top_eco)
+	$(call stage,top,views_fast,$(TOP_ECO_VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast $(TOP_ECO_VIEW_ARGS),backend.mk,top_eco)
+	$(call stage,top,views_typ,$(TOP_ECO_VIEW_IN),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES="$(TOP_TYP_LIBS)" $(TOP_ECO_VIEW_ARGS),backend.mk,top_eco)
 
 # bump feed points for the IR analysis, from the top's grid (a committed, generated file)
 top-bumps: top-floorplan
@@ -266,11 +346,11 @@ checks:
 
 # Both levels from a clean checkout to GDS and hand-off views, then the signoff command at each
 # level and the project's own checks on the routed layouts
-signoff: top-abstract
+signoff: top-eco-abstract top-eco-synth lane-synth
 	bash scripts/signoff.sh
 
 # hand-off views of both levels and the crossing report, with their manifest, in build/handoff
-handoff: top-abstract
+handoff: top-eco-abstract
 	bash scripts/handoff.sh
 
 # the test command of .ci/run

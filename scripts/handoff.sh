@@ -4,6 +4,10 @@
 set -u
 cd "$(dirname "$0")/.."
 flow=${HANDOFF_FLOW:-build/flow}
+# Release 1.2's layouts are the ECO stages' (lane_eco, top_eco), finished by their eco_final stage.
+lane_work=${HANDOFF_LANE:-lane_eco}
+top_work=${HANDOFF_TOP:-top_eco}
+final_stage=${HANDOFF_FINAL:-eco_final}
 out=${HANDOFF_OUT:-build/handoff}
 
 # The crossing report is the one that make signoff wrote into its build folder.
@@ -68,8 +72,10 @@ PYTHON
 
 for level in lane top; do
   design=ins_$level
-  results=$flow/$level/results
-  views=$flow/$level/views
+  work=$lane_work
+  [ $level = top ] && work=$top_work
+  results=$flow/$work/results
+  views=$flow/$work/views
   database=$results/6_final.odb
 
   # A view written before the final database belongs to an earlier run.
@@ -79,16 +85,16 @@ for level in lane top; do
     fi
   done
 
-  final=$(made_by $level final)
+  final=$(made_by $work $final_stage)
   collect "$database" $design database - "$final" - $design.odb
   collect "$results/6_final.gds" $design gds - "$final" - $design.gds
   collect "$results/6_final.v" $design netlist - "$final" "^module $design" $design.v
-  collect "$views/$design.lef" $design lef - "$(made_by $level views_slow)" "MACRO $design" $design.lef
+  collect "$views/$design.lef" $design lef - "$(made_by $work views_slow)" "MACRO $design" $design.lef
   for corner in slow typ fast; do
     label=$(case $corner in slow) echo SS ;; typ) echo TT ;; fast) echo FF ;; esac)
-    collect "$views/${design}_$corner.lib" $design liberty $label "$(made_by $level views_$corner)" \
+    collect "$views/${design}_$corner.lib" $design liberty $label "$(made_by $work views_$corner)" \
       "cell *( *\"\\?$design" ${design}_$corner.lib
-    collect "$results/views_$corner.spef" $design spef $label "$(made_by $level views_$corner)" \
+    collect "$results/views_$corner.spef" $design spef $label "$(made_by $work views_$corner)" \
       "^\*DESIGN \"$design\"" ${design}_$corner.spef
   done
   for mode in func shift; do
@@ -103,7 +109,7 @@ for level in lane top; do
 done
 
 # The crossing report must come from the top netlist handed over.
-top_netlist=$flow/top/results/6_final.v
+top_netlist=$flow/$top_work/results/6_final.v
 if [ -f "$top_netlist" ] && [ -f "$crossings" ]; then
   digest=$(sha256sum "$top_netlist" | cut -c1-16)
   if ! grep -q "6_final.v $digest" "$crossings"; then

@@ -3,10 +3,17 @@ include = "signoff/ins_lane.limits.toml"
 design = "designs/ins_lane.json"
 patience = 4
 
+# Release 1.2 is an ECO on release 1.1's routed lane: files.synth is the changed RTL's synthesis,
+# and the final layout is the ECO's.
 [files]
 synth = "build/flow/lane/results/1_2_yosys.v"
-odb = "build/flow/lane/results/6_final.odb"
-gds = "build/flow/lane/results/6_final.gds"
+odb = "build/flow/lane_eco/results/6_final.odb"
+gds = "build/flow/lane_eco/results/6_final.gds"
+
+[frozen]
+start = "build/release-1.1/src/build/flow/lane/results/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "The lock counter's next state changes, so logic and netlist differ, and the patch's cells change the base layers. The nets that the patch touches are routed again, and the router may move the wires of their neighbours, so no layer is held."
 
 [[mode]]
 name = "func"
@@ -37,6 +44,15 @@ output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# scan_en arrives from the top's tree in shift (plan, "Clocking"): the SDC times it against the
+# register that at_mean_arrival picks, 5 ps early at the least and 6,732 ps late at the most.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.005, 6.732]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = ["clk_car", "scan_en"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -60,7 +76,9 @@ load_ff = 4
 [[extra_bench]]
 top = "ins_lane_tb"
 files = ["tb/ins_lane_tb.sv"]
-plusargs = ["+lane=1", "+lane=3", "+lane=3 +rate"]
+plusargs = ["+lane=1", "+lane=3", "+lane=3 +rate", "+test=floor", "+test=score", "+case=empty +lane=2",
+            "+case=empty +lane=3", "+case=noise +lane=0", "+case=noise +lane=1", "+case=fade +lane=0",
+            "+case=fade +lane=2"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,10 +3,17 @@ include = ["signoff/ins_top.limits.toml", "signoff/ins_top.power.toml"]
 design = "design.json"
 patience = 8
 
+# Release 1.2 is an ECO on release 1.1's routed top: files.synth is the changed RTL's synthesis
+# (the arbiter's push), and the final layout is the ECO's.
 [files]
-synth = "build/flow/top/results/1_2_yosys.v"
-odb = "build/flow/top/results/6_final.odb"
-gds = "build/flow/top/results/6_final.gds"
+synth = "build/flow/top_eco/results/1_2_yosys.v"
+odb = "build/flow/top_eco/results/6_final.odb"
+gds = "build/flow/top_eco/results/6_final.gds"
+
+[frozen]
+start = "build/release-1.1/src/build/flow/top/results/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "The arbiter's push changes, so logic and netlist differ, and the lane pin buffers and the tie cell change the base layers. The nets they join are routed again, so the router may move their neighbours' wires on any layer; no layer is held."
 
 [[mode]]
 name = "func"
@@ -21,15 +28,21 @@ what = "constant_output"
 names = ["m_axis_tkeep[0]", "m_axis_tkeep[1]", "m_axis_tkeep[2]", "m_axis_tkeep[3]", "m_axis_tkeep[4]", "m_axis_tkeep[5]"]
 reason = "every beat carries its first entry, so tkeep[5:0] is always 1 (the interface's queue stream table)"
 
+# lock against the carriers, beside the design's twelve runs
+[[extra_bench]]
+top = "ins_tb"
+files = ["tb/ins_tb.sv"]
+plusargs = ["+test=lock_empty", "+test=lock_noise", "+test=lock_fade"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "ins_lane"
-lef = "build/flow/lane/views/ins_lane.lef"
-gds = "build/flow/lane/results/6_final.gds"
-lib = { slow = "build/flow/lane/views/ins_lane_slow.lib", fast = "build/flow/lane/views/ins_lane_fast.lib", typical = "build/flow/lane/views/ins_lane_typ.lib" }
+lef = "build/flow/lane_eco/views/ins_lane.lef"
+gds = "build/flow/lane_eco/results/6_final.gds"
+lib = { slow = "build/flow/lane_eco/views/ins_lane_slow.lib", fast = "build/flow/lane_eco/views/ins_lane_fast.lib", typical = "build/flow/lane_eco/views/ins_lane_typ.lib" }
 
 [[timing.port]]
 name = ["smp_*", "m_axis_*", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr", "irq", "rst_div_n"]

@@ -1,4 +1,4 @@
-# Parasitics of the routed top for the ECO sessions (eco.tcl), as sign-off extracts them. The
+# Parasitics of a routed database for the ECO sessions, as sign-off extracts them. The
 # session writes no database: extraction drops the router's patches from the database it runs
 # on, and in top-10 an ECO session that wrote its database after extracting left three M2
 # shapes that sign-off's LVS found missing from the GDS.
