@@ -143,54 +143,104 @@ foreach item $over {
 puts "ECO: [llength $new_insts] buffers added, [llength $removed_fill] fillers removed"
 
 # arbiter patch
-# Each listed pin leaves its net for a tie cell's, placed in a run of fillers beside the first
-# cell. The cells and nets must be those the patch was written for.
+# Each pin is checked on the net the patch was written for. New cells go into runs of fillers
+# beside the cell of the patch's first edit.
 set changed_nets {}
-set tie_net ""
+set anchor ""
+
+proc ins::place_in_fill {inst x y} {
+  upvar fillers fillers used used removed_fill removed_fill start_place start_place
+  lassign [ins::filler_run $fillers $used $x $y [[$inst getMaster] getWidth]] run_x run_y run
+  set orient [[lindex $run 0] getOrient]
+  foreach filler $run {
+    lappend removed_fill $filler
+    dict set used $filler 1
+    dict unset start_place [$filler getName]
+    odb::dbInst_destroy $filler
+  }
+  $inst setOrient $orient
+  $inst setLocation $run_x $run_y
+  $inst setPlacementStatus PLACED
+}
+
+proc ins::patch_pin {inst_name pin_name net_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "the arbiter patch finds no $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+    error "$inst_name/$pin_name is not on $net_name"
+  }
+  return $iterm
+}
+
+proc ins::patch_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+  }
+  return $net
+}
+
 set handle [open $::env(ECO_ARBITER_PATCH)]
-foreach line [split [read $handle] \n] {
+set edits [split [read $handle] \n]
+close $handle
+foreach line $edits {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
   }
-  lassign $line inst_name pin_name master_name net_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
-    error "the arbiter patch finds no $master_name $inst_name"
+  set line [regexp -all -inline {\S+} $line]
+  set verb [lindex $line 0]
+  if {$anchor eq "" && $verb ne "cell"} {
+    set anchor [[$block findInst [lindex $line 1]] getLocation]
   }
-  set iterm [$inst findITerm $pin_name]
-  if {[[$iterm getNet] getName] ne $net_name} {
-    error "$inst_name/$pin_name is on [[$iterm getNet] getName], not $net_name"
-  }
-  if {$tie_net eq ""} {
-    set tie_master [[ord::get_db] findMaster $::env(ECO_TIE)]
-    lassign [$inst getLocation] x y
-    lassign [ins::filler_run $fillers $used $x $y [$tie_master getWidth]] run_x run_y run
-    set orient [[lindex $run 0] getOrient]
-    foreach filler $run {
-      lappend removed_fill $filler
-      dict set used $filler 1
-      dict unset start_place [$filler getName]
-      odb::dbInst_destroy $filler
-    }
-    set tie [odb::dbInst_create $block $tie_master eco_arbiter_tie]
-    $tie setOrient $orient
-    $tie setLocation $run_x $run_y
-    $tie setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create $block eco_arbiter_one]
-    foreach tie_iterm [$tie getITerms] {
-      if {[$tie_iterm isOutputSignal]} {
-        $tie_iterm connect $tie_net
+  switch $verb {
+    tie {
+      lassign $line verb inst_name pin_name net_name
+      set iterm [ins::patch_pin $inst_name $pin_name $net_name]
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_TIE)] ${inst_name}_tie]
+      ins::place_in_fill $tie {*}$anchor
+      lappend new_insts $tie
+      set tie_net [ins::patch_net ${inst_name}_one]
+      foreach tie_iterm [$tie getITerms] {
+        if {[$tie_iterm isOutputSignal]} {
+          $tie_iterm connect $tie_net
+        }
       }
+      lappend changed_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $tie_net
     }
-    lappend new_insts $tie
+    cell {
+      set master [[ord::get_db] findMaster [lindex $line 2]]
+      if {$master eq "NULL"} {
+        error "no cell [lindex $line 2]"
+      }
+      set inst [odb::dbInst_create $block $master [lindex $line 1]]
+      foreach connection [lrange $line 3 end] {
+        lassign [split $connection =] pin_name net_name
+        set net [ins::patch_net $net_name]
+        [$inst findITerm $pin_name] connect $net
+        lappend changed_nets $net
+      }
+      ins::place_in_fill $inst {*}$anchor
+      lappend new_insts $inst
+    }
+    move {
+      lassign $line verb inst_name pin_name net_name new_name
+      set iterm [ins::patch_pin $inst_name $pin_name $net_name]
+      lappend changed_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [ins::patch_net $new_name]
+    }
+    default {
+      error "unknown edit: $line"
+    }
   }
-  lappend changed_nets [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $tie_net
 }
-close $handle
 global_connect
-puts "ECO: arbiter patch on [llength $changed_nets] pins"
+puts "ECO: arbiter patch, [llength [lsort -unique $changed_nets]] nets changed"
 
 ins::check_unmoved $start_place
 foreach inst $new_insts {
