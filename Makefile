@@ -59,7 +59,7 @@ TOP_OUT   := $(call results,top)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-abstract top-bumps
-.PHONY: base eco-rtl lane-eco lane-eco-abstract top-eco-synth top-lane-eco top-eco-abstract
+.PHONY: base eco-rtl lane-eco lane-eco-abstract top-eco-synth top-lane-eco top-eco-abstract top-eco-image top-eco-lane-pins
 .PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images congestion lane-image top-image clean-flow ci checks signoff handoff
 
 # lane
@@ -304,6 +304,16 @@ lane-image: lane-final
 
 top-image: top-final
 	$(call script,top,flow/lib/image.tcl,image_route,IMAGE_SOURCE=6_final IMAGE_RESOLUTION=0.25 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" IMAGE_FILE=$(CURDIR)/runs/images/top_route.png)
+	magick runs/images/top_route.png -colors 16 PNG8:runs/images/top_route.png
+
+# slew and load at the lanes' pins of the ECO'd top, at SS (runs/top-19/lane_pin_slews.txt)
+top-eco-lane-pins: LANE_WORK = lane_eco
+top-eco-lane-pins: top-eco-abstract
+	$(call orfs,top,,top_eco) run RUN_SCRIPT=$(CURDIR)/scripts/lane_pins.tcl RUN_LOG_NAME_STEM=lane_pins CORNERS=slow CHECK_SDC=$(CURDIR)/constraints/ins_top_func.sdc
+
+top-eco-image: LANE_WORK = lane_eco
+top-eco-image: top-lane-eco
+	$(call orfs,top,,top_eco) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl RUN_LOG_NAME_STEM=image_route IMAGE_SOURCE=6_final IMAGE_RESOLUTION=0.25 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" IMAGE_FILE=$(CURDIR)/runs/images/top_route.png
 	magick runs/images/top_route.png -colors 16 PNG8:runs/images/top_route.png
 
 # Global-route congestion of both levels: pictures in runs/images and excerpts in the records of

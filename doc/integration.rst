@@ -342,7 +342,15 @@ full through the top. They matter to a user of the lane alone:
 ``ch_`` is launched on a clk_s edge at the top and captured on the next clk_s
 edge, which is a clk_car edge, so its budget is one clk_s period plus the
 700 ps that the top keeps for itself. ``scan_en`` is held at 0 in the lane's
-functional mode and at 1 in its shift mode.
+functional mode. In its shift mode it is timed, as at the top, from 5 ps to
+6,732 ps after the mean scan_clk arrival at the lane's registers, the window
+that the top's scan_en tree gives (plan, "Clocking").
+
+Since release 1.2 the lane's Liberty views carry a ``max_transition`` on
+every input pin (315.4 to 319.9 ps at SS) and a ``max_capacitance`` on every
+output pin (87.8 to 92.1 fF), derived from the cells behind each pin and
+the lane's own wire (plan, "Lane pin limits"), so a tool at the top judges
+the nets into a lane as it judges any other.
 
 Both levels' SDCs begin with ``source /opt/signoff/sdc.tcl``, the sign-off's
 helper file, and use its ``at_mean_arrival`` to place each budget at the

@@ -60,3 +60,7 @@ The lane's views (``make lane-eco-abstract``) carry the pins' new limits:
 max_transition 315.39 to 319.91 ps at SS on the 121 inputs and
 max_capacitance 87.79 to 92.07 fF on the 80 outputs. Its LEF abstract is
 identical to lane-07's.
+
+In the working tree's ``make signoff`` after top-19
+(``runs/lane-08/signoff_make.txt``), with the renewed figures, the lane gave
+SIGNOFF PASS with 29 checks passed, ``record`` included.

@@ -483,12 +483,45 @@ Open points
   stayed frozen, the lane captured ``ch_valid`` = 0 on E2 to E10, the score
   cleared on E4 and counted again from E14. The top-level testbench was not
   run.
-- The noise, parity, leakage-per-roll-off and ``rst_div_n`` runs above were
-  made with scripts outside the repository.
-- The leakage and level figures rest on the model's QPSK and 32APSK
-  stimulus at 250 Mbaud with roll-off 0.1. The script that ran them is not
-  in the repository.
+- The ``rst_div_n`` run above was made with a testbench outside the
+  repository.
+- The leakage, noise, level and parity figures rest on the model's QPSK and
+  32APSK stimulus at 250 Mbaud with roll-off 0.1. ``model/lock_study.py``
+  reproduces them with the commands in the table below (run from the
+  repository root, one to four at a time, 4 to 33 s each).
 - Lock still falls on ``|E| >= cfg_lock_level`` exactly as in release 1.1,
   and outside start-up and gaps that is why a carrier lane of the cases
   reads unlocked. The lock level of 768 is a setting of the cases, not part
   of this change.
+
+Every leakage, noise, level and parity figure above came out the same from
+these commands, with two small differences. The script counts detector
+outputs after cycle 200 only (49,909 per lane for noise), so at 300 rms per
+rail the share of loud outputs reads 0.32 to 0.38%. With the stimulus seed of ``singles``
+itself (``parity``), lane 3 has already lost lock at cycle 485 in all three
+runs, gap or not, so the even index clears the locked lanes 0 to 2 at 500.
+With seed 1 all four lanes fall at 501. In the even run lane 1 (200 Mbaud)
+also drops once more soon after it locks again (594, or 640 with seed 1),
+which we did not look into.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figures
+     - Commands (``python3 model/lock_study.py ...``)
+   * - Leakage into an empty channel, first table
+     - ``leakage A`` for A of 240, 270, 300, 330, 360, 420 and 480, and
+       ``leakage 300 --seed S`` for S of 1, 2 and 3
+   * - Leakage per roll-off, prototype response
+     - ``rolloff``
+   * - Noise above the floor
+     - ``noise S --seed 1`` and ``noise S --seed 2`` for S of 200, 250 and
+       300
+   * - QPSK carrier level
+     - ``qpsk A`` for A of 64, 72, 80, 96 and 240, and ``qpsk A --lone
+       --samples 88000`` for A of 64, 96, 112 and 240
+   * - 32APSK
+     - ``apsk 240`` and ``apsk 200``
+   * - Gap parity
+     - ``parity --seed 1`` and ``parity``

@@ -11,62 +11,71 @@ four two-clock SRAMs from which a round-robin arbiter fills one 96-bit
 AXI4-Stream at four symbols per clk_q cycle. The top level is `ins_top`, the
 lane `ins_lane` (instances `u_lane0` to `u_lane3`).
 
-![Top level routed, run release-1.1 (the routes of top-18)](runs/images/top_route.png)
+![Top level routed, run top-19 (release 1.2 ECO on release 1.1's layout)](runs/images/top_route.png)
 
-**Status: release 1.1, signed off.** `make signoff` from a clean checkout
-of commit 815e4eb beside the locked limits and testbench, with an empty HOME
-(run release-1.1, `runs/release-1.1.rst`), ended with exit 0 in 12,997 s
-on 8 threads and passed 10 of 10 steps: SIGNOFF PASS for `ins_lane`
-(28 passed) and for `ins_top` (30 passed), the project's flat timing of the
-top with its four lanes with the crossing report and the insertion and skew
-reports, the layout targets of both levels, scan shift of both levels, the
-bump file and the four-state reset runs. `make handoff` then collected the
-hand-off files (26 files, HANDOFF PASS). `signoff run --release` passes at both
-levels (`runs/release-1.1/`). The clean build gave the same layouts as the
-working-tree runs lane-07 and top-18 (identical final DEF, netlists and top
-SPEF after their date lines), so the figures below name those runs and are
-release-1.1's as well. The RTL is frozen at commit 836e71b. Later commits
-add records and documents only (and `make congestion` names top-18).
+**Status: release 1.1 is the signed-off release; release 1.2 passes
+sign-off in the working tree and waits for its clean build.** Release 1.2
+changes three things as ECOs on release 1.1's routed layouts, with no placed
+cell moved: the lane's lock needs a signal on the symbols (a lock score with
+a presence floor), the lanes' timing views carry their pins' slew and load
+limits so that the top mends the nets over them, and the arbiter sends a
+one-entry beat without waiting for the output register. The lane's shift
+constraints now time `scan_en`. `make signoff` in the working tree at
+the flow of commit ff8fa7f (runs lane-08 and top-19, `runs/lane-08.rst`,
+`runs/top-19.rst`) gave SIGNOFF PASS for `ins_lane` (29 passed, `frozen`,
+`equiv` and `record` included) and for `ins_top` (31 passed), and the
+project's checks passed (flat timing with the slew check, crossings,
+insertion, layout targets, scan shift, four-state reset). The one
+`make signoff` from a clean checkout of the release commit, which release
+1.2 needs (about 5 hours with the ECO stages), has not been run; until it
+passes, release 1.1 (815e4eb) is the released block.
 
-Release 1.1 meets every target of its job against release 1.0: 613 hold
-buffers at the top (at most 1,000; release 1.0: 2,895), top cell area
-4,802.6 um2 (below 4,951.8) and power 58.41 mW (below 58.51), hold at FF
-+3.8 ps in both modes (at least +3.2 func and +1.9 shift), setup at SS
-+152.5 ps (at least +150), and every check of release 1.0 still passes. The
-locked `tb/pending` (one row, `*`) is sign-off's list of open items; the
-weaknesses below are listed here rather than there.
+Release 1.1 met every target of its job against release 1.0 (section
+"Release 1.1"). The locked `tb/pending` (one row, `*`) is sign-off's list of
+open items; the weaknesses below are listed here rather than there.
 
 ## Targets and measured results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, `bench_symbols_per_q_cycle` | at least 4.0 | 4.0 | bench `+test=workload`, RTL |
-| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 passed in release-1.1, the lock included; 28 also with `--release`) | lane-07, release-1.1 |
-| Lane setup slack, SS, clk_car 1,818 ps | >= 0 | +5.0 ps (routed, extracted), at a channel input | lane-07 sign-off |
-| Lane hold slack, FF | >= 0 | +2.8 ps, at a channel input | lane-07 sign-off |
-| Lane IR drop | at most 0.6% | 0.51% VDD, 0.50% VSS | lane-07 sign-off |
-| Lane die area (goal) | at most 4,215 um2 | 4,078.8 um2 | lane-07 sign-off |
-| Lane outline and utilization | 1.6:1 at 54% routed | 80.784 x 50.490 um (1.6:1) at 56.0% (56.5% with taps) | lane-07, `scripts/layout_targets.tcl` |
-| M6 reserved in the lane | a third of the horizontal tracks | 263 of 789 tracks, no wire and no side pin in the band | lane-07, `scripts/layout_targets.tcl` |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (30 passed in release-1.1, the lock and record included; 30 also with `--release`) | top-18, release-1.1 |
-| Top setup slack, SS, every clock | >= 0 | +152.5 ps (sign-off and flat; release 1.0: +174.7 ps) | top-18 |
-| Top hold slack, every corner and mode | >= 0 | sign-off +3.8 ps FF, +12.0 TT, +23.3 SS (func) and +3.8 ps FF, +12.0 TT, +18.7 SS (shift); flat: +3.8 ps at FF in both modes (release 1.0: +3.2 func, +1.9 shift) | top-18 |
-| Top power | (estimate) | 58.41 mW (release 1.0: 58.51 mW) | top-18 sign-off |
-| Insertion through the hierarchy, SS | clk_s at most 600 ps, clk_car and clk_q at most 710 ps | clk_s 423.5, clk_car 441.8, clk_q 428.7 ps at most; shift: the domains' means within 61.7 ps | top-18 flat (`scripts/clock_insertion.tcl`) |
-| Crossing slack, every class, both corners | none negative or unconstrained | all classes met at SS and FF, none unchecked; queue crossing skew 49.3 / -70.2 ps at SS (`runs/crossings.txt`) | release-1.1 flat |
-| Top IR drop | at most 2.4% | 1.60% VDD, 1.56% VSS | top-18 sign-off |
-| Top routing, DRC and LVS | clean | no router violation, DRC and LVS pass | top-18, release-1.1 sign-off |
-| Channels between lanes | at most 12 um | 10.566 um | release-1.1, `scripts/layout_targets.tcl` |
-| Top M6 corridors | no M6 shape or pin | none in any of the four corridors | release-1.1, `scripts/layout_targets.tcl` |
-| Hold buffers at the top | at most 1,000 (release 1.1) | 613 (release 1.0: 2,895); by class in `runs/top-18/hold_buffers.txt` | top-18 |
-| Cells, four lanes and top | about 102,000 | 100,820 placed (4 x 17,099 + 32,424, without tap and fill cells; release 1.0: 103,020) | lane-07, top-18 |
+| Throughput with single lanes beside a pair | two singles and a pair at 950 Msym/s, no entry lost | no entry lost (release 1.1: 72 of 1,000 dropped) | bench `+test=lock_noise` |
+| Lock on an empty channel or below-floor noise | `sts_lock` stays 0 | 0 in every read (release 1.1: locked) | bench `lock_empty`, `lock_noise`; lane runs of `empty`, `noise` |
+| Lane sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (29 passed, `frozen`, `equiv` and `record` included) | lane-08 |
+| No start cell moved (ECO) | 0 moved; outline, pins, pin order kept | lane: 54 added, 0 moved, 123 nets rerouted; top: 7 added, 0 moved, 62 nets rerouted | lane-08, top-19 `frozen` |
+| Lane setup slack, SS, clk_car 1,818 ps | >= 0 | +4.8 ps (lane-07: +5.0), at a channel input | lane-08 sign-off |
+| Lane hold slack, FF | >= 0 | +2.9 ps func and shift (lane-07: +2.8) | lane-08 sign-off |
+| Lane IR drop | at most 0.6% | 0.51% VDD, 0.50% VSS | lane-08 sign-off |
+| Lane die area (goal) | at most 4,215 um2 | 4,078.8 um2 | lane-08 sign-off |
+| Lane outline and utilization | 1.6:1 at 54% routed | 80.784 x 50.490 um (1.6:1) at 56.1% | lane-08, `scripts/layout_targets.tcl` |
+| M6 reserved in the lane | a third of the horizontal tracks | 263 of 789 tracks, no wire and no side pin in the band | lane-08, `scripts/layout_targets.tcl` |
+| SLVT share of each level | at most 28% of cells | lane 18.3%, top 7.4% | lane-08, top-19, `scripts/layout_targets.tcl` |
+| Routing layers | lane up to M6, top up to M7 (supply M9) | as limited; sign-off `routing` passes at both levels | lane-08, top-19 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (31 passed, `frozen`, `equiv` and `record` included) | top-19 |
+| Top setup slack, SS, every clock | >= 0 (release 1.2: at least +150 ps) | +152.7 ps (release 1.1: +152.5) | top-19 sign-off and flat |
+| Top hold slack, every corner and mode | >= 0 (release 1.2: at least +3.2 func, +1.9 shift at FF) | +5.5 ps FF, +12.0 TT, +23.3 SS (func); +5.5 FF, +12.0 TT, +18.8 SS (shift) | top-19 sign-off |
+| Top power and cell area | within 1% of release 1.1 (58.41 mW, 4,802.6 um2) | 58.44 mW (+0.05%), 4,803.2 um2 (+0.01%) | top-19 sign-off |
+| Slew into a lane's pins | within the pin's limit (315 to 320 ps at SS) | worst 311.4 ps at `u_lane1/scan_in[1]` (limit 319.9); release 1.1: 369.0 ps at `u_lane1/scan_in[2]` | top-19 with lane-08's views; flat slew check |
+| Slew at every pin, flat, SS, both modes | within the library limit | worst margin 6.4 ps (`_41138_/B`, 313.6 ps) | top-19 flat timing |
+| Clock uncertainty (setup / hold) | clk_s 27 / 8, clk_car 55 / 8, clk_q 110 / 8, pclk and scan_clk 300 / 8 ps | set so in `constraints/`; sign-off `sdc` matches them | lane-08, top-19 |
+| Port budgets | samples 410 ps in, queue stream 1,820 ps in and out, APB 4.0 ns, lane ports as in the plan | set so in `constraints/`; sign-off `sdc` matches them | lane-08, top-19 |
+| Insertion through the hierarchy, SS | clk_s at most 600 ps, clk_car and clk_q at most 710 ps | clk_s 423.2, clk_car 441.9, clk_q 428.5 ps at most | top-19 flat (`scripts/clock_insertion.tcl`) |
+| Skew within each domain of a lane | at most 80 ps | 10.4 ps in each lane | top-19 flat |
+| Skew at crossings | at most 100 ps | clk_q to clk_car -69.8 ps, lane edge -61.6 ps, clk_car to clk_q 48.9 ps at SS | top-19 flat |
+| Crossing slack, every class, both corners | none negative or unconstrained | all classes met at SS and FF | top-19 flat |
+| Top IR drop | at most 2.4% | 1.60% VDD, 1.56% VSS | top-19 sign-off |
+| Top routing, DRC and LVS | clean | no router violation, DRC and LVS pass | top-19 sign-off |
+| Channels between lanes | at most 12 um | 10.566 um | top-19, `scripts/layout_targets.tcl` |
+| Top M6 corridors | no M6 shape or pin | none in any of the four corridors | top-19, `scripts/layout_targets.tcl` |
+| Hold buffers at the top | at most 1,000 (release 1.1) | 613 | top-19 |
+| Cells, four lanes and top | about 102,000 | 101,043 placed (4 x 17,153 + 32,431, without tap and fill cells) | lane-08, top-19 |
 | Loop latency, lane | at most 8 clk_car | 6 | model self-test, lane unit test |
 | Loop latency, shared estimate | at most 12 clk_car | 11 | model self-test |
-| Coverage | 90% lines and branches | top 99.8% / 98.7%, lane 100% / 100% with its own bench | CI function runs at 1739582 |
-| Mutants | every one caught or argued | top 100%, lane 100% (default draw); seed-2 and seed-3 survivors argued in the plan | CI function runs, plan "Mutants" |
-| Scan shift | every chain | lane 4 chains, top 16 chains (4,819 top flops and 3,316 lane flops), no mismatch | lane-07, release-1.1, `scripts/scan_shift.sh` |
-| Four-state reset | no control output unknown | RTL and final netlist pass | release-1.1 |
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS, project checks pass | 10 of 10 steps pass, exit 0, 12,997 s (release-1: 11,803 s) | release-1.1 at 815e4eb |
+| Coverage | 90% lines and branches | top 99.8% / 98.4% by its own bench; lane 100% / 100% with its own bench | top-19 and lane-08 sign-off |
+| Mutants | every one caught or argued | top 100% (default draw); lane 29 of 30, the survivor equivalent (`sym_i` bit 2 at the `>= 64` compare) | sign-off, `runs/release-1.2/bench.rst` |
+| Scan shift | every chain | lane 4 chains, top 16 chains, no mismatch | lane-08, top-19, `scripts/scan_shift.sh` |
+| Four-state reset | no control output unknown | RTL and final netlist pass | top-19 with lane-08 |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS, project checks pass | not yet run for release 1.2 (release 1.1: 10 of 10 steps, 12,997 s) | - |
 
 Figures that rest on the SRAM (timing at its pins, its power and the drop
 around it) use its typical-only Liberty and are estimates.
@@ -75,65 +84,122 @@ around it) use its typical-only Liberty and are estimates.
 
 Closed:
 - specification (`doc/interface.rst`, `doc/plan.rst`), review table
-  (`doc/design_review.rst`, rows R1 to R22, C1 to C4 and S1 to S16),
-  integration notes (`doc/integration.rst`);
-- the bit-exact reference model (`model/`) and its cases (`tests/cases/`);
-- the RTL (`rtl/`), frozen at 836e71b, the self-checking top-level
-  testbench (`tb/ins_tb.sv`) and the lane's own testbench
-  (`tb/ins_lane_tb.sv`, an extra bench of the lane's sign-off); coverage and
-  mutants are in CI;
-- the lane: routed, GDS, SIGNOFF PASS (lane-07), also under `--release`
-  (`runs/lane-07/release.txt`);
-- the top: routed with GDS and hand-off views, SIGNOFF PASS (top-11 and
-  release-1; also under `--release`, `runs/top-11/release.txt`). The flow reads the
-  kit's clock gates as sign-off does, sets its don't-use list in every
-  session of its own, repairs hold after the tree and again on the global
-  routes in a session for each corner and mode, and mends the last misses
-  on the routed layout by a scripted ECO (`make top-eco`: threshold-voltage
-  swaps that move no route, first the drivers of nets over 288 ps of slew at
-  SS to a faster Vt, then data cells to a slower Vt and, where none is
-  left, a capture clock buffer to a faster one, with 10 ps kept on paths
-  that leave a lane). Chains end on flops with a reset; the pclk tree has no
-  register on a branch net;
+  (`doc/design_review.rst`, rows R1 to R22, C1 to C4, S1 to S16, L1 to L7
+  and A1), integration notes (`doc/integration.rst`);
+- the bit-exact reference model (`model/`) and its cases (`tests/cases/`,
+  with `empty`, `noise` and `fade` for the lock);
+- the RTL (`rtl/`), changed for release 1.2 in the lane's lock and the
+  arbiter's one-entry beats only (the patches in `eco/`), the
+  self-checking top-level testbench (`tb/ins_tb.sv`) and the lane's own
+  testbench (`tb/ins_lane_tb.sv`); coverage and mutants are in CI;
+- release 1.2's ECOs on release 1.1's layouts (`make base`, `make lane-eco`,
+  `make top-lane-eco`, `eco/README.rst`): lane-08 and top-19 pass sign-off
+  with no start cell moved, `equiv` against the changed RTL's synthesis and
+  `frozen` against release 1.1's databases;
+- the lanes' timing views carry each pin's slew and load limit, derived from
+  the cells behind it (plan, "Lane pin limits"), and the top mends the nets
+  over them; the lane's shift constraints time `scan_en`;
 - the project's own checks, each seen failing on a bad input in its test
   script: flat timing of both levels together in both modes with the
-  crossing report and insertion and skew (`scripts/flat_timing.sh`), the
-  layout targets (`scripts/layout_targets.tcl`), scan shift of both levels,
-  the four-state reset run, the own IR estimate (`scripts/ir_estimate.tcl`);
-  all pass on top-11;
-- release 1.1: the top rebuilt with its hold buffers removed at their
-  causes (613 against 2,895), SIGNOFF PASS at both levels in the clean build
-  release-1.1 of 815e4eb and under `--release`, the project's checks passing
+  crossing report, insertion and skew, and the slew at every pin
+  (`scripts/flat_timing.sh`), the lane view limits
+  (`scripts/test_view_limits.sh`), the layout targets
+  (`scripts/layout_targets.tcl`), scan shift of both levels, the four-state
+  reset run, the own IR estimate; all pass on top-19 with lane-08;
+- release 1.1: signed off by the clean build release-1.1 of 815e4eb
   (`runs/release-1.1.rst`);
-- CI: a clean clone at 88881a8 (the flow of 34a3dc1) ran `bash .ci/run`
-  with an empty HOME, 7 of 7 steps passing in 830 s (the flow step 829 s,
-  beside the others); a clean clone at 28c5b42 (release 1.1's flow of
-  top-15) passed 7 of 7 in about 1,130 s, beside two flow runs, and one at
-  1b2b4d0 passed 7 of 7 in 1,013 s, and one at 635055d (release 1.1 with its records) passed 7 of 7, the flow step 1,363 s.
+- CI: a clean clone of ff8fa7f ran `bash .ci/run` with an empty HOME, 7 of 7
+  steps passing (the flow step 1,129 s).
 
-Open (none is a failed check; each is listed as a weakness):
-- the lane's channel inputs keep only 3 to 5 ps of margin, since their
-  window follows from the interface's budget (lane-07); the top's shift
-  hold at FF keeps +1.9 ps (top-11);
-- a lane reads locked on an enabled lane whose channel carries no carrier,
-  because lock counts quiet detector outputs only (plan, "Signal
-  processing"); lock tells a settled timing loop from a slipping one, not a
-  carrier from an empty channel;
-- the lane's shift SDC still holds `scan_en` constant (the top's times it);
-- release 1.1 (top-18, `runs/top-18.rst`): nets into a lane's pins are
-  judged by no limit, since the lane's timing view carries none; after the
-  slew ECO seven of them read 291.8 to 369.0 ps at SS (`u_lane1/scan_in[2]`
-  369.0 ps, `u_lane3/ch_valid` 363.5 ps), and one cell pin 313.6 ps (limit
-  320 ps). Setup at SS is +152.5 ps against the job's +150 ps, led by
-  `rst_div_n` into `u_clkgen.rst_s_n_sync`, whose path carries four hold
-  buffers for the port's hold. The routed clock trees and long nets are
-  slower than their global-route estimates (the pclk registers lost 40.3 ps
-  of shift hold between them in top-12, the clk_q registers about 25 ps
-  against clk_car in top-13, and 48 to 133 um nets 60 to 120 ps of slew in
-  top-16 and top-17); the cause was not found, and the flow carries margins,
-  an alignment offset and a slew ECO measured on those runs. top-15 left one
-  M6 short after detailed routing (top-16 to top-18: none); the flow does
-  not stop on a router violation, sign-off does.
+Open:
+- release 1.2 has not had its clean `make signoff` from a fresh checkout of
+  the release commit (about 5 hours: release 1.1's flow, the two ECO stages
+  and sign-off), so release 1.1 stays the released block, and the README's
+  release 1.2 figures are the working tree's (lane-08, top-19);
+- `sts_lock` is a level test: it means a quiet detector with a signal above
+  the floor, not a carrier. An empty channel reads locked from its
+  neighbours' leakage once they carry about 300 per rail, or from noise of
+  about 250 rms per rail at the input; a test of timing content would need
+  registers (review rows L3, L6, L7; `runs/release-1.2/lock_expectations.rst`).
+  A one-sample gap at an odd input index does not clear lock, and no bench run
+  covers that case or the clearing after `rst_div_n`;
+- the lane's channel inputs keep 2.9 ps of hold at FF and 4.8 ps of setup at
+  SS (lane-08), since their window follows from the interface's budget;
+- top setup at SS is +152.7 ps against the job's +150 ps, led by
+  `rst_div_n` into `u_clkgen.rst_s_n_sync`;
+- the routed clock trees and long nets are slower than their global-route
+  estimates (top-12 to top-17); the cause was not found, and the flow
+  carries measured margins and a slew ECO;
+- release 1.1's flow, which `make base` runs, does not stop on a
+  detailed-router violation (sign-off does); the ECO stages do stop;
+- the ECOs' detailed routing also moved the wires of nets next to the
+  changed ones (lane: 123 nets rerouted for 92 changed; top: 62 for 13), and
+  the top's routing session took 2,128 s, since the router works over the
+  whole die;
+- the repeater on `u_lane1/scan_in[2]` sits beside its driver, 133 um away,
+  and the net reads 302.8 ps at the pin against its limit of 319.6 ps.
+
+## Release 1.2
+
+Release 1.2 changes the block as a released block is changed: by ECOs on
+release 1.1's routed layouts, which `make base` rebuilds from the
+project's history at 815e4eb in `build/release-1.1/`. Release 1.1 stays
+rebuildable either way: `make base` builds its layouts, and a checkout of
+815e4eb with `make signoff` and `make handoff` gives its whole release.
+
+What changes. A lane's `sts_lock` now needs a signal on the symbols: a
+quiet detector output whose on-time symbol reaches 64 on either rail
+(1/32 of full scale) raises the lane's lock score by one, a quiet output
+below that floor lowers it by four, a noisy output or an invalid sample
+clears it, and lock reads 1 while the score is 32 or more, so an enabled
+lane on an empty channel or on noise below the floor never reads locked,
+while a carrier keeps lock through its APSK inner ring or an odd low
+symbol (plan, *Lock*). The arbiter sends a one-entry beat without waiting
+for the output register, which had starved a single lane beside a bonded
+pair (review row A1). The lanes' timing views carry every pin's slew and
+load limit, the top buffers the two nets into lane pins that were over
+them, and the lane's shift constraints time `scan_en`. The lane's ports,
+the APB map and the outlines, pins and pin order of both levels are
+unchanged.
+
+The ECOs (`eco/README.rst`): at the lane, 54 cells (`eco/lane_lock_cells.v`,
+mapped from `eco/lane_lock.v`) that derive the counter's new next state from
+release 1.1's, placed in free sites beside their logic with every start
+cell locked, with 92 nets routed again (sign-off counts 123 rerouted, 0
+cells moved); at the top, two `BUFx6f` beside the drivers of
+`u_lane1/scan_in[2]` and `u_lane3/ch_valid`, and the arbiter edits of
+`eco/top_arbiter.txt` (two tie cells, three gates), with 13 nets routed
+again (62 rerouted, 0 moved). `equiv` proves both final netlists equal to
+the changed RTL's synthesis.
+
+Before and after, from sign-off's reports of release-1.1 and of the working
+tree's `make signoff` (`runs/lane-08/compare.txt`, `runs/top-19/compare.txt`,
+`runs/top-19/make_signoff_summary.txt`), and from flat timing:
+
+| Figure | Release 1.1 (release-1.1) | Release 1.2 (lane-08, top-19) |
+|---|---|---|
+| placed cells, lane / top | 17,099 / 32,424 | 17,153 / 32,431 |
+| cell area, lane / top, um2 | 2,127.4 / 4,802.6 | 2,133.0 / 4,803.2 |
+| power, lane / top, mW | 4.32 / 58.41 | 4.32 / 58.44 |
+| wire length, lane / top, um | 55,018 / 230,767 | 55,635 / 230,893 |
+| top setup func SS / TT / FF, ps | +152.5 / +257.0 / +312.8 | +152.7 / +256.9 / +312.8 |
+| top hold func SS / TT / FF, ps | +23.3 / +12.0 / +3.8 | +23.3 / +12.0 / +5.5 |
+| top setup shift SS / TT / FF, ps | +2188.8 / +2897.0 / +3223.1 | +2189.0 / +2896.9 / +3223.4 |
+| top hold shift SS / TT / FF, ps | +18.7 / +12.0 / +3.8 | +18.8 / +12.0 / +5.5 |
+| lane setup func SS, hold func FF, ps | +5.0, +2.8 | +4.8, +2.9 |
+| lane setup shift SS, hold shift FF, ps | +3600.0, +2.8 (`scan_en` constant) | +2210.9, +2.9 (`scan_en` timed) |
+| worst slew at a lane pin, SS | 369.0 ps, no limit in the view | 311.4 ps against 319.9 |
+| insertion at SS, flat, clk_s / clk_car / clk_q | 423.5 / 441.8 / 428.7 ps | 423.2 / 441.9 / 428.5 ps |
+| top clock latency / skew (sign-off) | 495.9 / 106.2 ps | 495.9 / 102.4 ps |
+| lane clock skew, flat | 10.4 ps | 10.4 ps |
+| queue crossing skew at SS, flat | 70.2 ps | 69.8 ps |
+
+The job's targets are met in the working tree: no start cell moved at
+either level, every net into a lane pin within its limit, setup at SS
++152.7 ps (at least +150), hold at FF +5.5 ps in both modes (at least +3.2
+and +1.9), lane setup and hold positive, top power and area within 0.1% of
+release 1.1's, and every check of release 1.1 still passes. The remaining
+step is the clean `make signoff` of the release commit.
 
 ## Release 1.0
 
@@ -286,13 +352,18 @@ Icarus Verilog, KLayout, ImageMagick, GNU make and Python 3 with NumPy.
   them the lane flow through placement with its gate, the floorplan check
   and `signoff run --early` on both levels. It overwrites the lane's views
   with those of the placed lane.
-- `make signoff`: both levels from a clean checkout to GDS and hand-off
-  views (`make lane-abstract`, `make top-abstract`), then `scripts/signoff.sh`:
-  `signoff run` at each level, the bump file's check, flat timing with the
-  crossing report and the insertion and skew report
-  (`scripts/flat_timing.sh top`), the layout targets
+- `make signoff`: release 1.2 from a clean checkout: release 1.1's layouts
+  (`make base`, by release 1.1's own make at 815e4eb in
+  `build/release-1.1/`), the lane ECO and its views (`make lane-eco`,
+  `make lane-eco-abstract`), the top ECO and its views (`make top-lane-eco`,
+  `make top-eco-abstract`), the changed RTL's synthesis at both levels, then
+  `scripts/signoff.sh`: `signoff run` at each level, the bump file's check,
+  flat timing with the crossing report, the insertion and skew report and
+  the slew check (`scripts/flat_timing.sh top`), the layout targets
   (`scripts/layout_targets.tcl`), the scan shift runs of both levels and the
-  four-state reset runs. 3 h 17 min on 8 threads in run release-1.
+  four-state reset runs. On the working tree's layouts the script took
+  2,920 s (top-19); the whole clean build is estimated at about 5 hours on
+  8 threads.
 - `make handoff`: the hand-off views of both levels (databases, GDS, LEF,
   Liberty and SPEF at SS, TT and FF, netlists, SDC of each mode, the
   crossing report that `make signoff` wrote to
@@ -305,8 +376,12 @@ Icarus Verilog, KLayout, ImageMagick, GNU make and Python 3 with NumPy.
   slack before repair, the scan links by clock relation, and the hold lost
   from each estimate to the routed layout.
 - `make lane-final`, `make top-final` and the single stages (`lane-place`,
-  `top-cts` and so on); stages run again only when their inputs' content
-  changes.
+  `top-cts` and so on) run the flow from the RTL, as CI does through
+  placement; stages run again only when their inputs' content changes.
+- `make top-eco-image`, `make top-eco-lane-pins`: the README's picture and
+  the slew and load at the lanes' pins of the ECO'd top.
+- `python3 model/lock_study.py leakage|rolloff|noise|qpsk|apsk|parity`: the
+  lock studies behind the plan's figures.
 - `make checks`: the four-state reset runs and both levels' scan shift runs.
 - `make top-bumps`: regenerate `signoff/ins_top.power.toml`, the bump feed
   points, from the top's grid.
