@@ -84,3 +84,7 @@ PASS). The lanes' pins read at most 311.4 ps at SS
 302.8 ps behind its buffer, which sits beside its driver 133 um away
 (``runs/top-19/lane_pin_slews.txt``). This is not the release run: release
 1.2 needs ``make signoff`` from a clean checkout of its commit.
+
+``signoff run --release`` on lane-08 and top-19 gave SIGNOFF PASS at both
+levels (``runs/lane-08/release.txt``: 29 passed; ``runs/top-19/release.txt``:
+31 passed).

@@ -25,7 +25,11 @@ the flow of commit ff8fa7f (runs lane-08 and top-19, `runs/lane-08.rst`,
 `runs/top-19.rst`) gave SIGNOFF PASS for `ins_lane` (29 passed, `frozen`,
 `equiv` and `record` included) and for `ins_top` (31 passed), and the
 project's checks passed (flat timing with the slew check, crossings,
-insertion, layout targets, scan shift, four-state reset). The one
+insertion, layout targets, scan shift, four-state reset). `signoff run
+--release` on the same layouts gave SIGNOFF PASS at both levels (29 and 31
+passed, `runs/lane-08/release.txt`, `runs/top-19/release.txt`), and a
+clean clone of 6dda13b passed CI with an empty HOME (7 of 7 steps, the flow
+step 1,403 s). The one
 `make signoff` from a clean checkout of the release commit, which release
 1.2 needs (about 5 hours with the ECO stages), has not been run; until it
 passes, release 1.1 (815e4eb) is the released block.
@@ -108,8 +112,9 @@ Closed:
   reset run, the own IR estimate; all pass on top-19 with lane-08;
 - release 1.1: signed off by the clean build release-1.1 of 815e4eb
   (`runs/release-1.1.rst`);
-- CI: a clean clone of ff8fa7f ran `bash .ci/run` with an empty HOME, 7 of 7
-  steps passing (the flow step 1,129 s).
+- CI: clean clones of ff8fa7f and 6dda13b ran `bash .ci/run` with an empty
+  HOME, 7 of 7 steps passing (the flow step 1,129 s and 1,403 s);
+- `signoff run --release` passes on lane-08 and top-19.
 
 Open:
 - release 1.2 has not had its clean `make signoff` from a fresh checkout of
@@ -136,6 +141,9 @@ Open:
   changed ones (lane: 123 nets rerouted for 92 changed; top: 62 for 13), and
   the top's routing session took 2,128 s, since the router works over the
   whole die;
+- the lock runs of both benches are extra benches, which sign-off counts for
+  coverage and mutants but does not run at a release, so `--release` checks
+  no empty channel, fade or gap at the top;
 - the repeater on `u_lane1/scan_in[2]` sits beside its driver, 133 um away,
   and the net reads 302.8 ps at the pin against its limit of 319.6 ps.
 
