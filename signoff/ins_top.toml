@@ -32,7 +32,7 @@ reason = "every beat carries its first entry, so tkeep[5:0] is always 1 (the int
 [[extra_bench]]
 top = "ins_tb"
 files = ["tb/ins_tb.sv"]
-plusargs = ["+test=lock_empty", "+test=lock_noise", "+test=lock_fade"]
+plusargs = ["+test=lock_empty", "+test=lock_noise", "+test=lock_fade", "+test=lock_gap"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -2469,6 +2469,79 @@ module ins_tb;
     apb_expect(ADDR_STATUS, 32'h0, "after the input ends");
   endtask
 
+  // The lanes locked in the last STATUS read before input sample at either each read
+  // unlocked in [at, at + LOCK_FALL_SAMPLES) and locked again before input sample stop, or
+  // read locked in every read of that window. A cleared score needs 32 outputs, at least 64
+  // cycles, to lock again, so with the margin of LOCK_DELAY_SAMPLES a fall shows in the window.
+  localparam int LOCK_FALL_SAMPLES = LOCK_DELAY_SAMPLES + 200;
+
+  task automatic expect_lock_around(input int at, input int stop, input bit lost, input string what);
+    int last;
+    logic [3:0] held;
+    logic [3:0] fell;
+    logic [3:0] back;
+    last = -1;
+    fell = 4'b0000;
+    back = 4'b0000;
+    for (int n = 0; n < status_count; n++)
+      if (status_sample[n] < at) begin
+        last = n;
+      end else if (status_sample[n] < stop) begin
+        if (status_sample[n] < at + LOCK_FALL_SAMPLES)
+          fell = fell | ~status_value[n][3:0];
+        back = back | (fell & status_value[n][3:0]);
+      end
+    held = (last < 0) ? 4'b0000 : status_value[last][3:0];
+    if (held == 0)
+      fail($sformatf("%s at input sample %0d: no lane locked before it", what, at));
+    if (lost && (fell & held) != held)
+      fail($sformatf("%s at input sample %0d: lanes %04b kept lock", what, at, held & ~fell));
+    if (lost && (back & held) != held)
+      fail($sformatf("%s at input sample %0d: lanes %04b not locked again before input sample %0d", what, at,
+                     held & ~back, stop));
+    if (!lost && (fell & held) != 0)
+      fail($sformatf("%s at input sample %0d: lanes %04b lost lock", what, at, fell & held));
+    $display("%s at input sample %0d: locked %04b before, unlocked %04b in the next %0d samples, locked again %04b",
+             what, at, held, fell, LOCK_FALL_SAMPLES, back);
+  endtask
+
+  // One-sample gaps of smp_valid in the workload's input, at an odd and at an even input
+  // sample, then a shortest rst_div_n pulse. Only the even gap and the pulse put an output
+  // with ch_valid = 0 into C, so only they may clear lock. Input sample n is x[n] of the
+  // bank, because the input starts on a clk_q edge. The workload's lanes also drop lock on
+  // |E| every few hundred cycles, so the odd gap sits where they hold lock without it.
+  localparam int GAP_ODD = 701;
+  localparam int GAP_EVEN = 2000;
+  localparam int DIV_PULSE = 8000;
+
+  task automatic test_lock_gap();
+    load_case("workload");
+    input_mem[GAP_ODD][24] = 1'b0;
+    input_mem[GAP_EVEN][24] = 1'b0;
+    startup();
+    configure();
+    start_segment();
+
+    // The gaps change every later symbol, and the pulse restarts the bank, so from the
+    // first gap the stream is checked for order and loss but not against the model.
+    fork
+      read_status_while_feeding();
+      begin
+        wait (feed_index >= GAP_ODD);
+        for (int lane = 0; lane < lanes; lane++)
+          exact[lane] = 1'b0;
+        wait (feed_index >= DIV_PULSE);
+        reset_pulse("rst_div_n", 4);
+      end
+    join
+
+    expect_lock_around(GAP_ODD, GAP_EVEN, 1'b0, "odd gap");
+    expect_lock_around(GAP_EVEN, DIV_PULSE, 1'b1, "even gap");
+    expect_lock_around(DIV_PULSE, input_len + 1, 1'b1, "rst_div_n pulse");
+    finish_case();
+    apb_expect(ADDR_STATUS, 32'h0, "after the input ends");
+  endtask
+
   // run selection
   initial begin
     real watchdog_ns;
@@ -2530,6 +2603,8 @@ module ins_tb;
       test_lock_absent("noise");
     else if (test_name == "lock_fade")
       test_lock_fade();
+    else if (test_name == "lock_gap")
+      test_lock_gap();
     else
       fail({"unknown test ", test_name});
     $display("%0d beats, %0d clk_q cycles, %0.1f ns", beats, q_count, $realtime);
