@@ -477,8 +477,8 @@ is not yet covered in full, and the row says what is missing.
        ``ch_valid`` of output m is the valid of x[2m] alone.
      - minor
      - The plan states the parity rule.
-     - A model run outside the bench (``runs/release-1.2/lock_expectations.rst``).
-       Open: no bench run covers it.
+     - Top bench ``lock_gap`` (one-sample gaps at an odd and an even input
+       index); ``model/lock_study.py parity``.
    * - L7
      - The plan said lock clears after ``rst_div_n`` without naming the
        mechanism.
@@ -486,7 +486,7 @@ is not yet covered in full, and the row says what is missing.
      - The plan names it: the bank and the DFT output register are held in
        reset, the lane captures ``ch_valid`` = 0 after the release and the
        score clears on E4.
-     - A simulation outside the bench. Open: no bench run covers it.
+     - Top bench ``lock_gap`` (a ``rst_div_n`` pulse at its minimum length).
    * - A1
      - With two single lanes and a bonded pair (950 Msym/s), lane 0's queue
        filled and dropped one entry in five: a one-entry beat waited while

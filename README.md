@@ -126,8 +126,8 @@ Open:
   neighbours' leakage once they carry about 300 per rail, or from noise of
   about 250 rms per rail at the input; a test of timing content would need
   registers (review rows L3, L6, L7; `runs/release-1.2/lock_expectations.rst`).
-  A one-sample gap at an odd input index does not clear lock, and no bench run
-  covers that case or the clearing after `rst_div_n`;
+  A one-sample gap at an odd input index does not clear lock (bench
+  `lock_gap`);
 - the lane's channel inputs keep 2.9 ps of hold at FF and 4.8 ps of setup at
   SS (lane-08), since their window follows from the interface's budget;
 - top setup at SS is +152.7 ps against the job's +150 ps, led by
@@ -143,7 +143,9 @@ Open:
   whole die;
 - the lock runs of both benches are extra benches, which sign-off counts for
   coverage and mutants but does not run at a release, so `--release` checks
-  no empty channel, fade or gap at the top;
+  no empty channel, fade or gap at the top; `lock_gap`'s even-gap check
+  passes on release 1.1's RTL too (its detector clears lock there), and its
+  odd-gap check holds at the position it uses;
 - the repeater on `u_lane1/scan_in[2]` sits beside its driver, 133 um away,
   and the net reads 302.8 ps at the pin against its limit of 319.6 ps.
 
