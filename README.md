@@ -112,8 +112,9 @@ Closed:
   reset run, the own IR estimate; all pass on top-19 with lane-08;
 - release 1.1: signed off by the clean build release-1.1 of 815e4eb
   (`runs/release-1.1.rst`);
-- CI: clean clones of ff8fa7f and 6dda13b ran `bash .ci/run` with an empty
-  HOME, 7 of 7 steps passing (the flow step 1,129 s and 1,403 s);
+- CI: clean clones of ff8fa7f, 6dda13b and e1755c7 ran `bash .ci/run` with
+  an empty HOME, 7 of 7 steps passing (the flow step 1,129 s, 1,403 s and
+  1,457 s);
 - `signoff run --release` passes on lane-08 and top-19.
 
 Open:
