@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Lock score studies on the model: leakage, roll-off, noise, carrier level, 32APSK, gap parity
+# Lock score studies on the model: leakage, roll-off, noise, carrier level, 32APSK, gap parity, case margins
 
 import argparse
 import os
@@ -212,6 +212,45 @@ def parity(args):
                   % (lane, score[480:641].min(), falls[(falls >= 480) & (falls <= 640)].tolist()))
 
 
+def margins(args):
+    older = [name for name in cases.CASES if name not in ("empty", "noise", "fade")]
+    for name in older:
+        case = cases.CASES[name]
+        seed = list(cases.CASES).index(name) + 1
+        i, q, valid, _ = cases.build_input(case, seed)
+        ch_i, ch_q, ch_valid = model.channelize(i, q, valid)
+        lanes, bond = cases.configure(case, case["lanes"])
+        commits, commit, later = None, None, lanes
+        if "regroup" in case:
+            later, later_bond = cases.configure(case, cases.second_segment(case))
+            commit = (case["gap"][0] + case["gap"][1]) // 4
+            commits = {commit: (later, later_bond)}
+        _, records = model.run_lanes(ch_i, ch_q, ch_valid, lanes, bond, trace=NAMES, commits=commits)
+        cycles = len(records[0])
+        levels = np.array([[lane.lock_level for lane in lanes]] * cycles)
+        if commit is not None:
+            levels[commit:] = [lane.lock_level for lane in later]
+
+        # leave out start-up and the 120 cycles after each invalid channel output
+        invalid = np.flatnonzero(ch_valid == 0)
+        settled = np.arange(cycles) >= 20
+        for gap in invalid:
+            settled[gap:gap + 121] = False
+
+        for index, spec in enumerate(case["lanes"]):
+            if spec.get("amplitude", 240) == 0:
+                print("%s lane %d: no carrier" % (name, index))
+                continue
+            lock, score, e, e_valid, sym_i, sym_q, sym_valid = np.array(records[index]).T
+            symbol = np.maximum(np.abs(sym_i), np.abs(sym_q))
+            quiet = (e_valid == 1) & (np.abs(e) < levels[:, index])
+            counted = symbol[quiet & (symbol >= 64)]
+            below = np.flatnonzero(quiet & (symbol < 64) & settled)
+            print("%s lane %d: settled quiet outputs %d, smallest counted symbol %d, 1st percentile %.1f, "
+                  "below the floor %s" % (name, index, (quiet & settled).sum(), counted.min(),
+                                          np.percentile(counted, 1), [(int(c), int(symbol[c])) for c in below]))
+
+
 parser = argparse.ArgumentParser(description="Lock score studies on the model")
 commands = parser.add_subparsers(dest="command", required=True)
 
@@ -244,6 +283,9 @@ command.set_defaults(study=apsk)
 command = commands.add_parser("parity", help="one invalid sample at an even or odd index in singles")
 command.add_argument("--seed", type=int, help="stimulus seed, by default that of the case")
 command.set_defaults(study=parity)
+
+command = commands.add_parser("margins", help="counted symbols and quiet outputs below the floor in the older cases")
+command.set_defaults(study=margins)
 
 arguments = parser.parse_args()
 arguments.study(arguments)

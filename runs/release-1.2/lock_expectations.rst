@@ -253,14 +253,17 @@ Margin above the floor
 
 A carrier of amplitude 240 gives few symbols below the floor, because the
 symbol is the interpolated root-raised-cosine signal, not a matched filter's
-output. Outside start-up and gaps, the six older cases hold four such
-quiet outputs in about 58,000 on carrier lanes: 49 (``workload`` lane 0), 55
+output. Outside start-up (the first 20 cycles) and the 120 cycles after
+each invalid channel output, the six older cases hold four such quiet
+outputs in about 57,000 on carrier lanes: 49 (``workload`` lane 0), 55
 (``holdback_224_225`` lane 2), 25 and 50 (``pair_0_2`` lane 0). Under the
 per-symbol rule each of them cost 32 outputs of lock. Now each costs 4 from
 the score, and only the two that came while the score climbed delay lock.
 The smallest counted symbol per carrier lane is 66 to 138, and the 1st
-percentile of counted symbols is 143 to 175 (7.0 to 8.7 dB above the floor),
-leaving out the overdriven lane 1 of ``fullscale``.
+percentile of counted symbols is 143.6 to 175.8 (7.0 to 8.8 dB above the
+floor), leaving out the overdriven lane 1 of ``fullscale``. These figures
+come from ``python3 model/lock_study.py margins``, which runs the six cases
+through the model in about four minutes.
 
 fullscale's lanes without a carrier
 -----------------------------------
@@ -481,10 +484,13 @@ Open points
   reset synchronizer wrappers, on a constant input that holds the score at
   63. With ``rst_div_n`` low for 6 clk_s edges the score and ``sts_lock``
   stayed frozen, the lane captured ``ch_valid`` = 0 on E2 to E10, the score
-  cleared on E4 and counted again from E14. The top-level testbench was not
-  run.
-- The ``rst_div_n`` run above was made with a testbench outside the
-  repository.
+  cleared on E4 and counted again from E14. That unit run was made with a
+  testbench outside the repository and is not kept. The top bench's run
+  ``lock_gap``, added later, pulls ``rst_div_n`` low for 4 clk_s cycles on
+  the ``workload`` input and checks that every locked lane reads unlocked
+  and then locks again (record "release-1.2: testbench for the lock
+  score", section "Gaps and the divider reset at the top"). It checks
+  ``sts_lock`` only, not the cycles at which the score clears.
 - The leakage, noise, level and parity figures rest on the model's QPSK and
   32APSK stimulus at 250 Mbaud with roll-off 0.1. ``model/lock_study.py``
   reproduces them with the commands in the table below (run from the
@@ -525,3 +531,5 @@ which we did not look into.
      - ``apsk 240`` and ``apsk 200``
    * - Gap parity
      - ``parity --seed 1`` and ``parity``
+   * - Margin above the floor in the older cases
+     - ``margins``
