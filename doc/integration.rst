@@ -10,15 +10,17 @@ west edge from the converter interface, hands symbols to the demapper on a
 north. The ports and registers are specified in the interface document, and
 the clocking, floorplan and budgets in the plan.
 
-Figures named with a run come from that run's layout. top-11 is the present
-routed top (top-10's routes with the final ECO), built with lane-07, the
-lane that signed off with its side pins out of the M6 band. Release 1.0's
-run release-1, ``make signoff`` from a clean checkout of commit 34a3dc1,
-rebuilt both layouts identically and signed them off, so their figures are
-the release's. Where top-11 has
-no figure of its own, the figure of an earlier top (top-10, top-08 or
-top-06, with the same floorplan and grid, or the old grid for top-06) is
-kept and named.
+Figures named with a run come from that run's layout. The released block
+is release 1.2, which is top-19 built with lane-08. Both are ECOs on release
+1.1's routed layouts with no placed cell moved. lane-08 is lane-07 with the
+lock presence logic (54 cells), and top-19 is top-18 with two buffers on
+nets into lane pins and the arbiter fix. Run release-1.2, ``make signoff``
+from a clean checkout of commit 57ef0ba, rebuilt both layouts identically
+and signed them off, so the figures of lane-08 and top-19 are the
+release's. Where top-19 has no figure of its own, we give top-18's (release
+1.1, run release-1.1) if the ECO cannot have changed it, and say so.
+Otherwise the figure of an earlier top (top-10, top-08 or top-06, with the
+same die and grid, or the old grid for top-06) is kept and named.
 
 Clocks and phase
 ----------------
@@ -60,19 +62,21 @@ The chip's tree should treat each clock pin of the block as a sink whose
 registers lie further in by the latency below. Every port budget counts
 from the mean arrival of its clock at the block's own registers, so the
 chip's registers that talk to the block must be balanced to the pin arrival
-plus the mean. As an example, at SS on top-08 the clk_s registers saw their
-edge 383 ps after the ``clk_s`` pin, so a chip register that launches
-``smp_i`` should see the same clk_s edge about 383 ps after the ``clk_s``
-pin of the block, and its data must then arrive within 410 ps. On top-10
-the mean is 387.5 ps.
+plus the mean. As an example, at SS on top-19 the clk_s registers see their
+edge 411.6 ps after the ``clk_s`` pin, so a chip register that launches
+``smp_i`` should see the same clk_s edge about 411.6 ps after the ``clk_s``
+pin of the block, and its data must then arrive within 410 ps.
 
 The figures are nominal delays from the pin to the register and SRAM clock
-pins, without the OCV derates, from ``scripts/clock_insertion.tcl`` on the
-flat top-08 with lane-07 (the insertion reports of its flat timing run in
-both modes). top-10's are within a few ps of them (clk_s 378.4 to 399.6 ps,
-clk_car to 419.6 ps and clk_q to 469.2 ps at SS) and sit in the flat timing
-run's insertion reports of ``make signoff``. The divided clocks are counted from the ``clk_s``
-pin and the lanes' registers through their ``clk_car`` pins.
+pins, without the OCV derates, from ``scripts/clock_insertion.tcl`` in the
+flat timing run of ``make signoff``. The SS figures are those of the flat
+top-19 with lane-08 (``runs/top-19/flat_timing.txt``). Its record keeps
+neither the FF figures nor the figure of all sinks on scan_clk, so those are
+still top-08's, from the flat top-08 with lane-07. top-08's trees came out
+earlier than top-19's at SS (its clk_s registers at 372.4 / 383.4 /
+404.4 ps), so its FF figures may read a little early for the released
+block. The divided clocks are counted from the ``clk_s`` pin and the lanes'
+registers through their ``clk_car`` pins.
 
 .. list-table::
    :header-rows: 1
@@ -80,72 +84,84 @@ pin and the lanes' registers through their ``clk_car`` pins.
 
    * - Pin
      - Sinks
-     - SS min / mean / max (ps)
-     - FF min / mean / max (ps)
+     - SS min / mean / max (ps), top-19
+     - FF min / mean / max (ps), top-08
    * - ``clk_s``
      - clk_s registers (3,246)
-     - 372.4 / 383.4 / 404.4
+     - 403.1 / 411.6 / 423.2
      - 209.1 / 216.9 / 234.1
    * - ``clk_s``
      - clk_car registers and SRAM write clocks, top and lanes (3,900)
-     - 339.6 / 375.3 / 405.7
+     - 340.2 / 389.0 / 441.9
      - 188.2 / 218.5 / 250.7
    * - ``clk_s``
      - clk_q registers and SRAM read clocks (649)
-     - 365.8 / 390.0 / 420.9
+     - 370.5 / 406.3 / 428.5
      - 215.6 / 230.6 / 265.0
    * - ``pclk``
      - pclk registers (356)
-     - 367.4 / 448.4 / 510.1
+     - 423.7 / 457.4 / 519.0
      - 224.2 / 287.1 / 348.4
    * - ``scan_clk``
      - every register and SRAM clock pin in shift (8,151)
-     - 393.0 / 467.1 / 535.8
+     - 393.0 / 467.1 / 535.8 (top-08)
      - 237.9 / 281.8 / 362.1
 
 The specification limits insertion to 600 ps for clk_s and 710 ps for clk_car
 and clk_q. The plan put all of them in a 550 to 600 ps window. The trees
-of top-10 came out shorter (the clk_s registers and the top's clk_car and
-clk_q registers lie within 339.2 to 469.2 ps at SS) and are balanced to one
-another, and the limits hold at both corners.
+of top-19 came out shorter (the clk_s registers and the top's clk_car and
+clk_q registers lie within 375.9 to 441.9 ps at SS) and are balanced to one
+another, and the flat timing of top-19, which checks the limits, passes at
+both corners.
 
 In shift every register and SRAM runs on scan_clk through the clock roots.
-The clk_s registers see scan_clk at a mean of 477.2 ps at SS, about 90 ps
-later than they see clk_s in the functional mode. On top-06 the pclk
-registers saw scan_clk 150 to 170 ps before the rest at SS, because the pclk
-tree was balanced in the functional mode together with its own port
-buffers, and that spread was the shift hold failure of top-06. Since top-08
-the pclk tree is balanced below its root mux. In top-10 the domains' mean
-arrivals on scan_clk lie within 44.9 ps at SS and 33.9 ps at FF:
+The clk_s registers of top-19 see scan_clk at a mean of 510.7 ps at SS,
+about 100 ps later than they see clk_s in the functional mode. On top-06 the
+pclk registers saw scan_clk 150 to 170 ps before the rest at SS, because
+the pclk tree was balanced in the functional mode together with its own
+port buffers, and that spread was the shift hold failure of top-06. Since
+top-08 the pclk tree is balanced below its root mux. In top-10 the domains'
+mean arrivals on scan_clk lie within 44.9 ps at SS and 33.9 ps at FF. The
+record of top-19 keeps the SS means of its clk_s, clk_car and clk_q
+registers only, and they lie within 480.6 to 510.7 ps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Domain in shift (sinks)
-     - SS mean (ps)
-     - FF mean (ps)
+     - SS mean, top-19 (ps)
+     - SS mean, top-10 (ps)
+     - FF mean, top-10 (ps)
    * - clk_s registers, top (3,245)
+     - 510.7
      - 477.2
      - 282.0
    * - clk_car registers, top (580)
+     - 499.6
      - 467.9
      - 285.2
    * - clk_car registers, lanes (4 x 829)
+     - 480.6 to 493.7
      - 462.7 to 475.8
      - 277.6 to 289.9
    * - clk_q registers, top (645)
+     - 505.7
      - 507.6
      - 311.5
    * - pclk registers (356)
+     - not recorded
      - 478.4
      - 293.2
 
-On every worst hold path between two domains the clock skew stays within
-the 100 ps limit, the largest being 75.2 ps at SS (clk_car to clk_q) and
-100.0 ps at FF (pclk to clk_q, ``u_apb.lock_word`` to ``lock_shadow``), all
-from the flat timing of top-10. Sign-off meets hold in both modes at SS, TT
-and FF on top-11 (+1.9 ps at FF in shift, +3.2 ps at FF in func). Until
+On every worst hold path between two domains the clock skew must stay
+within the 100 ps limit. The largest in top-10 were 75.2 ps at SS (clk_car
+to clk_q) and 100.0 ps at FF (pclk to clk_q, ``u_apb.lock_word`` to
+``lock_shadow``). The flat timing of top-19 checks the same limit at both
+corners and passes, but its record does not keep the pairs. In the
+functional mode the largest skew at a crossing of top-19 is 69.8 ps at SS,
+from clk_q into clk_car at the queue SRAMs. Sign-off meets hold in both
+modes at SS, TT and FF on top-19 (+5.5 ps at FF in both modes). Until
 top-08 the flow had not timed the registers behind the clock gates in shift
 at all, since the kit's gates pass no edge in the timer once SE is held at
 1; the flow now reads the gates as sign-off does, repairs hold again on the
@@ -154,18 +170,19 @@ cells to a slower threshold voltage, or a capture clock buffer to a faster
 one. The lanes' Liberty views, by which sign-off and the ECO time them, read
 their boundary 4 to 6 ps better than the project's flat timing, which reads
 the lanes by their netlists; the ECO therefore keeps 10 ps on paths that
-leave a lane. The flat timing of top-11 meets hold everywhere; its slimmest
-path is the one that failed in top-10 (-3.8 ps), from ``u_lane1`` into
-``u_apb.u_status_sync.meta[1]``, now +1.9 ps at FF in shift. A chip that
-times the block flat sees the same figures as one that times it by its
-views, within those few ps.
+leave a lane. The flat timing of top-19 meets hold everywhere. Its slimmest
+paths read +5.1 ps at FF, into ``u_bond.te1[14]`` on clk_car in both modes
+and into the scan input of ``u_pfb.branch[3].rail[0].stage1[155]`` on clk_s.
+A chip that times the block flat sees the same figures as one that times it
+by its views, within those few ps.
 
 Inside the lane, the ``clk_car`` pin reaches the lane's 829 registers in
 117.0 to 127.2 ps at SS and 65.4 to 75.3 ps at FF (lane-05, lane alone).
-The lane's Liberty views carry this latency in their arcs. lane-07 has no
-such figure of the lane alone. In the flat top-08 each lane's registers lie
-within 10.4 ps of each other at SS and 7.9 ps at FF (top-08 and top-10
-alike, functional mode).
+The lane's Liberty views carry this latency in their arcs. lane-08 keeps
+lane-07's clock tree, and its sign-off reports a clock latency of 122.0 ps
+and a skew of 10.5 ps for the lane alone (lane-07: 122.1 and 10.5 ps). In
+the flat top-19 each lane's registers lie within 10.4 ps of each other at
+SS, and within 7.9 ps at FF on top-08 and top-10 (functional mode).
 
 Resets
 ------
@@ -350,7 +367,9 @@ Since release 1.2 the lane's Liberty views carry a ``max_transition`` on
 every input pin (315.4 to 319.9 ps at SS) and a ``max_capacitance`` on every
 output pin (87.8 to 92.1 fF), derived from the cells behind each pin and
 the lane's own wire (plan, "Lane pin limits"), so a tool at the top judges
-the nets into a lane as it judges any other.
+the nets into a lane as it judges any other. In top-19 the nets into the
+lanes read at most 311.4 ps at SS (``u_lane1/scan_in[1]``, against its limit
+of 319.9 ps).
 
 Both levels' SDCs begin with ``source /opt/signoff/sdc.tcl``, the sign-off's
 helper file, and use its ``at_mean_arrival`` to place each budget at the
@@ -364,8 +383,8 @@ Pins
 
 The block's signal pins sit on M4 on the west and east edges and on M5 on
 the north and south edges. Positions are in um from the die's lower left
-corner, read on top-06. They have not been read again on top-08, which has
-the same die.
+corner, read on top-06. They have not been read again on later tops, which
+have the same die, and top-19's ECO kept every pin of top-18.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +430,8 @@ The lane is 80.784 x 50.490 um. Its west and east pins lie below and above
 its M6 band (y 16.832 to 33.632 in the lane), with at least 0.5 um to spare,
 so the top never reaches a lane pin over M6 inside a corridor. The positions
 below are read from the routed lane of run lane-07, which signed off with
-them.
+them. lane-08 keeps every pin, and its LEF abstract is identical to
+lane-07's.
 
 .. list-table::
    :header-rows: 1
@@ -501,8 +521,9 @@ On top-06 the router left one signal wire and two vias in the corridor of
 out of the band for this (lane-06, signed off as lane-07). On top-08 one
 wire and two vias of a net in the west strip still reached into the
 corridor of ``u_lane1``, beside a router short on M5. On top-10 all four
-corridors hold no M6 wire, via or pin of the block, and the router left no
-violation (``scripts/layout_targets.tcl`` and sign-off's routing check).
+corridors hold no M6 wire, via or pin of the block, and on top-19 they hold
+no M6 shape or pin. In both the router left no violation
+(``scripts/layout_targets.tcl`` and sign-off's routing check).
 
 Power and IR drop
 -----------------
@@ -537,10 +558,10 @@ to the lane pins and top cells.
      - Static IR drop
      - Run and status
    * - ``ins_lane``
-     - 4.31 mW
-     - 0.47% (limit 0.6%)
-     - lane-05 sign-off, with ideal supplies at the lane's six M6 pin
-       shapes per rail. Met, and met again by lane-07 (4.32 mW)
+     - 4.32 mW
+     - 0.51% VDD, 0.50% VSS (limit 0.6%)
+     - lane-08 sign-off, with ideal supplies at the lane's six M6 pin
+       shapes per rail. Met (lane-05: 4.31 mW, 0.47%)
    * - ``ins_top``
      - 58.6 mW, of which the lanes 17.3 mW, the SRAMs 21.4 mW and the
        top's own cells 19.9 mW
@@ -548,17 +569,20 @@ to the lane pins and top cells.
      - top-06 sign-off on the old grid, one M9 strap fed under each pad.
        Failed, and the grid was replaced
    * - ``ins_top``, present grid
-     - 58.5 mW
-     - 1.60% VDD, 1.57% VSS (limit 2.4%)
-     - top-10 sign-off, with three straps fed under each pad. Met (top-08:
-       1.56% and 1.55%, 58.4 mW). The own estimate of grid-01 had read
-       1.66% and 1.67% on top-06's layout
+     - 58.44 mW
+     - 1.60% VDD, 1.56% VSS (limit 2.4%)
+     - top-19 sign-off, with three straps fed under each pad. Met (top-10:
+       1.60% and 1.57%, 58.5 mW, top-08: 1.56% and 1.55%, 58.4 mW). The own
+       estimate of grid-01 had read 1.66% and 1.67% on top-06's layout
 
 Power is taken at the workload run of the top-level testbench (four carriers
 at 250 Mbaud). Each SRAM counts 2.35 mW from its Liberty view and the
 specification's 3 mW on top, 5.36 mW in all (run grid-01 gives the split).
-The split of the power is that of top-06; top-10's total is 58.5 mW. The
-project's own estimate (``scripts/ir_estimate.tcl``) reproduces sign-off's
+The split in the table is that of top-06. top-18's split
+(``runs/top-18/power.txt``, 58.411 mW) gives the four SRAMs 21.425 mW and
+each lane 4.317 mW, close to top-06's. top-19 adds seven cells to top-18
+and reads 58.44 mW. Its power has not been split by group. The project's
+own estimate (``scripts/ir_estimate.tcl``) reproduces sign-off's
 figures on top-06 and read the present grid about 0.1% higher than
 sign-off's check of top-08 did.
 
@@ -705,19 +729,22 @@ with the chains read from the layout:
      - yes
 
 The chains hold 8,135 flip-flops, 4,819 of the top and 3,316 of the lanes.
-Each lane's four chains hold 207, 207, 207 and 208 flip-flops (lane-07),
-and the lane alone inverts on its chains 0 to 2. Chain 15 carries a single
-top flip-flop behind its lane chain, so it is far shorter than the rest.
-The lengths are those of top-10 (the same as top-08's) and may change with a
-new placement.
+Each lane's four chains hold 207, 207, 207 and 208 flip-flops (lane-07,
+unchanged in lane-08, whose ECO added no flip-flop), and the lane alone
+inverts on its chains 0 to 2. Chain 15 carries a single top flip-flop behind
+its lane chain, so it is far shorter than the rest. The lengths are those of
+top-10 (the same as top-08's) and may change with a new placement. The scan
+shift runs of top-19 and lane-08 pass with no mismatch, but their records
+keep no lengths, so we have not checked the table against the released
+layout.
 
 Each chain ends on a top flip-flop that a reset clears, so ``scan_out`` is
 known once the resets have run; a chain whose stripe holds no such flop
 takes the nearest one of its clock from a neighbouring chain. Chain 15's one
 top flip-flop, ``u_clkgen.clk_s_on``, has no reset but loads ``~test_mode``
-on every clock of its root. The four-state reset run of the top-10 netlist
-passes (top-08's, with chains that ended on flops without reset, read
-``scan_out`` unknown).
+on every clock of its root. The four-state reset run of the top-19 netlist
+passes, as did top-10's (top-08's, with chains that ended on flops without
+reset, read ``scan_out`` unknown).
 
 Only shift is a signed-off mode, so the capture timing of a test pattern is
 not covered by the block's sign-off. In shift every domain runs on
@@ -740,12 +767,14 @@ sessions write the insertion and spread of each domain on scan_clk.
 ``make signoff`` writes the crossing report into its build folder
 (``build/signoff_run/sta/crossings.txt``), and ``make handoff`` takes it from
 there and fails without it. The copy kept in ``runs/crossings.txt`` belongs
-to a release record; the one now committed is from top-11 with lane-07: every class is met at SS and FF with no
-unchecked endpoint, and clk_s to clk_q, clk_q to clk_s, pclk to clk_s and
-clk_s to pclk have no path, as planned. The smallest setup slack is
-174.7 ps at SS (clk_q into clk_car) and the smallest hold slack 13.7 ps at
-FF (clk_car into clk_s). Sign-off's own crossings check passes 15 of 15 on
-top-10 and top-11, with the two listings added after top-08. They cover ``scan_out`` in the functional mode, which
+to a release record. The one now committed is from top-19 with lane-08.
+Every class is met at SS and FF with no unchecked endpoint, and clk_s to
+clk_q, clk_q to clk_s, pclk to clk_s and clk_s to pclk have no path, as
+planned. The smallest setup slack is 152.7 ps at SS (``rst_div_n`` into
+clk_s), and between two clocks 217.7 ps (clk_q into clk_car). The smallest
+hold slack is 5.1 ps at FF (clk_car into clk_s). Sign-off's own crossings
+check passes 15 of 15 on top-19, as on top-10 and top-11, with the two
+listings added after top-08. They cover ``scan_out`` in the functional mode, which
 may show a flip-flop of any clock, and the raw resets, which reach their
 synchronizers in shift. The report names the netlists, SPEF and SDC it was
 made from, and the hand-off script refuses a report from another top
@@ -797,52 +826,58 @@ What is measured and what is not
      - Run
      - Status
    * - Lane timing, power, IR drop, outline, DRC and LVS
-     - lane-05 and lane-07 sign-off
-     - SIGNOFF PASS at both
+     - lane-08 sign-off (lane-05 and lane-07 before it)
+     - SIGNOFF PASS (29 passed)
    * - Lane side pins out of the M6 band
-     - lane-07
-     - 0 of 134 side pins in the band
+     - lane-08 (pins of lane-07)
+     - no side pin in the band (0 of 134 on lane-07)
    * - Top timing, flat, both modes and corners
-     - top-11 with lane-07
-     - setup +174.7 ps at SS (clk_car); hold +3.2 ps at FF in func and
-       +1.9 ps at FF in shift (top-10: -3.8 ps there)
+     - top-19 with lane-08
+     - setup +152.7 ps at SS (clk_s, ``rst_div_n`` into
+       ``u_clkgen.rst_s_n_sync``), hold +5.1 ps at FF in both modes
    * - Top timing, sign-off
-     - top-11
-     - every check met in both modes at SS, TT and FF; hold +18.0 / +12.1 /
-       +3.2 ps (func) and +13.2 / +8.8 / +1.9 ps (shift) at SS / TT / FF
+     - top-19
+     - every check met in both modes at SS, TT and FF, hold +23.3 / +12.0 /
+       +5.5 ps (func) and +18.8 / +12.0 / +5.5 ps (shift) at SS / TT / FF
+   * - Slew into the lanes' pins
+     - top-19 with lane-08's views
+     - at most 311.4 ps at SS against limits of 315 to 320 ps
    * - Crossing report
-     - top-11 with lane-07
-     - every class met at SS and FF, none unchecked; sign-off's crossings
-       check passes (15 of 15)
+     - top-19 with lane-08
+     - every class met at SS and FF, none unchecked, and sign-off's
+       crossings check passes (15 of 15)
    * - Insertion and skew, functional mode
-     - top-11 with lane-07
+     - top-19 with lane-08
      - within limits at SS and FF
    * - Insertion and spread, shift mode
-     - top-11 with lane-07
-     - domains' means within 44.9 ps at SS and 33.9 ps at FF, worst pair
-       75.2 ps at SS and 100.0 ps at FF, within the 100 ps limit
+     - top-19 with lane-08 (figures of top-10)
+     - the flat timing's check passes at SS and FF. On top-10 the domains'
+       means lay within 44.9 ps at SS and 33.9 ps at FF, and the worst pair
+       read 75.2 ps at SS and 100.0 ps at FF, within the 100 ps limit
    * - Top IR drop
-     - top-10 sign-off
-     - 1.60% VDD, 1.57% VSS, met (1.56% and 1.55% on top-08, 7.58% on
+     - top-19 sign-off
+     - 1.60% VDD, 1.56% VSS, met (1.60% and 1.57% on top-10, 7.58% on
        top-06's old grid)
    * - Corridors free of top M6
-     - top-10
+     - top-19
      - all four free
    * - Top routing, DRC and LVS
-     - top-10 sign-off
-     - no router violation; DRC (84 of 416 windows) and LVS pass
+     - top-19 sign-off
+     - no router violation, DRC and LVS pass (DRC 84 of 416 windows on
+       top-10)
    * - Scan shift through all chains
-     - top-11 and lane-07
-     - 16 chains of 209 to 561 flip-flops at the top, 4 of 207 and 208
-       in the lane, no mismatch
+     - top-19 and lane-08
+     - 16 chains at the top and 4 in the lane, no mismatch (on top-10 the
+       top's chains held 209 to 561 flip-flops and the lane's 207 and 208)
    * - Four-state reset
-     - top-11
+     - top-19 with lane-08
      - RTL and final netlist pass
 
-No item is open in the sign-off's pending list on top-11. The thin figures
-are the shift hold at FF (+1.9 ps, in sign-off and flat timing alike) and
-the lane's channel inputs (3 to 5 ps, lane-07), whose window follows from
-the interface's budget.
+Sign-off passes every check on lane-08 and top-19, with no open item. The
+thin figures are the hold at FF (+5.5 ps in sign-off, +5.1 ps in flat
+timing), the lane's channel inputs (+2.9 ps of hold at FF and +4.8 ps of
+setup at SS, lane-08), whose window follows from the interface's budget,
+and the slew into ``u_lane1/scan_in[1]``, 8.5 ps under its limit.
 
 The drop above M9 in the chip and the capture mode of a test lie outside
 the block's analysis.

@@ -29,3 +29,4 @@ top-18,ins_top,6_final,0 (+152.5 sign-off SS),0,+3.8 sign-off and flat (func and
 release-1.1,ins_top+ins_lane,6_final,0 (+152.5 sign-off and flat SS),0,+3.8 sign-off and flat (func and shift FF),0 (global route),0 router,4802.6,32135,32424,make signoff from a clean clone of 815e4eb beside the locked limits: exit 0 in 12997 s; 10 of 10 steps; ins_lane SIGNOFF PASS (28) and ins_top SIGNOFF PASS (30); same layouts as lane-07 and top-18; 613 hold buffers; see record
 lane-08,ins_lane,6_final,0 (+4.8 sign-off SS),0,+2.9 sign-off (func and shift FF),0 (incremental global route),0 router,2133.0,17626,17153,lock presence ECO on lane-07: 54 cells added; 0 moved; 123 nets rerouted; scan_en timed in shift; SIGNOFF PASS (29 passed; frozen and equiv included); see record
 top-19,ins_top,6_final,0 (+152.7 sign-off SS),0,+5.5 sign-off (func and shift FF),0 (incremental global route),0 router (230893 um of wire),4803.2,31979,32431,lane pin buffers (2) and arbiter patch (5 cells) on top-18 with lane-08's views: 0 moved; 62 nets rerouted; 58.44 mW; make signoff in the working tree at ff8fa7f: 10 of 10 steps; ins_top SIGNOFF PASS (31 passed); see record
+release-1.2,ins_top+ins_lane,6_final,0 (+152.7 sign-off and flat SS),0,+5.5 sign-off (func and shift FF),0 (incremental global route),0 router,4803.2,31979,32431,make signoff from a clean clone of 57ef0ba: make base (release 1.1 rebuilt from 815e4eb) then the lane and top ECOs and sign-off; exit 0 in 18118 s; 10 of 10 steps; ins_lane SIGNOFF PASS (29) and ins_top SIGNOFF PASS (31); --release passes at both levels; same layouts as lane-08 and top-19; see record

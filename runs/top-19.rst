@@ -82,8 +82,9 @@ four-state reset runs. ``make handoff`` then collected 26 files (HANDOFF
 PASS). The lanes' pins read at most 311.4 ps at SS
 (``u_lane1/scan_in[1]``, limit 319.9 ps); ``u_lane1/scan_in[2]`` reads
 302.8 ps behind its buffer, which sits beside its driver 133 um away
-(``runs/top-19/lane_pin_slews.txt``). This is not the release run: release
-1.2 needs ``make signoff`` from a clean checkout of its commit.
+(``runs/top-19/lane_pin_slews.txt``). This is not the release run. Run
+release-1.2, ``make signoff`` from a clean checkout of 57ef0ba, later
+rebuilt this layout and lane-08's identically (``runs/release-1.2.rst``).
 
 ``signoff run --release`` on lane-08 and top-19 gave SIGNOFF PASS at both
 levels (``runs/lane-08/release.txt``: 29 passed; ``runs/top-19/release.txt``:

@@ -11,28 +11,26 @@ four two-clock SRAMs from which a round-robin arbiter fills one 96-bit
 AXI4-Stream at four symbols per clk_q cycle. The top level is `ins_top`, the
 lane `ins_lane` (instances `u_lane0` to `u_lane3`).
 
-![Top level routed, run top-19 (release 1.2 ECO on release 1.1's layout)](runs/images/top_route.png)
+![Top level routed, run release-1.2 (the layout of top-19: release 1.2 ECO on release 1.1's layout)](runs/images/top_route.png)
 
-**Status: release 1.1 is the signed-off release; release 1.2 passes
-sign-off in the working tree and waits for its clean build.** Release 1.2
-changes three things as ECOs on release 1.1's routed layouts, with no placed
-cell moved: the lane's lock needs a signal on the symbols (a lock score with
-a presence floor), the lanes' timing views carry their pins' slew and load
-limits so that the top mends the nets over them, and the arbiter sends a
-one-entry beat without waiting for the output register. The lane's shift
-constraints now time `scan_en`. `make signoff` in the working tree at
-the flow of commit ff8fa7f (runs lane-08 and top-19, `runs/lane-08.rst`,
-`runs/top-19.rst`) gave SIGNOFF PASS for `ins_lane` (29 passed, `frozen`,
-`equiv` and `record` included) and for `ins_top` (31 passed), and the
-project's checks passed (flat timing with the slew check, crossings,
-insertion, layout targets, scan shift, four-state reset). `signoff run
---release` on the same layouts gave SIGNOFF PASS at both levels (29 and 31
-passed, `runs/lane-08/release.txt`, `runs/top-19/release.txt`), and a
-clean clone of 6dda13b passed CI with an empty HOME (7 of 7 steps, the flow
-step 1,403 s). The one
-`make signoff` from a clean checkout of the release commit, which release
-1.2 needs (about 5 hours with the ECO stages), has not been run; until it
-passes, release 1.1 (815e4eb) is the released block.
+**Status: release 1.2 (commit 57ef0ba) is the signed-off release.** Run
+release-1.2 (`runs/release-1.2.rst`) is `make signoff` from a clean clone of
+that commit with an empty HOME: it rebuilt release 1.1's layouts from the
+project's history, ran the lane and top ECOs and `scripts/signoff.sh`, and
+ended with exit 0 after 18,118 s, 10 of 10 steps passing, SIGNOFF PASS for
+`ins_lane` (29 passed, `frozen`, `equiv` and `record` included) and for
+`ins_top` (31 passed). `signoff run --release` passes at both levels (29 and
+31 passed) and `make handoff` collected the hand-off files. Release 1.2
+changes three things as ECOs on release 1.1's routed layouts, with no
+placed cell moved: the lane's lock needs a signal on the symbols (a lock
+score with a presence floor), the lanes' timing views carry their pins'
+slew and load limits so that the top mends the nets over them, and the
+arbiter sends a one-entry beat without waiting for the output register.
+The lane's shift constraints now time `scan_en`. The clean build gave the
+same layouts as the working-tree runs lane-08 and top-19, so the figures
+below, which name those runs, are release-1.2's. Figures come from the
+flow and RTL of 57ef0ba; later commits change records, documents and the
+model's lock study only.
 
 Release 1.1 met every target of its job against release 1.0 (section
 "Release 1.1"). The locked `tb/pending` (one row, `*`) is sign-off's list of
@@ -76,10 +74,10 @@ open items; the weaknesses below are listed here rather than there.
 | Loop latency, lane | at most 8 clk_car | 6 | model self-test, lane unit test |
 | Loop latency, shared estimate | at most 12 clk_car | 11 | model self-test |
 | Coverage | 90% lines and branches | top 99.8% / 98.4% by its own bench; lane 100% / 100% with its own bench | top-19 and lane-08 sign-off |
-| Mutants | every one caught or argued | top 100% (default draw); lane 29 of 30, the survivor equivalent (`sym_i` bit 2 at the `>= 64` compare) | sign-off, `runs/release-1.2/bench.rst` |
+| Mutants | every one caught or argued | top 100% (default draw); lane 29 of 30, the survivor equivalent (`sym_i` bit 2 at the `>= 64` compare); at `--release`, without the extra benches, lane 28 of 30 and 17 of 20 in control logic | release-1.2 sign-off and `--release`, `runs/release-1.2/bench.rst` |
 | Scan shift | every chain | lane 4 chains, top 16 chains, no mismatch | lane-08, top-19, `scripts/scan_shift.sh` |
 | Four-state reset | no control output unknown | RTL and final netlist pass | top-19 with lane-08 |
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS, project checks pass | not yet run for release 1.2 (release 1.1: 10 of 10 steps, 12,997 s) | - |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS, project checks pass | 10 of 10 steps, exit 0 in 18,118 s; layouts identical to lane-08 and top-19 | release-1.2 |
 
 Figures that rest on the SRAM (timing at its pins, its power and the drop
 around it) use its typical-only Liberty and are estimates.
@@ -110,18 +108,16 @@ Closed:
   (`scripts/test_view_limits.sh`), the layout targets
   (`scripts/layout_targets.tcl`), scan shift of both levels, the four-state
   reset run, the own IR estimate; all pass on top-19 with lane-08;
+- release 1.2: signed off by the clean build release-1.2 of 57ef0ba
+  (`runs/release-1.2.rst`), which reproduced lane-08 and top-19;
 - release 1.1: signed off by the clean build release-1.1 of 815e4eb
   (`runs/release-1.1.rst`);
 - CI: clean clones of ff8fa7f, 6dda13b and e1755c7 ran `bash .ci/run` with
   an empty HOME, 7 of 7 steps passing (the flow step 1,129 s, 1,403 s and
   1,457 s);
-- `signoff run --release` passes on lane-08 and top-19.
+- `signoff run --release` passes on release-1.2's layouts at both levels.
 
 Open:
-- release 1.2 has not had its clean `make signoff` from a fresh checkout of
-  the release commit (about 5 hours: release 1.1's flow, the two ECO stages
-  and sign-off), so release 1.1 stays the released block, and the README's
-  release 1.2 figures are the working tree's (lane-08, top-19);
 - `sts_lock` is a level test: it means a quiet detector with a signal above
   the floor, not a carrier. An empty channel reads locked from its
   neighbours' leakage once they carry about 300 per rail, or from noise of
@@ -144,7 +140,9 @@ Open:
   whole die;
 - the lock runs of both benches are extra benches, which sign-off counts for
   coverage and mutants but does not run at a release, so `--release` checks
-  no empty channel, fade or gap at the top; `lock_gap`'s even-gap check
+  no empty channel, fade or gap at the top, and the lane's mutants at
+  `--release` leave three survivors in the new presence logic (within the
+  bars, `runs/release-1.2.rst`); `lock_gap`'s even-gap check
   passes on release 1.1's RTL too (its detector clears lock there), and its
   odd-gap check holds at the position it uses;
 - the repeater on `u_lane1/scan_in[2]` sits beside its driver, 133 um away,
@@ -152,8 +150,10 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 changes the block as a released block is changed: by ECOs on
-release 1.1's routed layouts, which `make base` rebuilds from the
+Release 1.2 is the design and flow of commit 57ef0ba, signed off by run
+release-1.2 (`make signoff` from a clean checkout of that commit,
+`runs/release-1.2.rst`). It changes the block as a released block is
+changed: by ECOs on release 1.1's routed layouts, which `make base` rebuilds from the
 project's history at 815e4eb in `build/release-1.1/`. Release 1.1 stays
 rebuildable either way: `make base` builds its layouts, and a checkout of
 815e4eb with `make signoff` and `make handoff` gives its whole release.
@@ -183,11 +183,12 @@ cells moved); at the top, two `BUFx6f` beside the drivers of
 again (62 rerouted, 0 moved). `equiv` proves both final netlists equal to
 the changed RTL's synthesis.
 
-Before and after, from sign-off's reports of release-1.1 and of the working
-tree's `make signoff` (`runs/lane-08/compare.txt`, `runs/top-19/compare.txt`,
-`runs/top-19/make_signoff_summary.txt`), and from flat timing:
+Before and after, from sign-off's reports of release-1.1 and of release-1.2,
+whose layouts are lane-08's and top-19's (`runs/lane-08/compare.txt`,
+`runs/top-19/compare.txt`, `runs/release-1.2/summary.txt`), and from flat
+timing:
 
-| Figure | Release 1.1 (release-1.1) | Release 1.2 (lane-08, top-19) |
+| Figure | Release 1.1 (release-1.1) | Release 1.2 (release-1.2 = lane-08, top-19) |
 |---|---|---|
 | placed cells, lane / top | 17,099 / 32,424 | 17,153 / 32,431 |
 | cell area, lane / top, um2 | 2,127.4 / 4,802.6 | 2,133.0 / 4,803.2 |
@@ -205,12 +206,14 @@ tree's `make signoff` (`runs/lane-08/compare.txt`, `runs/top-19/compare.txt`,
 | lane clock skew, flat | 10.4 ps | 10.4 ps |
 | queue crossing skew at SS, flat | 70.2 ps | 69.8 ps |
 
-The job's targets are met in the working tree: no start cell moved at
+The job's targets are met: no start cell moved at
 either level, every net into a lane pin within its limit, setup at SS
 +152.7 ps (at least +150), hold at FF +5.5 ps in both modes (at least +3.2
 and +1.9), lane setup and hold positive, top power and area within 0.1% of
-release 1.1's, and every check of release 1.1 still passes. The remaining
-step is the clean `make signoff` of the release commit.
+release 1.1's, and every check of release 1.1 still passes. Rebuild:
+clone the repository, check out 57ef0ba, run `bash .ci/run`, then `make
+signoff` (about 5 hours on 8 threads, release-1.2) and `make
+handoff`.
 
 ## Release 1.0
 
@@ -372,9 +375,8 @@ Icarus Verilog, KLayout, ImageMagick, GNU make and Python 3 with NumPy.
   flat timing with the crossing report, the insertion and skew report and
   the slew check (`scripts/flat_timing.sh top`), the layout targets
   (`scripts/layout_targets.tcl`), the scan shift runs of both levels and the
-  four-state reset runs. On the working tree's layouts the script took
-  2,920 s (top-19); the whole clean build is estimated at about 5 hours on
-  8 threads.
+  four-state reset runs. The clean build release-1.2 took 18,118 s on 8
+  threads, 3,669 s of it in the script.
 - `make handoff`: the hand-off views of both levels (databases, GDS, LEF,
   Liberty and SPEF at SS, TT and FF, netlists, SDC of each mode, the
   crossing report that `make signoff` wrote to
@@ -391,8 +393,8 @@ Icarus Verilog, KLayout, ImageMagick, GNU make and Python 3 with NumPy.
   placement; stages run again only when their inputs' content changes.
 - `make top-eco-image`, `make top-eco-lane-pins`: the README's picture and
   the slew and load at the lanes' pins of the ECO'd top.
-- `python3 model/lock_study.py leakage|rolloff|noise|qpsk|apsk|parity`: the
-  lock studies behind the plan's figures.
+- `python3 model/lock_study.py leakage|rolloff|noise|qpsk|apsk|parity|margins`:
+  the lock studies behind the plan's figures and the cases' margins.
 - `make checks`: the four-state reset runs and both levels' scan shift runs.
 - `make top-bumps`: regenerate `signoff/ins_top.power.toml`, the bump feed
   points, from the top's grid.
