@@ -112,9 +112,9 @@ Closed:
   (`runs/release-1.2.rst`), which reproduced lane-08 and top-19;
 - release 1.1: signed off by the clean build release-1.1 of 815e4eb
   (`runs/release-1.1.rst`);
-- CI: clean clones of ff8fa7f, 6dda13b and e1755c7 ran `bash .ci/run` with
-  an empty HOME, 7 of 7 steps passing (the flow step 1,129 s, 1,403 s and
-  1,457 s);
+- CI: clean clones of ff8fa7f, 6dda13b, e1755c7 and c3ce0ad ran `bash
+  .ci/run` with an empty HOME, 7 of 7 steps passing (the flow step 1,129 s,
+  1,403 s, 1,457 s and 1,157 s);
 - `signoff run --release` passes on release-1.2's layouts at both levels.
 
 Open:
