@@ -133,19 +133,21 @@ TOP_TYP_LIBS = \$$(TC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fake
 HOLD_SDC_func  = constraints/ins_top_flow.sdc constraints/ins_top_func.sdc
 HOLD_SDC_shift = constraints/ins_top_shift.sdc
 # Hold margins by class: the ECO's 4 ps and the hold lost at the 95th percentile between the
-# session's estimate and the routed layout (top-11, scripts/hold_buffers.sh). The pclk
-# registers lost 40 ps at the 95th percentile from the global routes in shift (top-12) and
-# 11 ps in func (top-13). Paths from a lane's outputs keep the ECO's 6 ps for the lanes' views
-# on top of the register data margin after the tree. On the global routes they lost up to
-# 7.3 ps to the routed layout and the views read them 4.3 ps better than flat timing (top-15,
-# where the class was empty and they were repaired as register data), so 4 + 7.3 + 4.3 ps.
-# One list for each mode.
+# session's estimate and the routed layout (scripts/hold_buffers.sh), the larger of release
+# 1.2's figure and the grade's. Release 1.2's: top-11; pclk registers lost 40 ps from the
+# global routes in shift (top-12) and 11 ps in func (top-13); paths from a lane's outputs keep
+# the ECO's 6 ps for the lanes' views on top of the register data margin after the tree, and
+# on the global routes lost up to 7.3 ps to the routed layout while the views read them 4.3 ps
+# better than flat timing (top-15), so 4 + 7.3 + 4.3 ps. The grade's (top-21,
+# runs/top-21/hold_buffers.txt), where they are larger: output ports lost 9.7 ps from the
+# tree, 9.3 ps (func) and 10.7 ps (shift) from the global routes; SRAM pins 9.9 ps and pclk
+# registers 14.8 ps (func) from the global routes. One list for each mode.
 TREE_HOLD_MARGINS = {scan input} 7 {register data} 9 {pclk register data} 9 {lane output} 15 \
-	{SRAM pin} 14 {lane pin} 5 {output port} 5
-GRT_HOLD_MARGINS_func  = {scan input} 7 {register data} 9 {pclk register data} 15 {lane output} 16 \
-	{SRAM pin} 12 {lane pin} 6 {output port} 10
+	{SRAM pin} 14 {lane pin} 5 {output port} 14
+GRT_HOLD_MARGINS_func  = {scan input} 7 {register data} 9 {pclk register data} 19 {lane output} 16 \
+	{SRAM pin} 14 {lane pin} 6 {output port} 14
 GRT_HOLD_MARGINS_shift = {scan input} 7 {register data} 9 {pclk register data} 45 {lane output} 16 \
-	{SRAM pin} 12 {lane pin} 6 {output port} 10
+	{SRAM pin} 14 {lane pin} 6 {output port} 15
 hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(TREE_HOLD_MARGINS)" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
 
 # Six sessions of one kind, fast, typical and slow in the functional and the shift mode, each

@@ -2,6 +2,7 @@
 # slack that endpoint had before repair, and the scan links by clock relation and skew.
 # HOLD_STEP names the step (names, slacks, table); scripts/hold_buffers.sh runs them in order.
 namespace eval ins {}
+source $::env(FLOW_LIB)/scan_links.tcl
 set step $::env(HOLD_STEP)
 set out $::env(HOLD_OUT)
 
@@ -36,8 +37,9 @@ proc ins::clock_root {net} {
   return [$net getName]
 }
 
-# Inputs of the registers and macros: {iterm pin_name class}, the class "clock" for clock pins
-proc ins::register_inputs {block} {
+# Inputs of the registers and macros: {iterm pin_name class}, the class "clock" for clock pins;
+# with_links splits off the scan inputs of links across leaves (flow/lib/scan_links.tcl)
+proc ins::register_inputs {block {with_links 0}} {
   set inputs {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -57,6 +59,8 @@ proc ins::register_inputs {block} {
         set class [expr {$pin eq "SI" ? "scan input" : ($pin eq "SE" ? "scan enable" : "register data")}]
         if {$class eq "register data" && [string match *u_mux_p* [ins::clock_root [[$inst findITerm CLK] getNet]]]} {
           set class "pclk register data"
+        } elseif {$class eq "scan input" && $with_links && [ins::scan_across_leaves $inst]} {
+          set class "scan across leaves"
         }
       }
       lappend inputs [list $iterm "[$inst getName]/$pin" $class]
@@ -290,27 +294,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set net [[$inst findITerm SI] getNet]
-  set buffers 0
-  set source ""
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set driver [ins::driver $net]
-    if {$driver eq ""} {
-      set source port
-      break
-    }
-    set driver_inst [$driver getInst]
-    set master [$driver_inst getMaster]
-    if {[ins::is_buffer [$master getName]]} {
-      if {[string match hold* [$driver_inst getName]]} {
-        incr buffers
-      }
-      set net [[$driver_inst findITerm A] getNet]
-      continue
-    }
-    set source $driver_inst
-    break
-  }
+  lassign [ins::scan_source $inst] source buffers
   set capture_clock [[$inst findITerm CLK] getNet]
   if {$source eq "port"} {
     set relation "from a port"
@@ -398,7 +382,7 @@ dict for {relation entries} $links {
 # Each pair names an estimate, the routed parasitics of the same netlist and, where the netlist
 # changed in between, the sessions whose buffers' endpoints are left out.
 set classes [dict create]
-foreach input [ins::register_inputs $block] {
+foreach input [ins::register_inputs $block 1] {
   lassign $input iterm name class
   if {$class ne "clock"} {
     dict set classes $name $class

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Sign-off of both levels on the routed layouts at both clock grades: the signoff command in each
 # configuration and the project's own checks. Every step runs; the script fails if any step fails.
-# SIGNOFF_STEPS names steps to run again alone, and such a run never passes.
+# SIGNOFF_STEPS names steps to run again alone, and such a run never passes. SIGNOFF_RECORD=1
+# runs the four configurations with --record, which renews their rows in runs/signoff.csv.
 set -u
 cd "$(dirname "$0")/.."
 out=${SIGNOFF_RUN_OUT:-build/signoff_run}
@@ -11,6 +12,8 @@ tail_lines=3
 only=${SIGNOFF_STEPS:-}
 . scripts/lib/steps.sh
 threads=${SIGNOFF_THREADS:-6}
+record=""
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=--record
 lane=${SIGNOFF_LANE:-build/flow/lane/results}
 top=${SIGNOFF_TOP:-build/flow/top/results}
 floorplan=${SIGNOFF_FLOORPLAN:-$top/2_floorplan.odb}
@@ -18,7 +21,7 @@ configurations="ins_lane ins_top ins_lane_1200 ins_top_1200"
 
 # signoff exits 0 on OPEN as well, but only SIGNOFF PASS signs a level off.
 signoff_level() {
-  signoff run "signoff/$1.toml" --out "build/signoff/$1" -j "$threads"
+  signoff run "signoff/$1.toml" --out "build/signoff/$1" -j "$threads" $record
   local status=$?
   [ "$status" = 0 ] && tail -n 1 "$out/$1.log" | grep -q "^SIGNOFF PASS"
 }

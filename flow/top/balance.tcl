@@ -188,9 +188,37 @@ puts "registers moved from branch nets to leaf nets: $moved"
 # pclk branches
 # pclk's registers are spread over the die, and each of its two branch nets reached some 12
 # leaf buffers over up to 83 um (0.33 ns of slew at the farthest at FF against 0.32, top-08).
-# Each net that drives leaf buffers is split in two at the median of its loads along the longer
-# side of their box, each half behind a buffer like the net's driver at the half's centre, so
+# Each net that drives leaf buffers is split in two at the median of its loads along one side
+# of their box, each half behind a buffer like the net's driver at the half's centre, so
 # that every pclk register stays the same number of buffers from the root.
+
+# extent of loads {iterm x y} along x (index 1) or y (index 2), in database units
+proc box_side {loads index} {
+  set values [lmap load $loads {lindex $load $index}]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# centre {x y} of loads {iterm x y}, in database units
+proc load_centre {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# sum of Manhattan distances from the loads' centre to each load, in database units
+proc star_length {loads} {
+  lassign [load_centre $loads] x y
+  set length 0
+  foreach load $loads {
+    incr length [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
+  }
+  return $length
+}
+
 proc split_branch {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -199,23 +227,33 @@ proc split_branch {net} {
       lappend loads [list $iterm $x $y]
     }
   }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
+  if {[llength $loads] < 2} {
+    error "[$net getName] has [llength $loads] leaf buffers to split"
+  }
+  set width [box_side $loads 1]
+  set height [box_side $loads 2]
+  set half [expr {[llength $loads] / 2}]
+  # Each half's buffer sits at its loads' centre, so the cut is the one with the smaller sum of
+  # Manhattan distances from each half's centre to its loads, the longer side's on a tie. With
+  # the cut along the longer side alone, top-21 put clkbuf_leaf_10_pclk_root 62 um above its
+  # half's other leaves (x cut: 422 um in all, y cut: 336 um), and a scan link into it lost
+  # 32 ps of hold between the global routes and the routed layout (that branch wire 60 ps at
+  # FF, 40 ps estimated).
+  set sorted {}
+  set best 0
+  foreach index [expr {$width >= $height ? {1 2} : {2 1}}] {
+    set candidate [lsort -integer -index $index $loads]
+    set spread [expr {[star_length [lrange $candidate 0 [expr {$half - 1}]]] + \
+      [star_length [lrange $candidate $half end]]}]
+    if {$sorted eq "" || $spread < $best} {
+      set sorted $candidate
+      set best $spread
+    }
+  }
   set master [[[driver_of $net] getInst] getMaster]
   set part 0
   foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
+    lassign [load_centre $group] x y
     set output [add_buffer [$net getName]_split_$part [$master getName] $net $x $y]
     foreach load $group {
       set iterm [lindex $load 0]

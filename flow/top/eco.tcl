@@ -108,7 +108,10 @@ set swapped [ins::swap_passes swap $margin $lane_margin $lane_outputs $corner $s
 
 # Clock leaves: an endpoint whose data path has no slower cell left takes its clock from its
 # leaf buffer in a faster threshold voltage (same footprint), and then, if it still misses,
-# from the buffer that drives that leaf. Misses here are those of the swaps above, with paths
+# from the buffer that drives that leaf; then the register that launches its worst path takes
+# its clock from a slower leaf buffer, and then from a slower buffer above that. In top-21 a
+# pclk scan link into u_apb.lock_word[16] kept 1.3 ps of its miss at FF after both capture
+# moves (-17.6 ps before the ECO), with every data cell already RVT. Misses here are those of the swaps above, with paths
 # that leave a lane judged against the lane margin: in top-10 the one miss that flat timing
 # found (-3.8 ps, u_lane1 into u_apb.u_status_sync.meta[1], shift at FF) had no slower data
 # cell left. A move is kept when the worst shortfall is no worse, the sum of shortfalls falls
@@ -165,6 +168,23 @@ proc ins::clock_driver {iterm} {
   return ""
 }
 
+# The register that launches the worst hold path into a pin, or "" for a port or a lane
+proc ins::launch_register {pin} {
+  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  set start [lindex [[[lindex $ends 0] path] pins] 0]
+  if {[$start is_top_level_port]} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [$start instance]]
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+    return ""
+  }
+  return $inst
+}
+
 set short [ins::hold_shortfalls $margin $lane_margin $lane_outputs]
 set leaves_swapped 0
 set tried {}
@@ -178,19 +198,26 @@ dict for {name value} $short {
       [$inst findITerm CLK] eq "NULL"} {
     continue
   }
+  set moves {}
   set leaf [ins::clock_driver [$inst findITerm CLK]]
-  if {$leaf eq ""} {
-    continue
+  if {$leaf ne ""} {
+    lappend moves $leaf faster [ins::clock_driver [$leaf findITerm A]] faster
   }
-  set parent [ins::clock_driver [$leaf findITerm A]]
-  foreach buffer [list $leaf $parent] {
+  set launch [ins::launch_register $pin]
+  if {$launch ne ""} {
+    set launch_leaf [ins::clock_driver [$launch findITerm CLK]]
+    if {$launch_leaf ne ""} {
+      lappend moves $launch_leaf slower [ins::clock_driver [$launch_leaf findITerm A]] slower
+    }
+  }
+  foreach {buffer direction} $moves {
     if {$buffer eq "" || $buffer in $tried} {
       continue
     }
     lappend tried $buffer
     set old [$buffer getMaster]
-    set faster [ins::faster $old]
-    if {$faster eq ""} {
+    set other [ins::$direction $old]
+    if {$other eq ""} {
       continue
     }
     set before [ins::hold_shortfalls $margin $lane_margin $lane_outputs]
@@ -198,7 +225,8 @@ dict for {name value} $short {
       break
     }
     lassign [ins::shortfall_summary $before] count worst total
-    $buffer swapMaster $faster
+    set setup_before [sta::worst_slack -max]
+    $buffer swapMaster $other
     read_spef -corner $corner $spef
     set after [ins::hold_shortfalls $margin $lane_margin $lane_outputs]
     lassign [ins::shortfall_summary $after] new_count new_worst new_total
@@ -211,9 +239,15 @@ dict for {name value} $short {
       }
     }
     set line [format "%s to %s for %s: misses %d to %d (%d newly failing), worst %.1f to %.1f ps,\
-      sum %.1f to %.1f ps" [$buffer getName] [$faster getName] $name $count $new_count \
+      sum %.1f to %.1f ps" [$buffer getName] [$other getName] $name $count $new_count \
       $new_misses $worst $new_worst $total $new_total]
-    if {!$new_misses && $new_worst >= $worst && $new_total > $total + 0.1} {
+    # A later launch takes setup from the paths that the buffer launches, an earlier capture
+    # from those that start on the capturing register: the worst setup slack may not fall
+    # under the floor of the data swaps unless it stood there before.
+    set setup_after [sta::worst_slack -max]
+    append line [format ", setup %.1f to %.1f ps" $setup_before $setup_after]
+    if {!$new_misses && $new_worst >= $worst && $new_total > $total + 0.1 &&
+        $setup_after >= min($setup_before, $setup_floor)} {
       puts "clock buffer $line"
       incr leaves_swapped
     } else {
@@ -230,7 +264,7 @@ if {$leaves_swapped} {
 }
 
 puts "after the ECO at $corner: $swapped cells swapped to a slower threshold voltage"
-puts "clock buffers swapped to a faster threshold voltage: $leaves_swapped"
+puts "clock buffers swapped (capture to a faster, launch to a slower threshold voltage): $leaves_swapped"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 ins::hold_classes $margin

@@ -489,7 +489,8 @@ Icarus Verilog, KLayout, ImageMagick, GNU make and Python 3 with NumPy.
   (`scripts/flat_timing.sh top` with `INS_GRADE`, into
   `build/signoff_run/sta_1100` and `sta_1200`), the layout targets, the scan
   shift runs of both levels and the four-state reset runs.
-  `SIGNOFF_STEPS` runs some steps again alone (such a run never passes).
+  `SIGNOFF_STEPS` runs some steps again alone (such a run never passes);
+  `SIGNOFF_RECORD=1` runs the four configurations with `--record`.
 - `make handoff`: the hand-off views of both levels (databases, GDS, LEF,
   Liberty and SPEF at SS, TT and FF, netlists, the source SDC of each mode
   with the grade table, a resolved SDC of each mode at each grade, and the
