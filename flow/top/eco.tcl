@@ -168,21 +168,31 @@ proc ins::clock_driver {iterm} {
   return ""
 }
 
-# The register that launches the worst hold path into a pin, or "" for a port or a lane
+# The register that launches the worst hold path into a pin, or "" for a port or a lane: the
+# path's pins run from the endpoint back to the launching register, as in ins::path_cells.
 proc ins::launch_register {pin} {
   set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]
   if {![llength $ends]} {
     return ""
   }
-  set start [lindex [[[lindex $ends 0] path] pins] 0]
-  if {[$start is_top_level_port]} {
-    return ""
+  set pins [[[lindex $ends 0] path] pins]
+  set end_inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+  foreach step [lrange $pins 1 end] {
+    if {[$step is_top_level_port]} {
+      return ""
+    }
+    set inst [sta::sta_to_db_inst [$step instance]]
+    if {$inst eq $end_inst} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      return ""
+    }
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
   }
-  set inst [sta::sta_to_db_inst [$start instance]]
-  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
-    return ""
-  }
-  return $inst
+  return ""
 }
 
 set short [ins::hold_shortfalls $margin $lane_margin $lane_outputs]
