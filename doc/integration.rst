@@ -166,8 +166,8 @@ top-08 the flow had not timed the registers behind the clock gates in shift
 at all, since the kit's gates pass no edge in the timer once SE is held at
 1; the flow now reads the gates as sign-off does, repairs hold again on the
 global routes, and mends the last misses on the routed layout by swapping
-cells to a slower threshold voltage, or a capture clock buffer to a faster
-one. The lanes' Liberty views, by which sign-off and the ECO time them, read
+cells to a slower threshold voltage, a capture clock buffer to a faster
+one, or a launching clock buffer to a slower one. The lanes' Liberty views, by which sign-off and the ECO time them, read
 their boundary 4 to 6 ps better than the project's flat timing, which reads
 the lanes by their netlists; the ECO therefore keeps 10 ps on paths that
 leave a lane. The flat timing of top-19 meets hold everywhere. Its slimmest

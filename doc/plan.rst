@@ -1655,21 +1655,22 @@ of the shorter period: 100 ps of crossing skew is 12.0% of 833 ps against
 Flow margins
 ~~~~~~~~~~~~
 
-The flow's margins were measured on 1,100 MHz runs. None of them is a share
-of a period, but each rests on how a layout moved between two stages of
-the flow, and a layout built at 1,200 MHz may move differently. Each is
-renewed from the grade's own runs, by the same statistic on the same class.
-Until then the flow keeps the 1,100 MHz figure, and the last column reads
-open.
+The flow's margins were first measured on 1,100 MHz runs. None of them is a
+share of a period, but each rests on how a layout moved between two stages
+of the flow, and a layout built at 1,200 MHz may move differently. Each is
+measured again on the grade's own runs, by the same statistic on the same
+class. The hold margins take the larger of the two figures, since one run's
+95th percentile is a thin base for lowering a margin. The hold table of
+top-21 is ``runs/top-21/hold_buffers.txt`` (``scripts/hold_buffers.sh``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 38 16
+   :widths: 24 16 34 26
 
    * - Margin
      - 1,100 MHz
      - Source
-     - 1,200 MHz
+     - 1,200 MHz (flow)
    * - Top hold repair after the tree, by class: scan input, register
        data, pclk register data, lane output, SRAM pin, lane pin, output
        port
@@ -1677,43 +1678,57 @@ open.
      - The ECO's 4 ps plus the hold lost at the 95th percentile from the
        tree's estimate to the routed layout (top-11). Lane outputs take the
        register data margin plus the ECO's 6 ps for the lanes' views
-     - open
+     - 7, 9, 9, 15, 14, 5, 14 ps. top-21 lost 1.7, 3.7, n/a, n/a, 5.0,
+       -3.9 and 9.7 ps; the output ports take 4 + 9.7
    * - Top hold repair on the global routes, functional mode, same classes
      - 7, 9, 15, 16, 12, 6, 10 ps
      - The ECO's 4 ps plus the loss from the global routes to the routed
        layout (top-11). pclk registers lost 11.0 ps (top-13). Lane outputs
        take 4 + 7.3 + 4.3 ps (top-15)
-     - open
+     - 7, 9, 19, 16, 14, 6, 14 ps. top-21 lost 2.2, 4.4, 14.8, n/a, 9.9,
+       -4.8 and 9.3 ps
    * - Top hold repair on the global routes, shift mode, same classes
      - 7, 9, 45, 16, 12, 6, 10 ps
      - As the functional mode, with pclk registers at 40.3 ps lost in shift
        (top-12)
-     - open
+     - 7, 9, 45, 16, 14, 6, 15 ps. top-21 lost 2.2, 4.3, 22.2, n/a, 9.9,
+       -4.8 and 10.7 ps
    * - Top hold ECO margin
      - 4 ps
      - Keeps release 1.0's worst hold at FF (+3.2 ps func, +1.9 ps shift)
        on the routed layout
-     - open
+     - 4 ps, by the same derivation, since the hold target is the same at
+       both grades
    * - Top hold ECO, paths that leave a lane
      - 6 ps on top of the 4 ps
      - The lanes' views read these paths up to 6 ps better than flat
        timing (top-10, top-13)
-     - open
+     - 6 ps. Not measured at the grade: top-21's table has no lane-output
+       class
    * - Top slew ECO target
      - 288 ps
      - 10% under the kit's 320 ps. Routed nets read up to 326.0 ps where
        their global routes had read under 256 ps (top-16, top-17)
-     - open
+     - 288 ps. In top-21 the ECO read two nets over it (296.6 ps at most)
+       and flat timing then read the worst pin at 288.0 ps
    * - Top slew and load repair margin
      - 20%
      - APB nets came out of routing up to 16% over the limit at SS (top-05)
-     - open
+     - 20%. top-21's long nets read 1.22 times their global-route slew at
+       the 90th percentile (``runs/top-21/rc_compare.txt``)
    * - Lane boundary margin, in the lane's flow constraints
      - 15 ps (max on ``rst_n``, ``cfg_``, ``rate_`` and the functional
        outputs, min on the same ports and on ``ch_``)
      - The flat top reads the lane's boundary paths 4 to 6 ps worse than
        the lane alone. ``ch_`` keeps the min side only (lane-06)
-     - open, from the grade's first flat run
+     - 15 ps. Not measured at the grade on the boundary paths alone. The
+       lane's worst hold at FF read +6.3 ps flat in top-21 and +6.4 ps in
+       lane-10 alone
+
+The tree's table has a pclk register data class of one endpoint in top-21,
+since the pclk registers' estimated slack after the tree is mostly above
+the table's 60 ps window; that class keeps release 1.2's figure. The
+lane-output class is counted with the register data in the table.
 
 Two of the flow's settings carry no measured source. The hold repair of
 the stock flow keeps 10 ps, and the hold ECO swaps a cell only while the

@@ -46,8 +46,8 @@ slew, worst margin at SS                  32 ps        32 ps
 Every check of the flat run passed but one hold path at FF in both modes,
 the scan link from ``u_apb.ki_word[4]`` into ``u_apb.lock_word[16]/SI``
 on pclk, 1.3 ps short (``FLAT TIMING FAIL`` at both grades, since hold does
-not change with the grade). The hold ECO sessions had passed it with their
-own parasitics. Insertion at SS is 371.9 to 392.6 ps for clk_s and up to
+not change with the grade). The hold ECO saw the same miss (see "The hold
+miss" below). Insertion at SS is 371.9 to 392.6 ps for clk_s and up to
 394.0 ps for clk_car (release 1.2: 423.2 and 441.9 ps), the lanes' skew
 14.9 ps, and the worst crossing skew 60.6 ps at the lanes' edge.
 
@@ -110,6 +110,44 @@ The cell area is 0.3% under release 1.2's and the power 0.2% over it at
 1,100 MHz (targets: within 3%). The wire is 2.9% longer than the recorded
 release 1.1 figure, which the record check holds to 2%. The global route now
 keeps 25% of each layer free, which may lengthen routes; that was not
-measured. The one hold miss is
-to be mended on the routed database: the hold ECO's sessions read this
-path above their margin on the flow's extraction.
+measured.
+
+The hold miss
+-------------
+
+An earlier version of this record said that the hold ECO had passed the
+path on its own parasitics. It had not. The ECO's fast functional session
+read it at -17.6 ps, swapped the one data cell it could (the launching
+register to RVT; the six hold buffers were RVT already) and then the
+capturing leaf buffer and the buffer above it to SLVT, and stopped at
+-1.3 ps with no move left (``5_4_eco_fast_func.log``). On the global routes
+the same link had read +14.6 ps at FF, so it lost 32.2 ps to the routed
+layout before the ECO, most of it in the pclk tree. After the ECO's moves:
+
+=============================  =====================  =================
+FF, shift, ps                   global route estimate  routed (after ECO)
+=============================  =====================  =================
+launch clock at ``ki_word[4]``  262.9                  250.3
+capture clock at
+``lock_word[16]``               369.0                  377.1
+branch wire into
+``clkbuf_leaf_10_pclk_root``    39.9 (slew 120)        60.3 (slew 181)
+data arrival                    370.0                  363.4
+slack                           +14.6                  -1.3
+=============================  =====================  =================
+
+The capturing leaf, ``clkbuf_leaf_10_pclk_root``, sits 62 um above the six
+other leaves of its split net, since the split in ``flow/top/balance.tcl``
+cut that pclk branch along its longer side alone. The hold table of the
+run (``scripts/hold_buffers.sh``, ``runs/top-21/hold_buffers.txt``) shows it
+as the one outlier: the 392 scan links across leaves lost 3.9 ps at the
+95th percentile from the global routes, and this one 32.1 ps.
+
+The flow now does three things about it. The split takes the cut whose
+halves have the shorter star wire from their buffer (for this branch the cut
+along y, 336 um against 422 um along x). The hold ECO may also slow the
+launching register's leaf buffer and the buffer above it, under the same
+rules as the capture moves and with setup kept above its floor; on this
+run's ``5_4_eco_0.odb`` the fast functional session then ended at +4.0 ps,
+with those two buffers at RVT. And the hold margins on the global routes
+take the larger of release 1.2's figures and this run's losses.

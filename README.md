@@ -148,8 +148,8 @@ reads +71.2 ps at 1,200 MHz and +145.2 ps at 1,100 MHz, every crossing
 class is met at both corners, insertion is at most 392.6 ps for clk_s and
 394.0 ps for clk_car, and the worst slew keeps 32 ps to its limit; one
 hold path misses by 1.3 ps at FF in both modes (the pclk scan link into
-`u_apb.lock_word[16]`), which the hold ECO had passed on its own
-parasitics. Sign-off on the same layout gives 28 checks passed at each
+`u_apb.lock_word[16]`), which the hold ECO had read at -17.6 ps and could
+take no further with the moves it had. Sign-off on the same layout gives 28 checks passed at each
 grade, `levels`, `equiv`, `mutants`, `drc`, `lvs`, `power` and `ir`
 included, and fails `slack` on that path at both grades and `record` at
 1,100 MHz (wire 237,391 um against the recorded 230,770 um). Cell area
