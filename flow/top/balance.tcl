@@ -185,6 +185,73 @@ foreach net [$block getNets] {
 }
 puts "registers moved from branch nets to leaf nets: $moved"
 
+# registers far from their leaf buffer
+# The tree builder's clusters keep their registers within 39 um of the leaf buffer (top-21,
+# release-1.3's first build) but for one: u_bond.valid[1] hung 60.8 um from
+# clkbuf_leaf_0_clk_car, whose net then read 67.3 ps of clock slew at TT against 60. A
+# register more than 45 um from its leaf buffer moves to the nearest leaf buffer below the
+# same clock root.
+proc leaf_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no clock root above [$net getName]"
+}
+
+set leaves_by_root [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    dict lappend leaves_by_root [leaf_root [[$inst findITerm A] getNet]] $inst
+  }
+}
+set far_limit 45000
+set far_moves {}
+dict for {root buffers} $leaves_by_root {
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] bx by
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance <= $far_limit} {
+        continue
+      }
+      set best $buffer
+      set best_distance $distance
+      foreach other $buffers {
+        lassign [$other getLocation] ox oy
+        set other_distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne $buffer} {
+        lappend far_moves [list $iterm $buffer $distance $best $best_distance]
+      }
+    }
+  }
+}
+foreach move $far_moves {
+  lassign $move iterm buffer distance best best_distance
+  $iterm disconnect
+  $iterm connect [[$best findITerm Y] getNet]
+  puts [format "%s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+    [$buffer getName] [expr {$distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+puts "registers moved to a nearer leaf buffer: [llength $far_moves]"
+
 # pclk branches
 # pclk's registers are spread over the die, and each of its two branch nets reached some 12
 # leaf buffers over up to 83 um (0.33 ns of slew at the farthest at FF against 0.32, top-08).
