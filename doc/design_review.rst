@@ -9,12 +9,14 @@ failing case and is now settled in the plan or the interface document. R1
 to R22 come from the first reading. C1 to C4 come from a second reading of
 the fixed plan, which looked again at resets and configuration changes.
 S1 to S11 come from the sign-off runs of the first routed tops (top-05,
-top-06) and from the bench's lowered hold-backs, S12 to S15 from top-08
-and top-09, S16 from top-10, S17 from the 1,200 MHz grade's first lane (lane-09). L1 to L7 come from two readings of release
-1.2's lock definition, the second of the definition fixed after the first,
-and A1 from a bench run that the new lock cases added. G1 to G9 come from
-a reading of the 1,200 MHz grade's plan, given the statement of work, the
-plan and the grade's limits.
+top-06) and from the bench's lowered hold-backs, S12 to S15 from top-08 and
+top-09, S16 from top-10, S17 from the 1,200 MHz grade's first lane
+(lane-09), S18 from top-21 and S19 from the first release run of release 1.3
+(release-1.3-01). L1 to L7 come from two readings of release 1.2's lock
+definition, the second of the definition fixed after the first, and A1 from
+a bench run that the new lock cases added. G1 to G9 come from a reading of
+the 1,200 MHz grade's plan, given the statement of work, the plan and the
+grade's limits.
 
 Bench runs are named by their ``+test=`` argument, sign-off checks are
 those of the installed ``signoff`` command, and runs such as top-06 are the
@@ -515,8 +517,9 @@ is not yet covered in full, and the row says what is missing.
        1,200 MHz figure.
      - grade-01 for the top's side: the worst flat ``cfg_`` path reads
        +401.3 ps at 1,100 MHz and +254.3 ps at 1,200 MHz, and the top takes
-       about 260 ps of its 480. Open for the lane's side, which the grade's
-       first runs lane-09 and top-20 cover once they are recorded.
+       about 260 ps of its 480. lane-10, rebuilt identically in
+       release-1.3-01, for the lane's side: SIGNOFF PASS at both grades
+       with +16.7 ps of setup at SS.
    * - G2
      - Paths captured by clk_q lose 294 ps at the grade and the reset
        bounds 76 to 304 ps, but the plan gave no release 1.2 slack for the
@@ -557,9 +560,10 @@ is not yet covered in full, and the row says what is missing.
        about 700 and 630 ps for the wire, and about 625 and 555 ps at the
        ceiling.
      - grade-01 (worst ``ch_`` path: clocks at 405.6 and 366.2 ps, 25.2 ps
-       of derate) and top-19's insertion and skew report (38.8 ps). Open for
-       the grade's own trees and crossing skews, which the grade's first
-       runs lane-09 and top-20 cover once they are recorded.
+       of derate) and top-19's insertion and skew report (38.8 ps).
+       release-1.3-01 at SS: clk_s 435.4 to 455.8 ps, the top's clk_car
+       446.5 to 469.7 ps, the lanes' clk_car means within 7.2 ps of the
+       top's, crossing skews 15.0 to 53.6 ps.
    * - G5
      - The plan's lane was still the first estimate, 97 x 60 um
        (5,820 um\ :sup:`2`), 38% over the specification's die goal of
@@ -595,9 +599,8 @@ is not yet covered in full, and the row says what is missing.
      - minor
      - The plan gives each level's binding grade and the lane's effective
        limit of 0.655% at the grade. The specification's limits stand.
-     - Plan, section "Power and IR drop". Open for the drops at the grade,
-       which the grade's first runs lane-09 and top-20 cover once they are
-       recorded.
+     - Plan, section "Power and IR drop". release-1.3-01 at 1,200 MHz:
+       lane 0.51%, top 1.69%.
    * - G9
      - The top's ceiling of 36,000 cells was said to be twice the
        estimate. It is 1.16 times the corrected 31,000 and 1.11 times
@@ -607,8 +610,8 @@ is not yet covered in full, and the row says what is missing.
      - The plan states the real margin, and the grade's first top
        synthesis is checked against the ceiling before placement. The
        ceiling is the specification's.
-     - Plan, section "Sizing". Open for the grade's count, which top-20
-       covers once it is recorded.
+     - Plan, section "Sizing". The grade's top synthesizes to 31,987 cells
+       (top-20) and 31,979 (release-1.3-01), and places 32,067.
    * - S17
      - The grade's first lane (lane-09) kept the lane's 154 ps on the
        channel inputs and read +2.9 ps of setup at SS, while nine channel
@@ -622,6 +625,31 @@ is not yet covered in full, and the row says what is missing.
        about 312 ps in release 1.2 (grade-01).
      - lane-10, the lane rebuilt with 170 ps, in its sign-off at both
        grades.
+   * - S18
+     - A pclk branch split along the longer side of its box left
+       ``clkbuf_leaf_10_pclk_root`` 62 um from the other leaves of its half
+       (top-21). Its branch wire read 60 ps at FF routed against 40 ps
+       estimated, and the scan link into ``u_apb.lock_word[16]`` lost
+       32 ps of hold from the global routes; the hold ECO ran out of moves
+       at -1.3 ps.
+     - serious
+     - The split takes the cut whose halves have the shorter star wire, and
+       the hold ECO may also slow the launching register's leaf buffer and
+       the buffer above it (``flow/top/balance.tcl``, ``flow/top/eco.tcl``,
+       604f71e and aa4402e).
+     - release-1.3-01: hold at FF +6.9 ps at sign-off and +6.3 ps flat in
+       both modes; on top-21's own database the ECO's fast session ends at
+       +4.0 ps.
+   * - S19
+     - The tree builder clustered ``u_bond.valid[1]`` 60.8 um from its leaf
+       buffer, and sign-off's clock slew at TT read 67.3 ps at its clock pin
+       against 60 ps (release-1.3-01, both grades).
+     - serious
+     - A register more than 45 um from its leaf buffer moves to the nearest
+       leaf buffer below the same clock root (``flow/top/balance.tcl``,
+       5d42b5e).
+     - Open: on release-1.3-01's tree the step moves that register 1.4 um
+       from its new leaf buffer; no layout with the fix is signed off yet.
 
 A later change to the architecture is read the same way and adds its rows
 here.

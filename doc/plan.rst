@@ -751,6 +751,19 @@ in shift are the larger margin: in top-16 the lane-output class took
 ``u_apb.u_status_sync.meta[1]`` from it and the routed layout missed shift
 hold there by 0.8 ps in sign-off.
 
+Each branch net that drives leaf buffers is cut in two where the halves'
+star wire from their buffers is shortest. Cut along its longer side alone,
+a pclk branch of top-21 left one leaf buffer 62 um from the rest of its
+half, its branch wire came out 20 ps slower routed than estimated, and a
+scan link into that leaf lost 32 ps of hold from the global routes. The
+routed layout's ECO may now also slow the launching register's leaf buffer
+and the one above it when a miss has no data cell left. The tree builder
+can also put one register far from its cluster: in release-1.3-01 a clk_car
+register hung 60.8 um from its leaf buffer, whose net then read 67.3 ps of
+clock slew at TT against 60 ps. A register more than 45 um from its leaf
+buffer, farther than any other seen (38.6 um in release-1.3-01, 31.6 um in
+top-21), moves to the nearest leaf buffer below the same root.
+
 The post-route step repairs slew on the global routes before the hold
 sessions. In top-15 it left a port buffer's net of 17 loads at 0.369 ns on
 a load pin at SS (limit 0.32 ns), and a second pass on the same routes

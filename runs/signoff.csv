@@ -1,17 +1,17 @@
 name,figure,value
 ins_lane,bench_symbols_per_q_cycle,4
-ins_lane,cell_area_um2,2127.35
+ins_lane,cell_area_um2,2146.91
 ins_lane,core_area_um2,3799.9
 ins_lane,die_area_um2,4078.78
 ins_lane,excepted_endpoints,0
 ins_lane,exceptions,1
-ins_lane,hold_slack_ns,0.002768
+ins_lane,hold_slack_ns,0.00635
 ins_lane,period_ns,1.818
-ins_lane,power_mw,4.31667
-ins_lane,setup_slack_ns,0.004976
-ins_lane,synth_cells,17512
+ins_lane,power_mw,4.35621
+ins_lane,setup_slack_ns,0.016702
+ins_lane,synth_cells,17626
 ins_lane,timed_endpoints,4305
-ins_lane,wire_length_um,55017.7
+ins_lane,wire_length_um,55058.7
 ins_lane_1200,bench_symbols_per_q_cycle,4
 ins_lane_1200,cell_area_um2,2146.91
 ins_lane_1200,core_area_um2,3799.9

@@ -12,38 +12,140 @@ four two-clock SRAMs from which a round-robin arbiter fills one 96-bit
 AXI4-Stream at four symbols per clk_q cycle. The top level is `ins_top`, the
 lane `ins_lane` (instances `u_lane0` to `u_lane3`).
 
-![Top level routed, run release-1.2 (the layout of top-19: release 1.2 ECO on release 1.1's layout)](runs/images/top_route.png)
+![Top level routed, run release-1.3-01 (1,200 MHz layout, not signed off: one clock pin over the TT slew limit)](runs/images/top_route_1.3-01.png)
 
-**Status: release 1.2 (commit 57ef0ba) is the signed-off release. Release
-1.3, one layout of each level signed off at 1,100 and at 1,200 MHz, is in
-progress and not signed off** (section "Release 1.3, in progress"). The
-table of targets below is release 1.2's; the working tree's flow is release
-1.3's.
+**Status: release 1.2 (commit 57ef0ba) is the signed-off release.
+Release 1.3, one layout of each level signed off at 1,100 and at
+1,200 MHz, is not signed off.** Its first release run, release-1.3-01
+(`make signoff` from a clean clone of aa4402e, started in the first hour
+of a session), built both levels from the RTL in 4 h 3 min and passed 12 of
+14 steps. Both lanes are signed off at both grades. Both tops failed one
+check, `clocks`, on one register's clock pin (67.3 ps of slew at TT against
+60 ps); every other sign-off check and every project check passed at both
+grades. The tree step that fixes it is in 5d42b5e, and the layout with it
+has not yet been built and signed off. The figures below are release-1.3-01's
+(flow of aa4402e, RTL of 57ef0ba); the working tree's flow is 5d42b5e's.
 
-Run release-1.2 (`runs/release-1.2.rst`) is `make signoff` from a clean clone of
-that commit with an empty HOME: it rebuilt release 1.1's layouts from the
-project's history, ran the lane and top ECOs and `scripts/signoff.sh`, and
-ended with exit 0 after 18,118 s, 10 of 10 steps passing, SIGNOFF PASS for
-`ins_lane` (29 passed, `frozen`, `equiv` and `record` included) and for
-`ins_top` (31 passed). `signoff run --release` passes at both levels (29 and
-31 passed) and `make handoff` collected the hand-off files. Release 1.2
-changes three things as ECOs on release 1.1's routed layouts, with no
-placed cell moved: the lane's lock needs a signal on the symbols (a lock
-score with a presence floor), the lanes' timing views carry their pins'
-slew and load limits so that the top mends the nets over them, and the
-arbiter sends a one-entry beat without waiting for the output register.
-The lane's shift constraints now time `scan_en`. The clean build gave the
-same layouts as the working-tree runs lane-08 and top-19, so the figures
-below, which name those runs, are release-1.2's, from the flow and RTL of
-57ef0ba. The release 1.3 figures come from the runs that the section
-"Release 1.3, in progress" names, each on the flow of the commit that adds
-its record, and on the RTL of 57ef0ba, which release 1.3 does not change.
+## Targets at both grades (run release-1.3-01)
 
-Release 1.1 met every target of its job against release 1.0 (section
-"Release 1.1"). The locked `tb/pending` (one row, `*`) is sign-off's list of
-open items; the weaknesses below are listed here rather than there.
+| Target | Limit | 1,100 MHz | 1,200 MHz |
+|---|---|---|---|
+| Lane sign-off | SIGNOFF PASS | PASS, 27 passed | PASS, 27 passed |
+| Top sign-off | SIGNOFF PASS | FAIL: `clocks` (clock slew at TT, 67.3 ps at `u_bond.valid[1]/CLK` against 60), 28 passed | FAIL: the same, 28 passed |
+| `signoff run --release`, four configurations | SIGNOFF PASS | not run | not run |
+| Lane setup at SS / hold at FF | >= 0 | +16.7 / +6.3 ps | +16.7 / +6.3 ps |
+| Top setup at SS, func / shift | >= 0 | +182.8 / +2,303.2 ps | +108.8 / +2,303.2 ps |
+| Top setup at TT and FF, func | >= 0 | +276.6, +325.8 ps | +202.6, +251.8 ps |
+| Top hold, func and shift, SS / TT / FF | >= 0; at FF at least +3.2 func, +1.9 shift | +26.9 / +14.4 / +6.9 ps | +26.9 / +14.4 / +6.9 ps |
+| Flat hold at FF, both levels together | at least +3.2 func, +1.9 shift | +6.3 ps in both modes | +6.3 ps in both modes |
+| Crossing classes, SS and FF, flat | none negative or unconstrained | all met | all met |
+| Insertion at SS, flat: clk_s / clk_car, clk_q | at most 600 / 710 ps | 455.8 / 469.7, 439.8 ps | 455.8 / 469.7, 439.8 ps |
+| Skew in each lane's clk_car / at crossings | at most 80 / 100 ps | 14.9 / 53.6 ps | 14.9 / 53.6 ps |
+| Slew at every pin, flat, SS | library limit | worst margin 12.8 ps | worst margin 12.8 ps |
+| Clock slew at TT (sign-off `clocks`) | at most 60 ps | 67.3 ps at one pin: missed | missed, the same pin |
+| IR drop, lane / top | 0.6% / 2.4% at 1,100; 0.7% / 2.3% at 1,200 | 0.47% / 1.55% | 0.51% / 1.69% |
+| Power, lane / top | reported; top within 3% of 58.44 mW at 1,100 | 4.36 / 58.55 mW (+0.2%) | 4.73 / 63.77 mW |
+| Top cell area | within 3% of 4,803.2 um2 | 4,774.0 um2 (-0.6%) | the same layout |
+| Lane cell area | within 3% of 2,133.0 um2 | 2,146.9 um2 (+0.7%) | the same layout |
+| Hold buffers at the top | at most 1,000 | 477 (release 1.2: 613) | the same layout |
+| SLVT share | at most 28% of cells | lane 20.0%, top 7.0% | the same layouts |
+| M6 band, channels, corridors, routing layers | as the plan | pass (`scripts/layout_targets.tcl`) | the same layouts |
+| Scan shift, four-state reset | every chain; no control output unknown | pass | pass |
+| Throughput | 4 symbols per clk_q cycle | 4.0 (1.1 Gsym/s) | 4.0 (1.2 Gsym/s) |
+| Clock insertion against its estimate, SS, mean | within 10 ps after the tree and at global route | after the tree -4.7 to +3.6 ps (met on the mean; latest pclk register +24.8); at global route -29.3 to -48.1 ps (missed) | the same layout |
+| Long nets' slew against the estimate | within 10% | 147 of 289 nets at global route, 63 of 283 after the tree (missed) | the same layout |
+| Clean `make signoff` | at most 5 h | 4 h 3 min (10,030 s of stages, 4,523 s of sign-off) | the same run |
 
-## Targets and measured results
+The lane of release-1.3-01 is identical to lane-10 (DEF, netlist and SPEF);
+its SLVT share is lane-10's. Figures resting on the SRAM use its
+typical-only Liberty and are estimates. The estimate rows are
+`runs/release-1.3-01/rc_compare.txt`.
+
+## Release 1.3, in progress
+
+Release 1.3 adds a 1,200 MHz speed grade for a 4.8 GS/s converter: clk_s at
+1.2 GHz, clk_car at 600 MHz and clk_q at 300 MHz, uncertainties 3% of each
+period (plan, "Speed grades"). One layout of each level is built at
+1,200 MHz, from the RTL in one pass, and signed off at both grades: at
+1,100 MHz against the specification's limits (`signoff/ins_lane.toml`,
+`signoff/ins_top.toml`) and at 1,200 MHz against the grade's
+(`signoff/ins_lane_1200.toml`, `signoff/ins_top_1200.toml`). The RTL, the
+benches and the cases are release 1.2's, and so are the outlines, the pins
+and the pin order of both levels.
+
+What changed against release 1.2:
+- the grade in the plan and the interface, with every period-based budget
+  derived again, and review rows G1 to G9 from a reading of the grade's
+  plan, S17 from the grade's first lane, S18 from top-21 and S19 from
+  release-1.3-01;
+- one grade table (`constraints/ins_grade.tcl`) behind every functional
+  SDC, picked by `INS_GRADE`, which the sign-off configurations set per
+  mode and the flow exports; the shift constraints do not change with the
+  grade;
+- the lane's port budgets re-split for the grade: the lane keeps 170 ps of
+  the channel path at both grades, and the inputs from the top's registers
+  leave the top a fixed 480 ps (run grade-01);
+- the one-pass flow: `make signoff` builds both levels from the RTL with no
+  ECO chain (release 1.2's ECO scripts stay at 57ef0ba) and stops on a
+  detailed-router violation (`scripts/route_clean.sh`);
+- the top's global-route settings now reach its global route, and M7 has no
+  capacity under the lanes' M6 bands beside the lane column (top-21);
+- the wire RC of the estimates fitted on routed layouts
+  (`flow/lib/layer_rc.tcl`, run rc-01) and the estimate table
+  (`make rc-compare`);
+- the top's tree: each branch net is cut where its halves' wire is
+  shortest, and a register far from its leaf buffer moves to a nearer one
+  (review rows S18, S19); the hold ECO may also slow a launching leaf
+  buffer; the hold margins take the larger of release 1.2's and top-21's
+  measured losses (plan, "Flow margins");
+- four sign-off configurations on one layout, flat timing and the crossing
+  report at both grades (`scripts/signoff.sh`), and the hand-off of both
+  grades' SDC and crossing reports (`make handoff`).
+
+Before and after, from sign-off's reports of release-1.2 and of
+release-1.3-01 (`runs/release-1.3-01/compare_top.txt`, `compare_lane.txt`,
+`hold_buffers.txt`, `flat_1100.txt`, `flat_1200.txt`,
+`insertion_1200.txt`, `stage_times.txt`):
+
+| Figure | Release 1.2 (release-1.2) | release-1.3-01 at 1,100 MHz | release-1.3-01 at 1,200 MHz |
+|---|---|---|---|
+| placed cells, lane / top | 17,153 / 32,431 | 17,220 / 32,067 | the same layout |
+| cell area, lane / top, um2 | 2,133.0 / 4,803.2 | 2,146.9 / 4,774.0 | the same layout |
+| hold buffers at the top | 613 | 477 | the same layout |
+| SLVT share, lane / top | 18.3% / 7.4% | 20.0% / 7.0% | the same layout |
+| power, lane / top, mW | 4.32 / 58.44 | 4.36 / 58.55 | 4.73 / 63.77 |
+| wire length, lane / top, um | 55,635 / 230,893 | 55,059 / 234,650 | the same layout |
+| top setup func SS / TT / FF, ps | +152.7 / +256.9 / +312.8 | +182.8 / +276.6 / +325.8 | +108.8 / +202.6 / +251.8 |
+| top hold func SS / TT / FF, ps | +23.3 / +12.0 / +5.5 | +26.9 / +14.4 / +6.9 | +26.9 / +14.4 / +6.9 |
+| top setup shift SS / TT / FF, ps | +2,189.0 / +2,896.9 / +3,223.4 | +2,303.2 / +2,946.2 / +3,245.9 | the same |
+| top hold shift SS / TT / FF, ps | +18.8 / +12.0 / +5.5 | +26.9 / +14.4 / +6.9 | the same |
+| lane setup SS / hold FF, func, ps | +4.8 / +2.9 | +16.7 / +6.3 | +16.7 / +6.3 |
+| insertion at SS, flat, clk_s / clk_car / clk_q, ps | 423.2 / 441.9 / 428.5 | 455.8 / 469.7 / 439.8 | the same |
+| lane clock skew, flat / worst crossing skew at SS, ps | 10.4 / 69.8 | 14.9 / 53.6 | the same |
+| IR drop, lane / top | 0.51% / 1.60% | 0.47% / 1.55% | 0.51% / 1.69% |
+| build time, `make signoff` | 18,118 s (with the ECO chain) | 14,596 s | the same run |
+
+The 1,200 MHz setup of release 1.2's own layouts was +70.7 ps flat at SS
+(run grade-01); they have no sign-off at that grade. Release 1.2 stays
+rebuildable: a checkout of 57ef0ba with `bash .ci/run`, `make signoff` and
+`make handoff` rebuilds release 1.1's layouts from the project's history
+and its ECOs on them; a checkout of 815e4eb does the same for release 1.1.
+
+The runs of the job, in order: grade-01 (release 1.2's layouts timed at
+1,200 MHz), lane-09 and lane-10 (the lane at the grade; lane-10 signed off
+at both grades), top-20 (the detailed route did not converge; the
+global-route settings had never reached the top's global route), top-21
+(routed clean, one hold path 1.3 ps short at FF), rc-01 (the estimate
+study) and release-1.3-01 (the first release run, one clock pin over the
+TT slew limit). Their records are in `runs/`.
+
+What is left for release 1.3: the layout with the tree fix of 5d42b5e,
+built and signed off at both grades with its record rows, then a release
+run (one clean `make signoff` started in the first hour of a session,
+`signoff run --release` in all four configurations and `make handoff`).
+The estimate targets stay missed at global route (see the open list).
+
+## Release 1.2 targets and measured results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -89,97 +191,12 @@ open items; the weaknesses below are listed here rather than there.
 Figures that rest on the SRAM (timing at its pins, its power and the drop
 around it) use its typical-only Liberty and are estimates.
 
-## Release 1.3, in progress
-
-Release 1.3 adds a 1,200 MHz speed grade for a 4.8 GS/s converter: clk_s at
-1.2 GHz, clk_car at 600 MHz and clk_q at 300 MHz, uncertainties 3% of each
-period (plan, "Speed grades"). One layout of each level is built at
-1,200 MHz, from the RTL in one pass, and signed off at both grades: at
-1,100 MHz against the specification's limits (`signoff/ins_lane.toml`,
-`signoff/ins_top.toml`) and at 1,200 MHz against the grade's
-(`signoff/ins_lane_1200.toml`, `signoff/ins_top_1200.toml`). The RTL, the
-benches and the cases are release 1.2's, and so are the outlines, the pins
-and the pin order of both levels.
-
-What is in place:
-- the grade in the plan and the interface, with every period-based budget
-  derived again, and review rows G1 to G9 from a reading of the grade's
-  plan and S17 from the grade's first lane;
-- one grade table (`constraints/ins_grade.tcl`) behind every functional SDC,
-  picked by `INS_GRADE`, which the sign-off configurations set per mode and
-  the flow exports; the shift constraints do not change with the grade;
-- the lane port budgets re-split for the grade: the lane keeps 170 ps of
-  the channel path at both grades (the top 684 and 613 ps), and the inputs
-  from the top's registers leave the top a fixed 480 ps (run grade-01
-  showed that the top used about 262 ps of it and that 33% of the period
-  left the lane short at 1,200 MHz);
-- the one-pass flow (`make signoff` from the RTL, no ECO chain), which
-  stops on a detailed-router violation (`scripts/route_clean.sh`, seen
-  failing on a log with violations);
-- the estimate table (`make rc-compare`) and the fitted wire RC of the
-  estimates (`flow/lib/layer_rc.tcl`, run rc-01);
-- the sign-off of four configurations, flat timing and the crossing report
-  at both grades, and the hand-off of both grades' SDC;
-- the lane at 1,200 MHz, run lane-10: SIGNOFF PASS at 1,100 MHz
-  (28 passed) and at 1,200 MHz (27 passed, in the run that wrote the
-  grade's record row); setup +16.7 ps at SS and hold +6.4 ps at FF at both grades,
-  2,146.9 um2 of cells (+0.7% on release 1.2), 4.36 and 4.73 mW, IR drop
-  0.47% and 0.51%.
-
-The top at the grade, run top-20, is built from the RTL at 1,200 MHz
-against lane-09's views (the LEF abstract is identical to lane-10's):
-31,987 cells after synthesis (the ceiling is 36,000), no overflow at global
-route, setup +18.6 ps at SS on the global routes' estimate after the setup
-repair, and hold at least +6.6 ps after the hold sessions. Its detailed
-route did not converge: from 8,983 violations after the first pass it
-came down to 7 and stayed there for thirteen passes, when it was
-stopped. All seven lie inside the lanes' M6 bands (an M5 wire against a
-VSS strap and its via to M6 on the band's blockage), four of them in the
-west strip; global routing had no overflow (`runs/top-20.rst`). The
-global router had stacked vias through M6 inside the bands, and the top's
-global-route settings (`flow/top/route.tcl`) had reached no global route,
-since the stock script reads them only at the floorplan. Run top-21
-(`runs/top-21.rst`) reads them before the global route and gives M7 no
-capacity under the bands beside the lane column: no overflow, no M7 guide
-under those bands, setup +18.7 ps and hold +7.2 ps at global route. Its
-detailed route ended clean after eight passes (8,928 violations after the
-first, then 1,039, 659, 50, 8, 5, 5 and 0). Flat with lane-10, setup at SS
-reads +71.2 ps at 1,200 MHz and +145.2 ps at 1,100 MHz, every crossing
-class is met at both corners, insertion is at most 392.6 ps for clk_s and
-394.0 ps for clk_car, and the worst slew keeps 32 ps to its limit; one
-hold path misses by 1.3 ps at FF in both modes (the pclk scan link into
-`u_apb.lock_word[16]`), which the hold ECO had read at -17.6 ps and could
-take no further with the moves it had. Sign-off on the same layout gives 28 checks passed at each
-grade, `levels`, `equiv`, `mutants`, `drc`, `lvs`, `power` and `ir`
-included, and fails `slack` on that path at both grades and `record` at
-1,100 MHz (wire 237,391 um against the recorded 230,770 um). Cell area
-4,788.5 um2 and power 58.57 mW at 1,100 MHz are within 0.3% of release
-1.2's; power is 63.80 mW at 1,200 MHz. The top therefore has no sign-off
-at the grade yet.
-Its trial run with release 1.2's lane views showed that the top's setup
-repair after the tree stopped on a parasitics estimate that the scan
-chains' reordering had left behind (EST-0104); `flow/top/clock.tcl` now
-estimates again before it.
-
-What is left for release 1.3: top-21's hold miss mended in the flow's hold
-ECO, the top signed off at both grades with its record rows, a full
-`scripts/signoff.sh` (so far run in parts only), a decision on the lane's global-route settings (`flow/lane/route.tcl`
-has reached no global route of the lane either, and lane-10 is signed off
-without them), the flow's hold and slew margins measured again on the grade's
-layouts and named in the plan with those runs, the estimate targets
-(missed at global route at both levels, lane 21 ps and top 32 to 53 ps,
-and after the tree for the top's clk_car and pclk, 16.7 and 12.7 ps), and
-the release run: one clean `make signoff` started in the
-first hour of a session, with `signoff run --release` in all four
-configurations and `make handoff`, and the README's targets table with a
-column per grade and the before-and-after table against release 1.2.
-
 ## What is closed and what is open
 
 Closed:
 - specification (`doc/interface.rst`, `doc/plan.rst`), review table
-  (`doc/design_review.rst`, rows R1 to R22, C1 to C4, S1 to S16, L1 to L7
-  and A1), integration notes (`doc/integration.rst`);
+  (`doc/design_review.rst`, rows R1 to R22, C1 to C4, S1 to S18, L1 to L7,
+  A1 and G1 to G9), integration notes (`doc/integration.rst`);
 - the bit-exact reference model (`model/`) and its cases (`tests/cases/`,
   with `empty`, `noise` and `fade` for the lock);
 - the RTL (`rtl/`), changed for release 1.2 in the lane's lock and the
@@ -213,12 +230,29 @@ Closed:
   run);
 - `signoff run --release` passes on release-1.2's layouts at both levels;
 - release 1.3 so far: the grade in the plan and interface with its review
-  (rows G1 to G9, S17), one grade table behind every SDC, four sign-off
+  (rows G1 to G9, S17, S18), one grade table behind every SDC, four sign-off
   configurations, the one-pass flow that stops on a router violation, the
-  estimate table (`make rc-compare`) and its fix, and the lane at
-  1,200 MHz (lane-10).
+  estimate table (`make rc-compare`) and its fix, the lane at 1,200 MHz
+  (lane-10, rebuilt identically and signed off at both grades in
+  release-1.3-01), the flow's margins measured again on the grade's runs
+  (plan, "Flow margins"), and a clean `make signoff` of both levels from the
+  RTL within 5 hours (release-1.3-01, 4 h 3 min) whose top passes every
+  check at both grades but one clock pin's slew.
 
 Open:
+- release 1.3 is not signed off. release-1.3-01's tops failed sign-off's
+  clock slew at TT at one pin (`u_bond.valid[1]/CLK`, 67.3 ps against
+  60 ps, review row S19). The fix in the tree step (5d42b5e) has been run on
+  that run's tree only; the layout with it, its sign-off and record rows at
+  both grades, `signoff run --release` in all four configurations and
+  `make handoff` are still to come, in a release run started in the first
+  hour of a session;
+- the tops' record rows in `runs/signoff.csv` are still release 1.2's
+  (`ins_top`) or missing (`ins_top_1200`): the first signed-off top at the
+  grade writes them (`SIGNOFF_RECORD=1 make signoff`);
+- the lane's global-route settings (`flow/lane/route.tcl`) reach no global
+  route of the lane, as the top's did not before top-21; lane-10 is signed
+  off without them and they were left as they are;
 - `sts_lock` is a level test: it means a quiet detector with a signal above
   the floor, not a carrier. An empty channel reads locked from its
   neighbours' leakage once they carry about 300 per rail, or from noise of
@@ -229,20 +263,26 @@ Open:
 - the lane's channel inputs keep 2.9 ps of hold at FF and 4.8 ps of setup at
   SS in release 1.2 (lane-08), since their window follows from the
   interface's budget; at 1,200 MHz the lane keeps 170 ps of that path and
-  reads +16.7 ps and +6.4 ps at both grades (lane-10);
-- top setup at SS is +152.7 ps against the job's +150 ps, led by
-  `rst_div_n` into `u_clkgen.rst_s_n_sync`;
+  reads +16.7 ps and +6.3 ps at both grades (lane-10, release-1.3-01);
+- release 1.2's top setup at SS is +152.7 ps against its job's +150 ps, led
+  by `rst_div_n` into `u_clkgen.rst_s_n_sync` (release-1.3-01's layout reads
+  +182.8 ps at 1,100 MHz and +108.8 ps at 1,200 MHz);
 - estimates against the routed layout (run rc-01 and the grade's runs):
   the routed trees are not slower but earlier than their estimates, since
   the clock trunks' capacitance (double-spaced and sparse nets) is below
   what the estimate gives them and the leaves run on M2 and M3. With the
-  fitted wire RC (`flow/lib/layer_rc.tcl`) the lane's clk_car comes within
-  0.6 ps of its estimate after the tree, but stays 21.0 ps early against the
-  global-route estimate (target 10 ps), where the global router's layer RC
-  knows no spacing rule; 6 of the lane's 8 long nets are within 10% of their
-  global-route slew (lane-10). A correction of the rule's nets worked in
-  study sessions only (rc-01), since the resizer's re-estimates drop it. The
-  flow's hold and slew margins are still those measured at 1,100 MHz;
+  fitted wire RC (`flow/lib/layer_rc.tcl`) the tree's estimate meets the
+  10 ps target on the mean for every clock of release-1.3-01 (-4.7 to
+  +3.6 ps; the latest pclk register is 24.8 ps late) and for the lane's
+  clk_car (lane-10, -0.6 ps). The global-route estimate misses it: the
+  top's clocks come out 29.3 to 48.1 ps early (release-1.3-01) and the
+  lane's 21.0 ps (lane-10), since the global router's layer RC knows no
+  spacing rule. The long nets' slew is within 10% of the global-route
+  estimate for 147 of 289 top nets and 6 of the lane's 8. Attempts so far:
+  the fitted layer RC (in the flow), the rule's capacitance correction
+  (rc-01, study sessions only, since the resizer's re-estimates drop it),
+  and a rule on every clock trunk net (run rc-02, a study on top-21's
+  placement);
 - release 1.1's flow (a checkout of 815e4eb) does not stop on a
   detailed-router violation (sign-off does); release 1.3's flow does
   (`scripts/route_clean.sh`);
