@@ -1738,6 +1738,15 @@ top-21 is ``runs/top-21/hold_buffers.txt`` (``scripts/hold_buffers.sh``).
        lane's worst hold at FF read +6.3 ps flat in top-21 and +6.4 ps in
        lane-10 alone
 
+Release-1.3-01, built with these margins, measured the same losses again
+(``runs/release-1.3-01/hold_buffers.txt``). Two classes lost more on the
+global routes than top-21's figure: SRAM pins 11.5 ps and output ports
+11.1 ps in the functional mode, 1.6 and 1.8 ps over what their margins
+allow after the ECO's 4 ps. The routed layout kept both above the ECO's
+margin (SRAM pins +8.4 ps at FF) and sign-off read +6.9 ps, so the margins
+were left as they are. The scan links across leaves lost at most
+10.4 ps there, against 32.1 ps in top-21 before the split was changed.
+
 The tree's table has a pclk register data class of one endpoint in top-21,
 since the pclk registers' estimated slack after the tree is mostly above
 the table's 60 ps window; that class keeps release 1.2's figure. The
