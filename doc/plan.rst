@@ -1741,7 +1741,7 @@ top-21 is ``runs/top-21/hold_buffers.txt`` (``scripts/hold_buffers.sh``).
 Release-1.3-01, built with these margins, measured the same losses again
 (``runs/release-1.3-01/hold_buffers.txt``). Two classes lost more on the
 global routes than top-21's figure: SRAM pins 11.5 ps and output ports
-11.1 ps in the functional mode, 1.6 and 1.8 ps over what their margins
+11.1 ps in the functional mode, 1.5 and 1.1 ps over what their margins
 allow after the ECO's 4 ps. The routed layout kept both above the ECO's
 margin (SRAM pins +8.4 ps at FF) and sign-off read +6.9 ps, so the margins
 were left as they are. The scan links across leaves lost at most
