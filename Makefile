@@ -117,6 +117,10 @@ lane-abstract: $(LANE_VIEW_STAGE)
 # The top links the lanes by their abstract from the routed lane. The typical view is written
 # for sign-off only.
 LANE_VIEW_FILES := $(addprefix $(BUILD)/$(LANE_WORK)/views/,ins_lane.lef ins_lane_slow.lib ins_lane_fast.lib)
+# Every top stage times the lanes by their views, so the views are inputs of each; a stage
+# that listed only the synthesis kept top-20's placement for lane-10's views.
+TOP_SET  += $(LANE_VIEW_FILES)
+TOP_BACK += $(LANE_VIEW_FILES)
 
 top-synth: lane-abstract
 	$(call stage,top,synth,$(TOP_RTL) $(TOP_SET) $(LANE_VIEW_FILES),do-yosys-canonicalize do-yosys do-1_synth)
