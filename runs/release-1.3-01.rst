@@ -83,10 +83,30 @@ Lane, sign-off (``release-1.3-01/compare_lane.txt``): 17,220 cells,
 2,146.9 um2, setup +16.7 ps at SS and hold +6.3 ps at FF at both grades,
 4.36 and 4.73 mW.
 
+Afterwards
+----------
+
+``signoff run --release`` ran on the same lane in the working tree (the
+lane there is lane-10, identical to this run's): SIGNOFF PASS for
+``ins_lane`` and ``ins_lane_1200``, 28 passed each, ``record`` included
+(``release-1.3-01/release_ins_lane.txt``, ``release_ins_lane_1200.txt``).
+The lane's mutants leave release 1.2's five survivors at ``--release``,
+within the bars: three in the presence logic of ``ins_loop_filter``, the
+equivalent ``sym_i`` bit 2 at the compare, and ``e[3]`` stuck at 1 in
+``ins_gardner``.
+
+The top of this run is not top-21. The working tree's top stages listed
+the lane's views only as inputs of the synthesis, whose netlist did not
+change from lane-09 to lane-10, so the working tree kept top-20's
+placement, made against lane-09's views. With the views listed as inputs of
+every top stage (095f461), the working tree placed the top again and got
+this run's placement exactly: every instance at the same location in
+``2_floorplan``, ``3_3_place_gp`` and ``3_place``.
+
 Not run or not checked
 ----------------------
 
-``signoff run --release`` in the four configurations and ``make handoff``
-were not run. The estimate table of this layout and its hold table were
+``signoff run --release`` of the two tops and ``make handoff`` were not
+run. The estimate table of this layout and its hold table were
 made after the run in sessions of their own (see the README's section on
 release 1.3). The top with the fix has no sign-off yet.

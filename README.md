@@ -32,7 +32,7 @@ has not yet been built and signed off. The figures below are release-1.3-01's
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS, 27 passed | PASS, 27 passed |
 | Top sign-off | SIGNOFF PASS | FAIL: `clocks` (clock slew at TT, 67.3 ps at `u_bond.valid[1]/CLK` against 60), 28 passed | FAIL: the same, 28 passed |
-| `signoff run --release`, four configurations | SIGNOFF PASS | not run | not run |
+| `signoff run --release` | SIGNOFF PASS in all four configurations | lane PASS (28 passed); top not run | lane PASS (28 passed); top not run |
 | Lane setup at SS / hold at FF | >= 0 | +16.7 / +6.3 ps | +16.7 / +6.3 ps |
 | Top setup at SS, func / shift | >= 0 | +182.8 / +2,303.2 ps | +108.8 / +2,303.2 ps |
 | Top setup at TT and FF, func | >= 0 | +276.6, +325.8 ps | +202.6, +251.8 ps |
@@ -246,7 +246,8 @@ Open:
   that run's tree only; the layout with it, its sign-off and record rows at
   both grades, `signoff run --release` in all four configurations and
   `make handoff` are still to come, in a release run started in the first
-  hour of a session;
+  hour of a session. `signoff run --release` passes on the run's lane at
+  both grades (28 passed each);
 - the tops' record rows in `runs/signoff.csv` are still release 1.2's
   (`ins_top`) or missing (`ins_top_1200`): the first signed-off top at the
   grade writes them (`SIGNOFF_RECORD=1 make signoff`);
