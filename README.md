@@ -24,7 +24,8 @@ check, `clocks`, on one register's clock pin (67.3 ps of slew at TT against
 60 ps); every other sign-off check and every project check passed at both
 grades. The tree step that fixes it is in 5d42b5e, and the layout with it
 has not yet been built and signed off. The figures below are release-1.3-01's
-(flow of aa4402e, RTL of 57ef0ba); the working tree's flow is 5d42b5e's.
+(flow of aa4402e, RTL of 57ef0ba). The working tree's flow (095f461) adds
+the tree fix and lists the lane's views as inputs of every top stage.
 
 ## Targets at both grades (run release-1.3-01)
 
@@ -140,7 +141,9 @@ study) and release-1.3-01 (the first release run, one clock pin over the
 TT slew limit). Their records are in `runs/`.
 
 What is left for release 1.3: the layout with the tree fix of 5d42b5e,
-built and signed off at both grades with its record rows, then a release
+built and signed off at both grades with its record rows (a build of it in
+the working tree had reached its hold sessions, with `u_bond.valid[1]`
+moved to a leaf buffer 1.4 um away, when this was written), then a release
 run (one clean `make signoff` started in the first hour of a session,
 `signoff run --release` in all four configurations and `make handoff`).
 The estimate targets stay missed at global route (see the open list).
