@@ -142,8 +142,10 @@ TT slew limit). Their records are in `runs/`.
 
 What is left for release 1.3: the layout with the tree fix of 5d42b5e,
 built and signed off at both grades with its record rows (a build of it in
-the working tree had reached its hold sessions, with `u_bond.valid[1]`
-moved to a leaf buffer 1.4 um away, when this was written), then a release
+the working tree, placed exactly as release-1.3-01, moved `u_bond.valid[1]`
+to a leaf buffer 1.4 um away and reached its detailed route with no
+global-route overflow, setup +85.0 ps at SS and hold +6.3 ps at FF on the
+global routes, as release-1.3-01 had, when this was written), then a release
 run (one clean `make signoff` started in the first hour of a session,
 `signoff run --release` in all four configurations and `make handoff`).
 The estimate targets stay missed at global route (see the open list).
