@@ -286,10 +286,14 @@ Open:
   spacing rule. The long nets' slew is within 10% of the global-route
   estimate for 147 of 289 top nets and 6 of the lane's 8. Attempts so far:
   the fitted layer RC (in the flow), the rule's capacitance correction
-  (rc-01, study sessions only, since the resizer's re-estimates drop it).
-  A third, a rule on every clock trunk net so that the rule's correction
-  covers the whole trunk, was being built as a study on top-21's placement
-  when this was written and has no record yet;
+  (rc-01, study sessions only, since the resizer's re-estimates drop it),
+  and the tree builder's spacing rule on every clock trunk net (run rc-02, a
+  study rebuilt and routed from top-21's placement). With the rule and the
+  ruled nets' estimated capacitance scaled by 0.61, the global-route
+  estimate came within 6.4 ps on every clock in that study. Without the
+  scaling it missed by 49 to 68 ps. Carrying the scaling through the flow's
+  own repair sessions was not tried, and rc-02's routed layout was not
+  timed, so the flow has neither change;
 - release 1.1's flow (a checkout of 815e4eb) does not stop on a
   detailed-router violation (sign-off does); release 1.3's flow does
   (`scripts/route_clean.sh`);
