@@ -17,6 +17,7 @@ module ins_apb (
   output            irq,
 
   input             clk_q,
+  input             q_resume,
   input             rst_car_n,
   input             clk_car,
   input      [3:0]  lane_lock,
@@ -59,8 +60,8 @@ module ins_apb (
   // pclk side
 
   // The request clears with the synchronized reset and the staged words two
-  // cycles later, so a request raised just before presetn is loaded with the
-  // words that it was written for. Release is not delayed, so an access in the
+  // cycles later, so while the divided clocks run a request raised just before
+  // presetn is loaded with the words that it was written for, if at all. Release is not delayed, so an access in the
   // first cycle after the release is kept.
   reg rst_p_delay1_n;
   reg rst_p_delay2_n;
@@ -256,11 +257,16 @@ module ins_apb (
   // before the reset is then not loaded again, and one not yet loaded is
   // loaded after the release. Both settle to 0 through the request, which
   // presetn clears.
+  // The first clk_q edge after rst_div_n stopped the divided clocks
+  // (q_resume) empties the synchronizer and the third stage, keeps the
+  // acknowledge and loads nothing: what they hold was sampled before the stop,
+  // and presetn may have cleared the request and the words since. The request
+  // is sampled again from that edge on.
   wire commit_req_sync;
 
   ins_sync #(.WIDTH(1)) u_commit_req_sync (
     .clk   (clk_q),
-    .rst_n (1'b1),
+    .rst_n (!q_resume),
     .d     (commit_req),
     .q     (commit_req_sync)
   );
@@ -272,14 +278,18 @@ module ins_apb (
   reg commit_req_seen;
 
   always @(posedge clk_q) begin
-    commit_req_seen <= commit_req_sync;
-    if (!rst_car_n)
-      commit_ack <= commit_ack && commit_req_seen;
-    else
-      commit_ack <= commit_req_seen;
+    if (q_resume) begin
+      commit_req_seen <= 1'b0;
+    end else begin
+      commit_req_seen <= commit_req_sync;
+      if (!rst_car_n)
+        commit_ack <= commit_ack && commit_req_seen;
+      else
+        commit_ack <= commit_req_seen;
+    end
   end
 
-  wire load = commit_req_seen && !commit_ack;
+  wire load = commit_req_seen && !commit_ack && !q_resume;
 
   reg [127:0] rate_shadow;
   reg [15:0]  kp_shadow;

@@ -158,7 +158,10 @@ module ins_arbiter (
     wire [3:0] single_request = ~grouped & live;
     wire [3:0] group_request = ({3'b000, ready[0]} << low[0]) | ({3'b000, ready[1]} << low[1]);
     wire [3:0] unit_request = single_request | group_request;
-    wire [1:0] third_due = pending & triple;
+    // A restart of a member empties the group, so its third member's beat is no longer due
+    // and the cycle goes to the other requests.
+    wire [1:0] group_restart = {(restart & members[1]) != 4'b0000, (restart & members[0]) != 4'b0000};
+    wire [1:0] third_due = pending & triple & ~group_restart;
     wire       third_group = ~third_due[0];
     wire [1:0] third_lane = high[third_group];
 
@@ -362,7 +365,9 @@ module ins_arbiter (
         end
     end
 
-    assign m_axis_tvalid = out_valid;
+    // rst_n comes from a synchronizer that asserts at once, so TVALID falls with rst_q_n and
+    // not on the next clk_q edge.
+    assign m_axis_tvalid = out_valid & rst_n;
     assign m_axis_tkeep = {{6{out_double}}, 6'h3F};
     assign m_axis_tdata = {out_second[47:0], out_first[47:0]};
     assign m_axis_tuser = {out_second[65:48], out_first[65:48]};

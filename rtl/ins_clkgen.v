@@ -19,6 +19,7 @@ module ins_clkgen (
   output pclk_root,
   output car_load,
   output q_phase,
+  output reg q_resume,
   output reg rst_s_n_sync,
   output rst_car_n_sync,
   output rst_q_n_sync,
@@ -89,6 +90,17 @@ module ins_clkgen (
 
   assign car_load = run & ~count[0];
   assign q_phase = run & (count == 2'd0);
+
+  // q_resume is high from the first clk_s edge that samples rst_div_n low up to and including
+  // the first clk_q edge after the release, so the clk_q side can tell that edge from the
+  // others: registers that sampled another domain before the stop hold stale values there.
+  // It changes only on a clk_q edge or while clk_q is stopped.
+  always @(posedge clk_s_root) begin
+    if (!rst_div_n)
+      q_resume <= 1'b1;
+    else if (q_phase)
+      q_resume <= 1'b0;
+  end
 
   // resets
   wire rst_s_release;

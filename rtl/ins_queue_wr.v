@@ -89,9 +89,11 @@ module ins_queue_wr (
 
     // write pointer and flags
     // Both clk_car edges of a restart pulse empty the queue, so it is empty on the clk_q
-    // edge where ins_arbiter empties its side.
+    // edge where ins_arbiter empties its side. rst_n alone does not clear them: rst_car_n
+    // reaches them through the queue reset, which clears the read side on the same clk_q
+    // edge, so the read side never sees a write pointer behind its own.
     always @(posedge clk) begin
-        if (!rst_n || !open) begin
+        if (!open) begin
             wr_ptr <= 8'd0;
             start_flag <= 1'b1;
             drop_flag <= 1'b0;

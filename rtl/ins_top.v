@@ -40,6 +40,7 @@ module ins_top #(
   wire pclk_root;
   wire car_load;
   wire q_phase;
+  wire q_resume;
   wire rst_s_n_sync;
   wire rst_car_n_sync;
   wire rst_q_n_sync;
@@ -62,6 +63,7 @@ module ins_top #(
     .pclk_root      (pclk_root),
     .car_load       (car_load),
     .q_phase        (q_phase),
+    .q_resume       (q_resume),
     .rst_s_n_sync   (rst_s_n_sync),
     .rst_car_n_sync (rst_car_n_sync),
     .rst_q_n_sync   (rst_q_n_sync),
@@ -494,6 +496,7 @@ module ins_top #(
     .pslverr         (pslverr),
     .irq             (irq),
     .clk_q           (clk_q),
+    .q_resume        (q_resume),
     .rst_car_n       (rst_car_n_sync),
     .clk_car         (clk_car),
     .lane_lock       (sts_lock),
