@@ -197,10 +197,11 @@ Clocks
 ------
 
 clk_car and clk_q are made inside the block from clk_s by clock gates.
-While ``rst_div_n`` is low both are stopped low. Let E0 be the first clk_s
-edge at which ``rst_div_n`` is sampled high, and E\ :sub:`k` the k-th edge
-after it. Then clk_car rises at E2, E4, E6, ... and clk_q rises at E4, E8,
-E12, ... Each divided clock is high for half a clk_s period. The demapper
+While ``rst_div_n`` is low both are stopped low. An edge of clk_car or
+clk_q that is due on the clk_s edge that first samples ``rst_div_n`` low
+still occurs. Let E0 be the first clk_s edge at which ``rst_div_n`` is
+sampled high, and E\ :sub:`k` the k-th edge after it. Then clk_car rises
+at E2, E4, E6, ... and clk_q rises at E4, E8, E12, ... Each divided clock is high for half a clk_s period. The demapper
 and every other block release ``rst_div_n`` on the same clk_s edge, which
 sets the phase of clk_q at the stream port (see the integration notes).
 
@@ -347,7 +348,9 @@ length with every clock running (clk_car and clk_q run only while
        register. ``ch_valid`` is 0 during the reset and until the first
        output whose newest sample arrived after the release, so the lanes
        pause (they hold their state and produce nothing, but their lock
-       scores clear) and then continue.
+       scores clear) and then continue. An output already in the DFT
+       output register when ``rst_s_n`` is asserted still reaches the
+       lanes.
    * - ``rst_car_n``
      - 4 clk_q cycles
      - Clears the lanes, the bonding estimator, the clk_car shadow
@@ -368,7 +371,9 @@ length with every clock running (clk_car and clk_q run only while
      - Clears the commit request first and the APB registers two pclk
        cycles later, so no cleared word can be committed. The running
        configuration in the clk_car shadows stays in place and traffic
-       continues. The sticky overflow flags read 0 after the reset.
+       continues. The sticky overflow flags read 0 after the reset. A
+       commit whose handshake ``presetn`` interrupts either takes effect
+       with the words written for it or has no effect.
 
 A queue's reset is asserted while either ``rst_car_n`` or ``rst_q_n`` is
 (after their synchronizers) and is registered on clk_q, so both sides of
@@ -386,7 +391,8 @@ The APB side has no wait states: ``pready`` is 1 whenever ``presetn`` is
 released. A write takes effect at the end of its access phase. Reading an
 address that is not listed returns 0 with ``pslverr``; writing one is
 ignored with ``pslverr``. Writes to read-only registers are ignored without
-an error. Reset values are 0 unless the table says otherwise.
+an error. Bits outside the listed fields read 0 and are ignored on write.
+Reset values are 0 unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -444,8 +450,9 @@ an error. Reset values are 0 unless the table says otherwise.
    * - 0x10C + 0x20 L
      - ``LANE_HOLDBACK`` L
      - RW
-     - Bits 7:0 hold-back in symbols, at most 240. A write of more than 240
-       is refused with ``pslverr`` and the register keeps its value
+     - Bits 7:0 hold-back in symbols, at most 240. A write whose bits 7:0
+       exceed 240 is refused with ``pslverr`` and the register keeps its
+       value
    * - 0x110 + 0x20 L
      - ``LANE_LOCK`` L
      - RW
@@ -467,9 +474,10 @@ then drops the request and waits for the acknowledge to fall. The shadows
 load only on a rising request, so no reset of either side can load or lose
 a configuration on its own. A commit takes effect between 3 clk_q cycles
 and 8 clk_q plus 2 pclk cycles after its write, and ``COMMIT`` reads busy
-until the handshake has ended (about 8 pclk cycles). Software must not
-write the staging registers while ``COMMIT`` reads busy, because a commit
-held back by ``rst_car_n`` takes the words as they stand at its release.
+until the handshake has ended (at most 10 pclk cycles while the divided
+clocks run and ``rst_car_n`` is released). Software must not write the
+staging registers while ``COMMIT`` reads busy, because a commit held back
+by ``rst_car_n`` takes the words as they stand at its release.
 
 A commit write is refused with ``pslverr`` and has no effect when:
 
@@ -481,24 +489,28 @@ Bonded lanes that are disabled are not members of any group. A bonded lane
 alone in its group runs on its group's estimate, which then follows its own
 detector outputs.
 
-What a commit changes, on its one clk_q edge:
+What a commit changes, on its one clk_q edge (the commit edge):
 
 - Every lane's ``cfg_`` shadow and hold-back.
 - Group membership. A group whose membership changes (a lane joins, leaves,
   is enabled or disabled) restarts: every lane that is a member before or
   after the commit has its queue emptied, its pairing cleared and its
-  sequence count set to 0. The members' strobes fall in different cycles,
-  so after a restart the content offset between two members' counts is
-  their skew rounded either way, like any start of counting. Software
+  sequence count set to 0. A restart discards the symbols taken on the
+  next two clk_car edges, and the first symbol taken after them gets
+  count 0. The members' strobes fall in different cycles, so after a
+  restart the content offset between two members' counts is their skew
+  rounded either way, like any start of counting. Software
   measures it after the restart and commits the hold-backs, which changes
   no membership and restarts nothing.
-- A hold-back change without a membership change applies from the lane's
-  next symbol. The lane's positions then jump by the change, and its group
+- Without a membership change, a new hold-back applies to the symbols
+  that the write side takes from the first clk_car edge after the commit
+  edge. The lane's positions then jump by the change, and its group
   realigns under rules 4 and 5 of "Release and arbitration". A raised
   hold-back steps the positions back, and the write side discards every
   entry whose position is not above the last one given to the queue since
-  the restart, so a lane's positions keep increasing. A raise by ``k``
-  leaves out ``k`` symbols and no position.
+  the restart, so a lane's positions keep increasing. Entries formed
+  while a queue reset is in force are not given to the queue. A raise by
+  ``k`` leaves out ``k`` symbols and no position.
 - A lowered hold-back steps the positions forward. The positions it passes
   over count as dropped at that lane, so the lane's next entry carries the
   drop flag, and rule 4 drops the same positions at the other members. No
@@ -530,7 +542,9 @@ drop in the same cycle as the clear leaves it set. ``irq`` is high while
 ``OVERFLOW & IRQ_EN`` is non-zero. The flags are cleared by ``presetn`` and
 kept through ``rst_car_n`` and ``rst_q_n``. Flags cross from clk_car to pclk through
 synchronizers, so a flag appears in ``OVERFLOW`` within 4 pclk cycles of the
-drop and a clear reads back within 8 pclk cycles.
+drop and a clear reads back within 8 pclk cycles. A drop while ``presetn``
+is in force, or on the first clk_car edge after its synchronized release,
+sets no flag, and one on the second edge may set none.
 
 Queues
 ------
@@ -558,7 +572,8 @@ consecutive symbols of one lane and 16 bits of side information:
      - Start: the first entry written after the queue was emptied
    * - 63
      - Drop: at least one position of this lane was dropped since the
-       previous entry written, by a full queue or a lowered hold-back
+       previous entry written, by a full queue or a lowered hold-back.
+       Never set together with start
 
 The queue write side counts every symbol that leaves the lane with
 ``sym_valid``, from 0 after a restart. A lane with hold-back ``h`` gives its
@@ -598,10 +613,13 @@ one beat. The rules, in order:
 2. The members of one group are never more than one position apart in what
    has been read.
 3. A group with nothing releasable is passed over. A beat carries one entry
-   (``tkeep = 12'h03F``) only if no second releasable entry exists in the
-   clk_q cycle in which the beat is formed. Such a beat is sent like a full
-   one and never waits for the output register, so with ``m_axis_tready``
-   high a beat leaves in every clk_q cycle in which an entry is releasable.
+   (``tkeep = 12'h03F``) only if no beat of two entries can be formed under
+   rules 1 and 2 in the clk_q cycle in which it is formed, and two entries
+   of one lane never share a beat. So a group of one without a partner
+   waits while a group of two or three has a releasable position. A
+   one-entry beat is sent like a full one and never waits for the output
+   register, so with ``m_axis_tready`` high a beat leaves in every clk_q
+   cycle in which an entry is releasable.
 4. When a member's next entry has a position above the group's next
    position (the position was dropped at that member), the entries of that
    position at the other members are read and discarded, so a drop on one
@@ -609,7 +627,8 @@ one beat. The rules, in order:
    forward on the next entry of their lane.
 5. After a queue has been emptied (reset or restart), the group's next
    position is the highest first position among its members, and lower
-   positions at other members are discarded.
+   positions at other members are discarded. The discarded entries pass
+   their start flag on to the next entry of their lane that is sent.
 
 Queue stream
 ------------

@@ -1063,6 +1063,12 @@ The earliest member then holds about 126 of its 128 entries. The window is
 narrow. Below 26 cycles the figure falls under 4.0, and above 28 the
 earliest member drops.
 
+A one-entry beat that is presented or waiting as the stall begins is held
+through the stall. It leaves before the window, which begins one read
+latency after ``m_axis_tready`` rises, so the figure is 4.0 in that case
+too. The 256 cycles counted from the rise itself carry 1,022 symbols
+(3.99 per cycle).
+
 Loop latencies
 --------------
 

@@ -62,6 +62,11 @@ its SLVT share is lane-10's. Figures resting on the SRAM use its
 typical-only Liberty and are estimates. The estimate rows are
 `runs/release-1.3-01/rc_compare.txt`.
 
+The throughput window begins one read latency after `m_axis_tready` rises,
+so a one-entry beat held through the pre-fill stall leaves before it and the
+figure stays 4.0 (counted from the rise, the 256 cycles carry 1,022 symbols,
+3.99 per cycle).
+
 ## Release 1.3, in progress
 
 Release 1.3 adds a 1,200 MHz speed grade for a 4.8 GS/s converter: clk_s at
