@@ -980,7 +980,9 @@ Each queue has a single reset, asserted while either ``rst_car_n`` or
 so both sides clear on the same edge. Clearing one side alone leaves pointers
 that disagree. With write pointer 70 and read pointer 60, ``rst_q_n`` alone
 would send 60 entries again, and ``rst_car_n`` alone would show an occupancy
-of 196.
+of 196. The write pointer therefore has no reset of its own: ``rst_car_n``
+reaches it only through the queue reset, although the write side's count and
+pairing clear with ``rst_car_n`` directly.
 
 The sequence counts and the pair phase run on through ``rst_q_n`` alone, and
 only pointers and stored entries clear. Restarting the counts there would
@@ -994,7 +996,12 @@ acknowledge, and the shadows load only on the request's rise. A toggle would
 load on any change, and a reset of either side returns it to 0. ``presetn``
 alone would then commit cleared words, and ``rst_car_n`` alone could swallow
 a commit. ``presetn`` clears the request two pclk cycles before the words, so
-a rise never carries cleared words. The shadows are cleared by ``rst_car_n``
+a rise never carries cleared words while the divided clocks run. When
+``rst_div_n`` stops them, the clk_q side's synchronizer keeps whatever it
+sampled before the stop, and ``presetn`` may clear the request and the words
+meanwhile. The first clk_q edge after the divider restarts therefore empties
+the synchronizer, keeps the acknowledge and loads nothing. A clk_s register
+marks that edge, since clk_s runs through the stop. The shadows are cleared by ``rst_car_n``
 only, so ``presetn`` alone leaves traffic running.
 
 A membership change restarts every member of the group on one clk_q edge
