@@ -12,7 +12,8 @@ S1 to S11 come from the sign-off runs of the first routed tops (top-05,
 top-06) and from the bench's lowered hold-backs, S12 to S15 from top-08 and
 top-09, S16 from top-10, S17 from the 1,200 MHz grade's first lane
 (lane-09), S18 from top-21 and S19 from the first release run of release 1.3
-(release-1.3-01). L1 to L7 come from two readings of release 1.2's lock
+(release-1.3-01), F1 to F4 from directed cases run against the RTL of
+063aab0 on the interface document's reset and arbitration rules. L1 to L7 come from two readings of release 1.2's lock
 definition, the second of the definition fixed after the first, and A1 from
 a bench run that the new lock cases added. G1 to G9 come from a reading of
 the 1,200 MHz grade's plan, given the statement of work, the plan and the
@@ -95,7 +96,9 @@ is not yet covered in full, and the row says what is missing.
      - One reset per queue, asserted while either reset is and registered
        on clk_q, which clears both pointers on one edge.
      - ``+test=reset_car`` and ``+test=reset_q`` in mid-traffic, with a
-       transfer in the first cycle after release.
+       transfer in the first cycle after release, and
+       ``+test=reset_car_stale``, which checks every entry sent after
+       ``rst_car_n`` alone once the pointers have wrapped (F1).
    * - R7
      - A rate change from 0x7FFF_F000 to 0x8000_1000 whose bit 31 crosses a
        cycle early steps the NCO by about 2\ :sup:`31` and slips a symbol.
@@ -650,6 +653,50 @@ is not yet covered in full, and the row says what is missing.
        5d42b5e).
      - Open: on release-1.3-01's tree the step moves that register 1.4 um
        from its new leaf buffer; no layout with the fix is signed off yet.
+   * - F1
+     - ``rst_car_n`` alone in traffic, after lane 2 has written 222 entries
+       since its queue was emptied. The write pointer clears on the next
+       clk_car edge and the read pointer on the queue reset's clk_q edge.
+       In between the read side sees an occupancy of 34 and sends SRAM row
+       94 again, or rows never written, as entries with plausible
+       positions.
+     - serious
+     - The write pointer and its flags clear only through the queue reset,
+       on the edge that clears the read side. Count, pairing and last
+       position keep ``rst_car_n``.
+     - ``+test=reset_car_stale``
+   * - F2
+     - A commit in flight when ``rst_div_n`` stops the divided clocks, and
+       ``presetn`` asserted during the stop. The clk_q side's request
+       synchronizer keeps the sampled request, and on the first clk_q edges
+       after the clocks return the shadows load the cleared words. Every
+       lane is disabled until software commits again.
+     - serious
+     - ``q_resume``, a clk_s register high up to the first clk_q edge after
+       the divider restarts. That edge empties the request synchronizer and
+       its third stage, keeps the acknowledge and loads nothing, so the
+       request is sampled again from pclk.
+     - ``+test=commit_stop``
+   * - F3
+     - A beat presented with ``m_axis_tready`` low when ``rst_q_n`` is
+       asserted. ``m_axis_tvalid`` stays high up to the next clk_q edge,
+       and with ``m_axis_tready`` high that edge completes a handshake in
+       reset.
+     - moderate
+     - ``m_axis_tvalid`` is gated by the stream reset's synchronizer output,
+       which asserts at once. The path from ``rst_q_n`` to
+       ``m_axis_tvalid`` has one clk_q period less the stream's output
+       budget, and the flat timing reports it.
+     - ``+test=tvalid_reset``; flat timing at both grades.
+   * - F4
+     - A commit that restarts a group of three in the clk_q cycle after the
+       lower two members' beat. The third member's beat is still due, its
+       entry is gone, and the cycle passes without a beat although a single
+       lane's entry is releasable.
+     - minor
+     - A group's third beat is not due in the cycle in which a restart
+       empties the group, so the cycle goes to the other requests.
+     - ``+test=triple_restart``
 
 A later change to the architecture is read the same way and adds its rows
 here.

@@ -12,11 +12,12 @@ what = "constant_output"
 names = ["m_axis_tkeep[0]", "m_axis_tkeep[1]", "m_axis_tkeep[2]", "m_axis_tkeep[3]", "m_axis_tkeep[4]", "m_axis_tkeep[5]"]
 reason = "every beat carries its first entry, so tkeep[5:0] is always 1 (the interface's queue stream table)"
 
-# lock against the carriers, beside the design's twelve runs
+# lock against the carriers, and the stream through resets and restarts, beside the design's twelve runs
 [[extra_bench]]
 top = "ins_tb"
 files = ["tb/ins_tb.sv"]
-plusargs = ["+test=lock_empty", "+test=lock_noise", "+test=lock_fade", "+test=lock_gap"]
+plusargs = ["+test=lock_empty", "+test=lock_noise", "+test=lock_fade", "+test=lock_gap", "+test=reset_car_stale",
+            "+test=commit_stop", "+test=tvalid_reset", "+test=triple_restart"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -285,6 +285,7 @@ module ins_tb;
   int edge_index = -1;
   bit div_want = 1'b0;
   int q_count = 0;
+  real q_edge_time = 0.0;
   bit rst_q_at_edge = 1'b0;
   int q_assert_edges = 0;
   int q_release_edges = 0;
@@ -326,6 +327,7 @@ module ins_tb;
     this_q = (edge_index >= 4) && (edge_index % 4 == 0);
     if (this_q) begin
       q_count = q_count + 1;
+      q_edge_time = $realtime - clk_s_high;
       if (rst_q_at_edge) begin
         q_assert_edges = 0;
         if (q_release_edges < 1000)
@@ -540,6 +542,7 @@ module ins_tb;
   bit allow_drop = 1'b0;
   int beats = 0;
   int last_beat_edge = 0;
+  int pair_edge = -1;
   int window_first = -1;
   int window_symbols = 0;
   int window_beats = 0;
@@ -775,6 +778,10 @@ module ins_tb;
                          position[e]));
       end
 
+    // edge at which the lower pair of a group of three left
+    if (count == 2 && lane[0] != lane[1] && same_group(lane[0], lane[1]) && group_size(lane[0]) == 3)
+      pair_edge = q_count + 1;
+
     check_group_spread();
     beats = beats + 1;
     last_beat_edge = q_count + 1;
@@ -791,8 +798,10 @@ module ins_tb;
       hold_pending = 1'b0;
       return;
     end
+    // m_axis_tvalid is 0 from the assertion of rst_q_n. At power-up it is judged from the first
+    // clk_q edge, since the reset synchronizer holds no known value before it.
     if (!rst_q_n) begin
-      if (q_assert_edges >= 1 && m_axis_tvalid)
+      if ((q_assert_edges >= 1 || q_release_edges >= 1) && m_axis_tvalid)
         fail("m_axis_tvalid high while the stream is in reset");
       hold_pending = 1'b0;
       return;
@@ -1681,6 +1690,22 @@ module ins_tb;
     wait_lock(enabled_mask());
   endtask
 
+  // rst_car_n alone at its minimum length. Entries queued before it may still leave while it is
+  // held, and they are checked as in traffic, so a row sent twice or never written shows. From
+  // the release every lane is disabled until a commit.
+  task automatic pulse_rst_car();
+    rst_car_n = 1'b0;
+    wait_q(4);
+    #0.3;
+    rst_car_n = 1'b1;
+    for (int lane = 0; lane < lanes; lane++) begin
+      mode[lane] = MODE_OFF;
+      grace_edge[lane] = q_count;
+      exact[lane] = 1'b0;
+    end
+    shadows_reset();
+  endtask
+
   // rst_car_n: lanes disabled until a commit, which may be written during the reset
   task automatic test_reset_car();
     logic [31:0] data;
@@ -1694,16 +1719,7 @@ module ins_tb;
     set_overflow(flags);
 
     wait_async_point();
-    rst_car_n = 1'b0;
-    for (int lane = 0; lane < lanes; lane++) begin
-      mode[lane] = MODE_OFF;
-      grace_edge[lane] = q_count + 8;
-      exact[lane] = 1'b0;
-    end
-    shadows_reset();
-    wait_q(4);
-    #0.3;
-    rst_car_n = 1'b1;
+    pulse_rst_car();
     edge_at = q_count;
     wait_q(200);
     if (last_beat_edge > edge_at)
@@ -1730,6 +1746,28 @@ module ins_tb;
       exact[lane] = 1'b0;
     wait_progress(30, 3000);
     wait_lock(mask);
+  endtask
+
+  // rst_car_n alone once every queue's pointers have wrapped, asserted at four places in a
+  // clk_q cycle, two of them before the clk_car edge in its middle, and each place at two points
+  // of the traffic. Lane 1, at 200 Mbaud, is the last to pass entry 128.
+  task automatic test_reset_car_stale();
+    int edge_at;
+    for (int pass = 0; pass < 8; pass++) begin
+      begin_case("singles");
+      for (int lane = 0; lane < lanes; lane++)
+        wait_entries(lane, 160 + 8 * pass);
+      wait_q(1);
+      #((pass % 4 + 0.2) * period_ns);
+      $display("rst_car_n %0.3f ns after clk_q edge %0d, positions %0d %0d %0d %0d", $realtime - q_edge_time, q_count,
+               last_position[0], last_position[1], last_position[2], last_position[3]);
+      pulse_rst_car();
+      edge_at = q_count;
+      wait_q(40);
+      if (last_beat_edge > edge_at)
+        fail("beats after rst_car_n without a commit");
+      apb_expect(ADDR_COMMIT, 32'h0, "after rst_car_n");
+    end
   endtask
 
   // rst_q_n: stream restarts, lanes untouched, so symbols stay bit-exact
@@ -1762,6 +1800,39 @@ module ins_tb;
       wait_progress(40);
     end
     apb_expect(ADDR_OVERFLOW, flags, "kept through rst_q_n");
+    finish_case();
+  endtask
+
+  // rst_q_n asserted with a beat presented and m_axis_tready low, at four places in a clk_q
+  // cycle, the last after the stream was sampled for the coming edge. m_axis_tready is high from
+  // the assertion on, so an m_axis_tvalid still high would complete a handshake in the reset.
+  task automatic test_tvalid_reset();
+    begin_case("workload");
+    wait_progress(30);
+    for (int place = 0; place < 4; place++) begin
+      stall_request = 12;
+      wait (stall_left > 0);
+      wait_q(3);
+      #((place + 0.2) * period_ns);
+      if (!m_axis_tvalid || m_axis_tready)
+        fail("no beat presented with m_axis_tready low before rst_q_n");
+      rst_q_n = 1'b0;
+      stall_left = 0;
+      m_axis_tready = 1'b1;
+      for (int lane = 0; lane < lanes; lane++)
+        if (lane_enabled(lane))
+          mode[lane] = MODE_RECOVER;
+      for (int g = 0; g < groups; g++)
+        recover_position[g] = -1;
+      #0.01;
+      if (m_axis_tvalid)
+        fail($sformatf("m_axis_tvalid high after rst_q_n fell %0.3f ns after clk_q edge %0d, with m_axis_tready high",
+                       $realtime - 0.01 - q_edge_time, q_count));
+      wait_q(4);
+      #(0.05 + ($urandom % 3000) * 0.001);
+      rst_q_n = 1'b1;
+      wait_progress(20);
+    end
     finish_case();
   endtask
 
@@ -1826,6 +1897,48 @@ module ins_tb;
       wait_progress(20);
     end
     finish_case();
+  endtask
+
+  // presetn while rst_div_n stops the divided clocks with a commit in flight, asserted 1.5 pclk
+  // cycles into the stop and then just before it, and held 5 pclk cycles past the clocks'
+  // return. The commit changes only the lock levels, so with the running or the committed
+  // configuration in force every lane goes on and locks again.
+  task automatic test_commit_stop();
+    logic [3:0] mask;
+    begin_case("singles");
+    mask = enabled_mask();
+    wait_lock(mask);
+    wait_progress(20);
+    for (int pass = 0; pass < 2; pass++) begin
+      configure(1'b0);
+      for (int lane = 0; lane < lanes; lane++)
+        apb_write(lane_address(lane, 4), (pass == 0) ? 32'd1024 : 32'd768);
+      for (int lane = 0; lane < lanes; lane++)
+        exact[lane] = 1'b0;
+      apb_write(ADDR_COMMIT, 32'h1);
+      if (pass == 1) begin
+        presetn = 1'b0;
+        registers_reset();
+      end
+      div_want = 1'b0;
+      wait (rst_div_n == 1'b0);
+      $display("rst_div_n %0.3f ns after the commit write, at clk_q edge %0d", $realtime - apb_done_time, q_count);
+      if (pass == 0) begin
+        #15.0;
+        presetn = 1'b0;
+        registers_reset();
+      end
+      #50.0;
+      div_want = 1'b1;
+      wait (rst_div_n == 1'b1);
+      wait_q(1);
+      wait_pclk(5);
+      presetn = 1'b1;
+      wait_q(8);
+      apb_expect(ADDR_COMMIT, 32'h0, "after presetn across the stop");
+      wait_progress(40, 600);
+      wait_lock(mask, 100);
+    end
   endtask
 
   // reset values of the APB registers, with the ones the caller has written excluded
@@ -2066,6 +2179,75 @@ module ins_tb;
       fail("the case's samples ended before the last step");
 
     test_regroup();
+  endtask
+
+  // Writes COMMIT so that the first clk_q edge after the write has the given parity and lies at
+  // least 0.3 ns from the pclk edge that completes it.
+  task automatic commit_on_parity(input int parity);
+    real q_period;
+    real done;
+    real margin;
+    int first;
+    q_period = 4.0 * $rtoi(period_ns * 1000.0 + 0.5) / 1000.0;
+    do begin
+      @(posedge pclk);
+      #4.0;
+      // a write started here completes on the pclk edge 16 ns later
+      done = $realtime + 16.0;
+      first = q_count + $rtoi($floor((done - q_edge_time) / q_period)) + 1;
+      margin = q_edge_time + (first - q_count) * q_period - done;
+    end while (first % 2 != parity || margin < 0.3 || margin > q_period - 0.3);
+    apb_write(ADDR_COMMIT, 32'h1);
+    if (apb_done_time > done + 0.01 || apb_done_time < done - 0.01)
+      fail($sformatf("COMMIT write completed at %0.3f ns, aimed at %0.3f ns", apb_done_time, done));
+  endtask
+
+  // A commit takes lane 2 out of the workload's group of three while lane 3, alone, holds the
+  // backlog of a stall, so with m_axis_tready high a beat must leave at every clk_q edge. A stall
+  // of 24 cycles, inside the lossless 28, leaves about 11 entries in lane 3's queue. It loses one
+  // entry in 22 cycles while the group runs beside it and one in 1.8 after the restart, so it
+  // still holds entries when lane 3 has sent 10 more after the write.
+  task automatic test_triple_restart();
+    int parity;
+    int sent;
+    bit watching;
+    for (int pass = 0; pass < 2; pass++) begin
+      begin_case("workload");
+      wait_progress(40);
+      if (group_size(0) != 3 || member_rank(2) != 2 || group_size(3) != 1)
+        fail("case workload has no group of three on lanes 0 to 2 beside lane 3");
+      apb_write(lane_address(2, 0), 32'h1);
+      stall(24);
+      watching = 1'b1;
+      fork
+        begin
+          wait_q(6);
+          if (pair_edge < q_count - 2)
+            fail($sformatf("no beat of the lower pair since clk_q edge %0d", pair_edge));
+
+          // The shadows load on the fourth clk_q edge after the write, and the restart pulse
+          // fills the cycle after it. A beat formed on that edge leaves on the fifth, so with a
+          // first edge of the parity at which the lower pair leaves, the restart falls in the
+          // cycle in which the third member's beat is due. The other parity puts it one later.
+          parity = (pass == 0) ? pair_edge % 2 : 1 - pair_edge % 2;
+          commit_on_parity(parity);
+          $display("commit written at clk_q edge %0d, the lower pair left at edge %0d", q_count, pair_edge);
+          sent = delivered[3];
+          while (delivered[3] < sent + 10)
+            wait_q(1);
+          watching = 1'b0;
+        end
+        begin
+          wait (q_count >= ready_rise_edge);
+          while (watching) begin
+            if (last_beat_edge != q_count)
+              fail($sformatf("no beat at clk_q edge %0d with m_axis_tready high and lane 3's backlog queued", q_count));
+            wait_q(1);
+          end
+        end
+      join
+      wait_progress(20, 3000);
+    end
   endtask
 
   task automatic stage_without_commit(input logic [3:0] mask);
@@ -2605,6 +2787,14 @@ module ins_tb;
       test_lock_fade();
     else if (test_name == "lock_gap")
       test_lock_gap();
+    else if (test_name == "reset_car_stale")
+      test_reset_car_stale();
+    else if (test_name == "commit_stop")
+      test_commit_stop();
+    else if (test_name == "tvalid_reset")
+      test_tvalid_reset();
+    else if (test_name == "triple_restart")
+      test_triple_restart();
     else
       fail({"unknown test ", test_name});
     $display("%0d beats, %0d clk_q cycles, %0.1f ns", beats, q_count, $realtime);
