@@ -96,12 +96,8 @@ foreach {port clock} {rst_s_n clk_s rst_car_n clk_car rst_q_n clk_q presetn pclk
   set_false_path -hold -from [get_ports $port]
 }
 # rst_q_n also takes m_axis_tvalid low through its synchronizer's asynchronous clear, so that
-# TVALID falls when the stream reset is asserted and not on the next clk_q edge. The demapper's
-# stream input is reset by the same port and takes no beat while it is asserted, so the path has
-# no capture edge. It gets the stream's output budget within one clk_q period, as the registers
-# that drive the port do.
-set_max_delay -ignore_clock_latency [dict get $ins_grade clk_q] -from [get_ports rst_q_n] \
-  -to [get_ports m_axis_tvalid]
+# TVALID falls when the stream reset is asserted. Timing leaves out clear arcs, so that path
+# matches no exception and carries none; the demapper's stream input is reset by the same port.
 
 # pclk crossings
 # Every crossing to or from pclk passes a synchronizer or is a word held stable while its

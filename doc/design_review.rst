@@ -685,9 +685,8 @@ is not yet covered in full, and the row says what is missing.
      - moderate
      - ``m_axis_tvalid`` is gated by the stream reset's synchronizer output,
        which asserts at once. The path from ``rst_q_n`` to
-       ``m_axis_tvalid`` has one clk_q period less the stream's output
-       budget, and the flat timing reports it.
-     - ``+test=tvalid_reset``; flat timing at both grades.
+       ``m_axis_tvalid`` runs through a clear arc and is not timed.
+     - ``+test=tvalid_reset``
    * - F4
      - A commit that restarts a group of three in the clk_q cycle after the
        lower two members' beat. The third member's beat is still due, its

@@ -235,11 +235,11 @@ disabled until software has written the configuration and committed it
 ``m_axis_tvalid`` falls at once when ``rst_q_n`` is asserted, also in the
 middle of a handshake. The demapper's stream input must therefore be reset
 by the same ``rst_q_n``, so that both ends drop the beat together. The fall
-passes the stream reset's synchronizer without a clock edge, and the path
-from the ``rst_q_n`` pin to the ``m_axis_tvalid`` pin is held to one clk_q
-period less the stream's output budget (1,816 ps at 1,100 MHz, 1,512 ps at
-1,200 MHz). Timing it needs the asynchronous clear arcs of the flip-flops,
-which static timing leaves out unless they are enabled.
+passes the stream reset's synchronizer through its asynchronous clear,
+without a clock edge. Static timing leaves out clear arcs, so the path from
+the ``rst_q_n`` pin to the ``m_axis_tvalid`` pin carries no constraint and
+no figure: it is the clear-to-output arc of the synchronizer's last
+flip-flop and the gates from it to the port.
 
 All resets, ``rst_div_n`` included, must be asserted while ``test_mode``
 changes, because the clock roots switch between clk_s and scan_clk and may

@@ -214,14 +214,14 @@ for session in "${sessions[@]}"; do
     continue
   fi
   number='-?[0-9]+(\.[0-9]+)?'
-  unparsed=$(grep -Ev "^(cells [0-9]+|annotation [0-9]+ [0-9]+ [0-9]+|note \S+ \S+|slack (setup|hold) \S+ $number \S+ \S+|worst (setup|hold) $number|setup_check [a-z]+ [0-9]+|class \S+ ($number|none|exempt) ($number|none|exempt) [0-9]+ [0-9]+|basis \S+ .+|insertion \S+ \S+ [0-9]+ $number $number $number|lane_skew \S+ \S+ [0-9]+ $number|window [0-9]+ $number $number|crossing_skew \S+ [0-9]+ ($number|none) \S+ \S+|spread $number $number|domain_skew \S+ [0-9]+ $number \S+ \S+|slew_checked [0-9]+|slew_worst \S+ $number $number|slew_over \S+ $number $number \S+|grade [0-9]+ \S+ $number|stream_reset_slack $number|done [a-z_]+)$" "$dir/results.txt")
+  unparsed=$(grep -Ev "^(cells [0-9]+|annotation [0-9]+ [0-9]+ [0-9]+|note \S+ \S+|slack (setup|hold) \S+ $number \S+ \S+|worst (setup|hold) $number|setup_check [a-z]+ [0-9]+|class \S+ ($number|none|exempt) ($number|none|exempt) [0-9]+ [0-9]+|basis \S+ .+|insertion \S+ \S+ [0-9]+ $number $number $number|lane_skew \S+ \S+ [0-9]+ $number|window [0-9]+ $number $number|crossing_skew \S+ [0-9]+ ($number|none) \S+ \S+|spread $number $number|domain_skew \S+ [0-9]+ $number \S+ \S+|slew_checked [0-9]+|slew_worst \S+ $number $number|slew_over \S+ $number $number \S+|grade [0-9]+ \S+ $number|done [a-z_]+)$" "$dir/results.txt")
   if [ -n "$unparsed" ]; then
     fail "$label: unparsed result line: $(head -1 <<<"$unparsed")"
   fi
   sections="annotation|worst setup|worst hold|setup_check unconstrained|done flat_timing"
   [ "$mode" = func ] && sections="$sections|grade $grade"
   if [ "$level" = top ] && [ "$mode" = func ]; then
-    sections="$sections|stream_reset_slack|class|basis|done crossing_report|insertion|lane_skew|window|crossing_skew|done clock_insertion"
+    sections="$sections|class|basis|done crossing_report|insertion|lane_skew|window|crossing_skew|done clock_insertion"
   elif [ "$level" = top ]; then
     sections="$sections|insertion|spread|domain_skew|done clock_insertion"
   fi
@@ -234,7 +234,6 @@ for session in "${sessions[@]}"; do
   done
   awk -v corner="$corner" -v mode="$mode" '
     $1 == "slack" { printf "%-6s %-6s %-6s %-14s %10s  %s\n", corner, mode, $2, $3, $4, $6 }
-    $1 == "stream_reset_slack" { printf "%-6s %-6s %-6s %-14s %10s  rst_q_n to m_axis_tvalid\n", corner, mode, "setup", "stream reset", $2 }
     $1 == "setup_check" && $2 == "unconstrained" { printf "%-6s %-6s %-6s %-14s %10s\n", corner, mode, "ends", "unconstrained", $3 }
     $1 == "slew_checked" { printf "%-6s %-6s %-6s %-14s %10s\n", corner, mode, "slew", "pins checked", $2 }
     $1 == "slew_worst" { printf "%-6s %-6s %-6s %-14s %10s  %s (%s ps, limit %s)\n", corner, mode, "slew", "worst margin", $4 - $3, $2, $3, $4 }

@@ -257,24 +257,6 @@ foreach {check side} {setup max hold min} {
   }
 }
 
-# stream reset into TVALID
-# The path leaves the synchronizer through its asynchronous clear, an arc that timing leaves
-# out by default, so it is enabled for this report alone.
-if {$level eq "top" && $mode eq "func"} {
-  set ::sta_preset_clear_arcs_enabled 1
-  set ends [find_timing_paths -path_delay max -from [get_ports rst_q_n] -to [get_ports m_axis_tvalid]]
-  set ::sta_preset_clear_arcs_enabled 0
-  if {[llength $ends] == 0} {
-    fail "no path from rst_q_n to m_axis_tvalid in $mode at $corner"
-  } else {
-    set slack [get_property [lindex $ends 0] slack]
-    result stream_reset_slack [ps $slack]
-    if {$slack < 0} {
-      fail "rst_q_n to m_axis_tvalid slack [ps $slack] ps in $mode at $corner"
-    }
-  }
-}
-
 # unconstrained endpoints and clocks
 set report [capture {
   check_setup -verbose

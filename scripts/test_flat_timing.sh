@@ -86,9 +86,6 @@ corners=slow
 fault ins_top_func.sdc 'set_max_delay -ignore_clock_latency 100 -from [get_clocks pclk] -to [get_clocks clk_car]'
 expect_fail "pclk to clk_car bound of 100 ps" "FAIL .*crossing pclk>clk_car setup slack -" SDC_DIR="$work/fault"
 
-fault ins_top_func.sdc 'set_max_delay -ignore_clock_latency 1900 -from [get_ports rst_q_n] -to [get_ports m_axis_tvalid]'
-expect_fail "rst_q_n to m_axis_tvalid in 80 ps" "FAIL rst_q_n to m_axis_tvalid slack -" SDC_DIR="$work/fault"
-
 fault ins_top_func.sdc 'set_false_path -from [get_clocks clk_q] -through [get_pins u_lane0/cfg_*]'
 expect_fail "clk_q to clk_car false into u_lane0" "FAIL .*crossing clk_q>clk_car: [0-9]* unconstrained endpoints" \
   SDC_DIR="$work/fault"

@@ -105,7 +105,8 @@ reason = "presetn is asserted asynchronously and released through its two-stage 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.commit_req", "u_apb.commit_ack"]
-reason = "commit handshake: the pclk request is synchronized into clk_q and the clk_q acknowledge back into pclk, each a level held until the other side answers"
+reason = "commit handshake: the pclk request is synchronized into clk_q and the clk_q acknowledge back into pclk, each a level held until the other side answers; the clk_q synchronizer is cleared by u_clkgen.q_resume, a clk_s register that the clk_q clock divides from, set while rst_div_n stops the divided clocks and cleared on a clk_q edge, so its release is timed against clk_q"
+gated_by = ["u_clkgen.q_resume"]
 
 [[crossing]]
 scheme = "synchroniser"
