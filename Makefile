@@ -28,16 +28,20 @@ script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) 
 results = $(BUILD)/$(1)/results
 
 # A stage runs again only when the content of one of its inputs or its command changes. The
-# stamp holds the hash of both. An optional fifth argument names the stage's configuration, and
-# a sixth its work folder.
+# stamp holds the hash of both. An optional fifth argument names the stage's configuration, a
+# sixth its work folder and a seventh its target, for a session that writes over a file that an
+# earlier stage writes too (5_1_grt.odb, 5_route.odb): the stamp then also holds the target's
+# hash, and the stage runs again when the file no longer has it.
 define stage
 	@mkdir -p $(BUILD)/$(or $(6),$(1))
 	@sum=$$( { echo '$(4) grade $(INS_GRADE)'; sha256sum $(sort $(3)); } | sha256sum | cut -c1-64 ); \
 	stamp=$(BUILD)/$(or $(6),$(1))/$(2).stamp; \
-	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
+	target=$(if $(7),$$( [ -f $(7) ] && sha256sum < $(7) | cut -c1-64 )); \
+	if [ -f $$stamp ] && [ "$$(sed -n 1p $$stamp)" = "$$sum" ] && [ "$$(sed -n 2p $$stamp)" = "$$target" ]; then \
 	  echo "$(or $(6),$(1))-$(2): up to date"; \
 	else \
-	  rm -f $$stamp && start=$$(date +%s) && $(call orfs,$(1),$(5),$(6)) $(4) && echo $$sum > $$stamp && \
+	  rm -f $$stamp && start=$$(date +%s) && $(call orfs,$(1),$(5),$(6)) $(4) && \
+	  { echo $$sum; $(if $(7),sha256sum < $(7) | cut -c1-64;) } > $$stamp && \
 	  echo "$(or $(6),$(1))-$(2): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(or $(6),$(1))/stage_times.txt; \
 	fi
 endef
@@ -152,7 +156,7 @@ GRT_HOLD_MARGINS_func  = {scan input} 7 {register data} 9 {pclk register data} 1
 	{SRAM pin} 14 {lane pin} 6 {output port} 14
 GRT_HOLD_MARGINS_shift = {scan input} 7 {register data} 9 {pclk register data} 45 {lane output} 16 \
 	{SRAM pin} 14 {lane pin} 6 {output port} 15
-hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(TREE_HOLD_MARGINS)" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+hold_session = $(call stage,top,hold_$(1)_$(2),$(TOP_OUT)/$(3) flow/top/hold.tcl flow/lib/hold_classes.tcl flow/lib/liberty.tcl flow/lib/session.tcl $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(TREE_HOLD_MARGINS)" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk,,$(TOP_OUT)/$(4))
 
 # Six sessions of one kind, fast, typical and slow in the functional and the shift mode, each
 # on the database of the one before: $(call six_sessions,session,source,stem,target)
@@ -173,7 +177,7 @@ top-cts: top-place
 # the tree; the first reads the copy that grt.tcl writes, the last writes 5_1_grt.odb again.
 GRT_HOLD_IN = flow/top/grt_hold.tcl flow/top/route.tcl flow/lib/hold_classes.tcl \
 	flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/supplies.tcl
-grt_hold_session = $(call stage,top,grt_hold_$(1)_$(2),$(TOP_OUT)/$(3) $(GRT_HOLD_IN) $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(GRT_HOLD_MARGINS_$(2))" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+grt_hold_session = $(call stage,top,grt_hold_$(1)_$(2),$(TOP_OUT)/$(3) $(GRT_HOLD_IN) $(HOLD_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_$(1)_$(2) CORNERS=$(1) HOLD_SDC=$(CURDIR)/$(firstword $(HOLD_SDC_$(2))) HOLD_SOURCE=$(3) HOLD_TARGET=$(4) HOLD_MARGINS="$(GRT_HOLD_MARGINS_$(2))" $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk,,$(TOP_OUT)/$(4))
 
 top-grt: top-cts
 	$(call stage,top,grt,$(TOP_OUT)/4_cts.odb $(TOP_BACK),do-5_1_grt,backend.mk)
@@ -192,7 +196,7 @@ top-route: top-grt
 # $(call eco_session,corner,mode,source,target)
 ECO_SDC_func  = constraints/ins_top_func.sdc constraints/signoff/ins_top_func_scan.sdc
 ECO_SDC_shift = constraints/ins_top_shift.sdc
-eco_session = $(call stage,top,eco_$(1)_$(2),$(TOP_OUT)/$(3) $(TOP_OUT)/5_4_eco.spef flow/top/eco.tcl flow/top/eco_vt.tcl flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/hold_classes.tcl $(ECO_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(1) ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_$(2)))" ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_SPEF=5_4_eco.spef ECO_HOLD_MARGIN=4 ECO_LANE_MARGIN=6 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk)
+eco_session = $(call stage,top,eco_$(1)_$(2),$(TOP_OUT)/$(3) $(TOP_OUT)/5_4_eco.spef flow/top/eco.tcl flow/top/eco_vt.tcl flow/lib/liberty.tcl flow/lib/session.tcl flow/lib/hold_classes.tcl $(ECO_SDC_$(2)),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) CORNERS=$(1) ECO_SDC="$(addprefix $(CURDIR)/,$(ECO_SDC_$(2)))" ECO_SOURCE=$(3) ECO_TARGET=$(4) ECO_SPEF=5_4_eco.spef ECO_HOLD_MARGIN=4 ECO_LANE_MARGIN=6 $(if $(filter typ,$(1)),TYP_LIB_FILES="$(TOP_TYP_LIBS)"),backend.mk,,$(TOP_OUT)/$(4))
 
 # Slew is mended first, at SS, by drivers swapped to a faster threshold voltage (eco_slew.tcl);
 # the hold sessions then leave those drivers as they are. The target keeps 10% of the kit's
