@@ -651,8 +651,8 @@ is not yet covered in full, and the row says what is missing.
      - A register more than 45 um from its leaf buffer moves to the nearest
        leaf buffer below the same clock root (``flow/top/balance.tcl``,
        5d42b5e).
-     - Open: on release-1.3-01's tree the step moves that register 1.4 um
-       from its new leaf buffer; no layout with the fix is signed off yet.
+     - Sign-off ``clocks`` of top-22 at both grades: the worst clock slew
+       at TT is 30.3 ps.
    * - F1
      - ``rst_car_n`` alone in traffic, after lane 2 has written 222 entries
        since its queue was emptied. The write pointer clears on the next

@@ -12,55 +12,56 @@ four two-clock SRAMs from which a round-robin arbiter fills one 96-bit
 AXI4-Stream at four symbols per clk_q cycle. The top level is `ins_top`, the
 lane `ins_lane` (instances `u_lane0` to `u_lane3`).
 
-![Top level routed, run release-1.3-01 (1,200 MHz layout, not signed off: one clock pin over the TT slew limit)](runs/images/top_route_1.3-01.png)
+![Top level routed, run top-22 (1,200 MHz layout, signed off at 1,100 and 1,200 MHz)](runs/images/top_route_22.png)
 
-**Status: release 1.2 (commit 57ef0ba) is the signed-off release.
-Release 1.3, one layout of each level signed off at 1,100 and at
-1,200 MHz, is not signed off.** Its first release run, release-1.3-01
-(`make signoff` from a clean clone of aa4402e, started in the first hour
-of a session), built both levels from the RTL in 4 h 3 min and passed 12 of
-14 steps. Both lanes are signed off at both grades. Both tops failed one
-check, `clocks`, on one register's clock pin (67.3 ps of slew at TT against
-60 ps); every other sign-off check and every project check passed at both
-grades. The tree step that fixes it is in 5d42b5e, and the layout with it
-has not yet been built and signed off. The figures below are release-1.3-01's
-(flow of aa4402e, RTL of 57ef0ba). The working tree's flow (095f461) adds
-the tree fix and lists the lane's views as inputs of every top stage.
+**Status: release 1.2 (commit 57ef0ba) is the signed-off release, and its
+RTL has four faults at the top that break the interface document's reset
+and arbitration rules (review rows F1 to F4, see the open list). The
+working tree mends them (ebdc589), and its layout of both levels, built at
+1,200 MHz, is signed off at both grades in run top-22: `scripts/signoff.sh`
+at 6976475 passed all 14 steps, with SIGNOFF PASS in all four
+configurations (lanes 27 passed, tops 29 passed) and every project check.
+Release 1.3 is not released: no clean `make signoff` from a fresh clone has
+been made of these commits, and `make handoff` has not been run on them.**
+The figures below are top-22's (RTL of ebdc589, flow and constraints of
+6976475) unless a row names another run.
 
-## Targets at both grades (run release-1.3-01)
+## Targets at both grades (run top-22)
 
 | Target | Limit | 1,100 MHz | 1,200 MHz |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS, 27 passed | PASS, 27 passed |
-| Top sign-off | SIGNOFF PASS | FAIL: `clocks` (clock slew at TT, 67.3 ps at `u_bond.valid[1]/CLK` against 60), 28 passed | FAIL: the same, 28 passed |
-| `signoff run --release` | SIGNOFF PASS in all four configurations | lane PASS (28 passed); top not run | lane PASS (28 passed); top not run |
+| Top sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
+| `signoff run --release` | SIGNOFF PASS in all four configurations | PASS: lane 28 passed, top 30 passed (top-22's layouts, working tree) | PASS: lane 28 passed, top 30 passed |
 | Lane setup at SS / hold at FF | >= 0 | +16.7 / +6.3 ps | +16.7 / +6.3 ps |
-| Top setup at SS, func / shift | >= 0 | +182.8 / +2,303.2 ps | +108.8 / +2,303.2 ps |
-| Top setup at TT and FF, func | >= 0 | +276.6, +325.8 ps | +202.6, +251.8 ps |
-| Top hold, func and shift, SS / TT / FF | >= 0; at FF at least +3.2 func, +1.9 shift | +26.9 / +14.4 / +6.9 ps | +26.9 / +14.4 / +6.9 ps |
-| Flat hold at FF, both levels together | at least +3.2 func, +1.9 shift | +6.3 ps in both modes | +6.3 ps in both modes |
+| Top setup at SS, func / shift | >= 0 | +166.5 / +2,001.3 ps | +92.5 / +2,001.3 ps |
+| Top setup at TT and FF, func | >= 0 | +298.9, +342.5 ps | +224.9, +268.5 ps |
+| Top hold, func, SS / TT / FF | >= 0; at FF at least +3.2 func, +1.9 shift | +25.1 / +13.1 / +5.9 ps | the same |
+| Top hold, shift, SS / TT / FF | >= 0; at FF at least +1.9 | +24.1 / +11.2 / +4.8 ps | the same |
+| Flat hold at FF, both levels together | at least +3.2 func, +1.9 shift | +5.9 ps in both modes | +5.9 ps in both modes |
 | Crossing classes, SS and FF, flat | none negative or unconstrained | all met | all met |
-| Insertion at SS, flat: clk_s / clk_car, clk_q | at most 600 / 710 ps | 455.8 / 469.7, 439.8 ps | 455.8 / 469.7, 439.8 ps |
-| Skew in each lane's clk_car / at crossings | at most 80 / 100 ps | 14.9 / 53.6 ps | 14.9 / 53.6 ps |
-| Slew at every pin, flat, SS | library limit | worst margin 12.8 ps | worst margin 12.8 ps |
-| Clock slew at TT (sign-off `clocks`) | at most 60 ps | 67.3 ps at one pin: missed | missed, the same pin |
-| IR drop, lane / top | 0.6% / 2.4% at 1,100; 0.7% / 2.3% at 1,200 | 0.47% / 1.55% | 0.51% / 1.69% |
-| Power, lane / top | reported; top within 3% of 58.44 mW at 1,100 | 4.36 / 58.55 mW (+0.2%) | 4.73 / 63.77 mW |
-| Top cell area | within 3% of 4,803.2 um2 | 4,774.0 um2 (-0.6%) | the same layout |
+| Insertion at SS, flat: clk_s / clk_car, clk_q | at most 600 / 710 ps | 419.0 / 434.5, 415.3 ps | 419.0 / 434.5, 415.3 ps |
+| Skew in each lane's clk_car / at crossings | at most 80 / 100 ps | 14.9 / 65.2 ps | 14.9 / 65.2 ps |
+| Slew at every pin, flat, SS | library limit | worst margin 2.9 ps (317.1 ps at `u_lane1/hold1260/A`) | the same |
+| Clock slew at TT (sign-off `clocks`) | at most 60 ps | 30.3 ps | 30.3 ps |
+| IR drop, lane / top | 0.6% / 2.4% at 1,100; 0.7% / 2.3% at 1,200 | 0.47% / 1.59% | 0.51% / 1.73% |
+| Power, lane / top | reported; top within 3% of 58.44 mW at 1,100 | 4.36 / 58.58 mW (+0.2%) | 4.73 / 63.81 mW |
+| Top cell area | within 3% of 4,803.2 um2 | 4,774.4 um2 (-0.6%) | the same layout |
 | Lane cell area | within 3% of 2,133.0 um2 | 2,146.9 um2 (+0.7%) | the same layout |
-| Hold buffers at the top | at most 1,000 | 477 (release 1.2: 613) | the same layout |
-| SLVT share | at most 28% of cells | lane 20.0%, top 7.0% | the same layouts |
+| Hold buffers at the top | at most 1,000 | 474 (release 1.2: 613) | the same layout |
+| SLVT share | at most 28% of cells | lane 20.0%, top 6.65% | the same layouts |
 | M6 band, channels, corridors, routing layers | as the plan | pass (`scripts/layout_targets.tcl`) | the same layouts |
 | Scan shift, four-state reset | every chain; no control output unknown | pass | pass |
 | Throughput | 4 symbols per clk_q cycle | 4.0 (1.1 Gsym/s) | 4.0 (1.2 Gsym/s) |
-| Clock insertion against its estimate, SS, mean | within 10 ps after the tree and at global route | after the tree -4.7 to +3.6 ps (met on the mean; latest pclk register +24.8); at global route -29.3 to -48.1 ps (missed) | the same layout |
-| Long nets' slew against the estimate | within 10% | 147 of 289 nets at global route, 63 of 283 after the tree (missed) | the same layout |
-| Clean `make signoff` | at most 5 h | 4 h 3 min (10,030 s of stages, 4,523 s of sign-off) | the same run |
+| Clock insertion against its estimate, SS, mean | within 10 ps after the tree and at global route | release-1.3-01: after the tree -4.7 to +3.6 ps (met on the mean; latest pclk register +24.8); at global route -29.3 to -48.1 ps (missed); not measured on top-22 | the same layout |
+| Long nets' slew against the estimate | within 10% | release-1.3-01: 147 of 289 nets at global route, 63 of 283 after the tree (missed); not measured on top-22 | the same layout |
+| Clean `make signoff` | at most 5 h | release-1.3-01 (aa4402e): 4 h 3 min (10,030 s of stages, 4,523 s of sign-off); not run on top-22's commits | the same run |
 
-The lane of release-1.3-01 is identical to lane-10 (DEF, netlist and SPEF);
-its SLVT share is lane-10's. Figures resting on the SRAM use its
-typical-only Liberty and are estimates. The estimate rows are
-`runs/release-1.3-01/rc_compare.txt`.
+The lane's sign-off figures are lane-10's, and so is its SLVT share.
+Figures resting on the SRAM use its typical-only Liberty and are
+estimates. The estimate rows are `runs/release-1.3-01/rc_compare.txt`.
+The record of top-22 is `runs/top-22.rst`, with its reports in
+`runs/top-22/`.
 
 The throughput window begins one read latency after `m_axis_tready` rises,
 so a one-entry beat held through the pre-fill stall leaves before it and the
@@ -75,15 +76,28 @@ period (plan, "Speed grades"). One layout of each level is built at
 1,200 MHz, from the RTL in one pass, and signed off at both grades: at
 1,100 MHz against the specification's limits (`signoff/ins_lane.toml`,
 `signoff/ins_top.toml`) and at 1,200 MHz against the grade's
-(`signoff/ins_lane_1200.toml`, `signoff/ins_top_1200.toml`). The RTL, the
-benches and the cases are release 1.2's, and so are the outlines, the pins
-and the pin order of both levels.
+(`signoff/ins_lane_1200.toml`, `signoff/ins_top_1200.toml`). The lane's
+RTL, its bench and the cases are release 1.2's, and so are the outlines,
+the pins and the pin order of both levels. The top's RTL mends four faults
+of release 1.2 (review rows F1 to F4), and its bench has a run for each.
 
 What changed against release 1.2:
 - the grade in the plan and the interface, with every period-based budget
   derived again, and review rows G1 to G9 from a reading of the grade's
   plan, S17 from the grade's first lane, S18 from top-21 and S19 from
   release-1.3-01;
+- four faults at the top mended at their causes (ebdc589; review rows F1
+  to F4): a queue's write pointer and flags clear only through the queue
+  reset, so `rst_car_n` alone no longer sends rows sent before or never
+  written; the clk_q side of the commit handshake forgets a request that it
+  sampled before `rst_div_n` stopped the divided clocks (`q_resume`), so
+  `presetn` held across a stop no longer loads cleared words;
+  `m_axis_tvalid` is gated by the stream reset's synchronizer and falls
+  when `rst_q_n` is asserted; a restart that empties a group of three no
+  longer leaves its third beat due, so no cycle is lost. The top bench has
+  the runs `reset_car_stale`, `commit_stop`, `tvalid_reset` and
+  `triple_restart`, each failing on release 1.2's RTL and passing on the
+  mended RTL at both grades;
 - one grade table (`constraints/ins_grade.tcl`) behind every functional
   SDC, picked by `INS_GRADE`, which the sign-off configurations set per
   mode and the flow exports; the shift constraints do not change with the
@@ -92,8 +106,11 @@ What changed against release 1.2:
   the channel path at both grades, and the inputs from the top's registers
   leave the top a fixed 480 ps (run grade-01);
 - the one-pass flow: `make signoff` builds both levels from the RTL with no
-  ECO chain (release 1.2's ECO scripts stay at 57ef0ba) and stops on a
-  detailed-router violation (`scripts/route_clean.sh`);
+  ECO chain (release 1.2's ECO scripts and patches are kept in `eco/`,
+  outside the build and CI, and run at 57ef0ba) and stops on a
+  detailed-router violation (`scripts/route_clean.sh`); a session that
+  writes over a file that an earlier stage writes runs again when that file
+  no longer holds its output (top-22);
 - the top's global-route settings now reach its global route, and M7 has no
   capacity under the lanes' M6 bands beside the lane column (top-21);
 - the wire RC of the estimates fitted on routed layouts
@@ -108,28 +125,28 @@ What changed against release 1.2:
   report at both grades (`scripts/signoff.sh`), and the hand-off of both
   grades' SDC and crossing reports (`make handoff`).
 
-Before and after, from sign-off's reports of release-1.2 and of
-release-1.3-01 (`runs/release-1.3-01/compare_top.txt`, `compare_lane.txt`,
-`hold_buffers.txt`, `flat_1100.txt`, `flat_1200.txt`,
-`insertion_1200.txt`, `stage_times.txt`):
+Before and after, from sign-off's reports of release-1.2 and of top-22
+(`runs/top-22/compare_top.txt`, `compare_lane.txt`, `flat_1100.txt`,
+`flat_1200.txt`, `insertion_1200.txt`; release-1.3-01's figures are in
+`runs/release-1.3-01.rst`):
 
-| Figure | Release 1.2 (release-1.2) | release-1.3-01 at 1,100 MHz | release-1.3-01 at 1,200 MHz |
+| Figure | Release 1.2 (release-1.2) | top-22 at 1,100 MHz | top-22 at 1,200 MHz |
 |---|---|---|---|
-| placed cells, lane / top | 17,153 / 32,431 | 17,220 / 32,067 | the same layout |
-| cell area, lane / top, um2 | 2,133.0 / 4,803.2 | 2,146.9 / 4,774.0 | the same layout |
-| hold buffers at the top | 613 | 477 | the same layout |
-| SLVT share, lane / top | 18.3% / 7.4% | 20.0% / 7.0% | the same layout |
-| power, lane / top, mW | 4.32 / 58.44 | 4.36 / 58.55 | 4.73 / 63.77 |
-| wire length, lane / top, um | 55,635 / 230,893 | 55,059 / 234,650 | the same layout |
-| top setup func SS / TT / FF, ps | +152.7 / +256.9 / +312.8 | +182.8 / +276.6 / +325.8 | +108.8 / +202.6 / +251.8 |
-| top hold func SS / TT / FF, ps | +23.3 / +12.0 / +5.5 | +26.9 / +14.4 / +6.9 | +26.9 / +14.4 / +6.9 |
-| top setup shift SS / TT / FF, ps | +2,189.0 / +2,896.9 / +3,223.4 | +2,303.2 / +2,946.2 / +3,245.9 | the same |
-| top hold shift SS / TT / FF, ps | +18.8 / +12.0 / +5.5 | +26.9 / +14.4 / +6.9 | the same |
+| placed cells, lane / top | 17,153 / 32,431 | 17,220 / 31,961 | the same layout |
+| cell area, lane / top, um2 | 2,133.0 / 4,803.2 | 2,146.9 / 4,774.4 | the same layout |
+| hold buffers at the top | 613 | 474 | the same layout |
+| SLVT share, lane / top | 18.3% / 7.4% | 20.0% / 6.65% | the same layout |
+| power, lane / top, mW | 4.32 / 58.44 | 4.36 / 58.58 | 4.73 / 63.81 |
+| wire length, lane / top, um | 55,635 / 230,893 | 55,059 / 233,407 | the same layout |
+| top setup func SS / TT / FF, ps | +152.7 / +256.9 / +312.8 | +166.5 / +298.9 / +342.5 | +92.5 / +224.9 / +268.5 |
+| top hold func SS / TT / FF, ps | +23.3 / +12.0 / +5.5 | +25.1 / +13.1 / +5.9 | the same |
+| top setup shift SS / TT / FF, ps | +2,189.0 / +2,896.9 / +3,223.4 | +2,001.3 / +2,668.3 / +2,991.9 | the same |
+| top hold shift SS / TT / FF, ps | +18.8 / +12.0 / +5.5 | +24.1 / +11.2 / +4.8 | the same |
 | lane setup SS / hold FF, func, ps | +4.8 / +2.9 | +16.7 / +6.3 | +16.7 / +6.3 |
-| insertion at SS, flat, clk_s / clk_car / clk_q, ps | 423.2 / 441.9 / 428.5 | 455.8 / 469.7 / 439.8 | the same |
-| lane clock skew, flat / worst crossing skew at SS, ps | 10.4 / 69.8 | 14.9 / 53.6 | the same |
-| IR drop, lane / top | 0.51% / 1.60% | 0.47% / 1.55% | 0.51% / 1.69% |
-| build time, `make signoff` | 18,118 s (with the ECO chain) | 14,596 s | the same run |
+| insertion at SS, flat, clk_s / clk_car / clk_q, ps | 423.2 / 441.9 / 428.5 | 419.0 / 434.5 / 415.3 | the same |
+| lane clock skew, flat / worst crossing skew at SS, ps | 10.4 / 69.8 | 14.9 / 65.2 | the same |
+| IR drop, lane / top | 0.51% / 1.60% | 0.47% / 1.59% | 0.51% / 1.73% |
+| build time, `make signoff` | 18,118 s (with the ECO chain) | not a clean build; release-1.3-01's was 14,596 s | the same |
 
 The 1,200 MHz setup of release 1.2's own layouts was +70.7 ps flat at SS
 (run grade-01); they have no sign-off at that grade. Release 1.2 stays
@@ -141,17 +158,13 @@ The runs of the job, in order: grade-01 (release 1.2's layouts timed at
 1,200 MHz), lane-09 and lane-10 (the lane at the grade; lane-10 signed off
 at both grades), top-20 (the detailed route did not converge; the
 global-route settings had never reached the top's global route), top-21
-(routed clean, one hold path 1.3 ps short at FF), rc-01 (the estimate
-study) and release-1.3-01 (the first release run, one clock pin over the
-TT slew limit). Their records are in `runs/`.
+(routed clean, one hold path 1.3 ps short at FF), rc-01 and rc-02 (the
+estimate studies), release-1.3-01 (the first release run, one clock pin
+over the TT slew limit) and top-22 (the top with the tree fix and the
+mended RTL, signed off at both grades). Their records are in `runs/`.
 
-What is left for release 1.3: the layout with the tree fix of 5d42b5e,
-built and signed off at both grades with its record rows (a build of it in
-the working tree, placed exactly as release-1.3-01, moved `u_bond.valid[1]`
-to a leaf buffer 1.4 um away and reached its detailed route with no
-global-route overflow, setup +85.0 ps at SS and hold +6.3 ps at FF on the
-global routes, as release-1.3-01 had, when this was written), then a release
-run (one clean `make signoff` started in the first hour of a session,
+What is left for release 1.3: a release run of the working tree (one clean
+`make signoff` from a fresh clone, started in the first hour of a session,
 `signoff run --release` in all four configurations and `make handoff`).
 The estimate targets stay missed at global route (see the open list).
 
@@ -205,17 +218,20 @@ around it) use its typical-only Liberty and are estimates.
 
 Closed:
 - specification (`doc/interface.rst`, `doc/plan.rst`), review table
-  (`doc/design_review.rst`, rows R1 to R22, C1 to C4, S1 to S18, L1 to L7,
-  A1 and G1 to G9), integration notes (`doc/integration.rst`);
+  (`doc/design_review.rst`, rows R1 to R22, C1 to C4, S1 to S19, F1 to F4,
+  L1 to L7, A1 and G1 to G9), integration notes (`doc/integration.rst`);
 - the bit-exact reference model (`model/`) and its cases (`tests/cases/`,
   with `empty`, `noise` and `fade` for the lock);
 - the RTL (`rtl/`), changed for release 1.2 in the lane's lock and the
-  arbiter's one-entry beats only (the patches in `eco/`), the
-  self-checking top-level testbench (`tb/ins_tb.sv`) and the lane's own
+  arbiter's one-entry beats only (the patches in `eco/`) and in the working
+  tree at four faults of the top (ebdc589, review rows F1 to F4), the
+  self-checking top-level testbench (`tb/ins_tb.sv`, with a run for each of
+  the four faults that fails on release 1.2's RTL) and the lane's own
   testbench (`tb/ins_lane_tb.sv`); coverage and mutants are in CI;
 - release 1.2's ECOs on release 1.1's layouts (`make base`, `make lane-eco`,
-  `make top-lane-eco`, `eco/README.rst`, all at 57ef0ba; release 1.3 builds
-  both levels from the RTL and no longer carries them): lane-08 and top-19 pass sign-off
+  `make top-lane-eco` at 57ef0ba; their scripts and patches are kept in
+  `eco/`, outside the build and CI, since release 1.3 builds both levels
+  from the RTL): lane-08 and top-19 pass sign-off
   with no start cell moved, `equiv` against the changed RTL's synthesis and
   `frozen` against release 1.1's databases;
 - the lanes' timing views carry each pin's slew and load limit, derived from
@@ -227,7 +243,9 @@ Closed:
   (`scripts/flat_timing.sh`), the lane view limits
   (`scripts/test_view_limits.sh`), the layout targets
   (`scripts/layout_targets.tcl`), scan shift of both levels, the four-state
-  reset run, the own IR estimate; all pass on top-19 with lane-08;
+  reset run, the own IR estimate; all pass on top-19 with lane-08, and
+  all but the IR estimate, which `scripts/signoff.sh` does not run, on
+  top-22 with its lane at both grades;
 - release 1.2: signed off by the clean build release-1.2 of 57ef0ba
   (`runs/release-1.2.rst`), which reproduced lane-08 and top-19;
 - release 1.1: signed off by the clean build release-1.1 of 815e4eb
@@ -247,20 +265,34 @@ Closed:
   release-1.3-01), the flow's margins measured again on the grade's runs
   (plan, "Flow margins"), and a clean `make signoff` of both levels from the
   RTL within 5 hours (release-1.3-01, 4 h 3 min) whose top passes every
-  check at both grades but one clock pin's slew.
+  check at both grades but one clock pin's slew;
+- the layout of the working tree, top-22 (RTL of ebdc589, flow of 6976475):
+  SIGNOFF PASS in all four configurations and every project check of
+  `scripts/signoff.sh` at both grades, with the record rows of all four
+  configurations renewed in `runs/signoff.csv`.
 
 Open:
-- release 1.3 is not signed off. release-1.3-01's tops failed sign-off's
-  clock slew at TT at one pin (`u_bond.valid[1]/CLK`, 67.3 ps against
-  60 ps, review row S19). The fix in the tree step (5d42b5e) has been run on
-  that run's tree only; the layout with it, its sign-off and record rows at
-  both grades, `signoff run --release` in all four configurations and
-  `make handoff` are still to come, in a release run started in the first
-  hour of a session. `signoff run --release` passes on the run's lane at
-  both grades (28 passed each);
-- the tops' record rows in `runs/signoff.csv` are still release 1.2's
-  (`ins_top`) or missing (`ins_top_1200`): the first signed-off top at the
-  grade writes them (`SIGNOFF_RECORD=1 make signoff`);
+- release 1.2, the signed-off release, carries four faults at the top that
+  break the interface document's rules with legal input (review rows F1 to
+  F4): `rst_car_n` alone in traffic sends queue rows that were sent before
+  or never written; `presetn` held across a stop of the divided clocks
+  loads cleared words and disables every lane; `m_axis_tvalid` stays high
+  up to a clk_q edge after `rst_q_n` is asserted; a commit that restarts a
+  group of three while its third beat is due loses one beat cycle. They are
+  mended only in the working tree, which is not released;
+- release 1.3 is not released. Its layout, top-22, is signed off at both
+  grades in the working tree, and `signoff run --release` passes on it in
+  all four configurations (`runs/top-22/release_*.txt`); a release run (one clean `make
+  signoff` from a fresh clone started in the first hour of a session, and
+  `make handoff`) is still to come;
+- the path from `rst_q_n` to `m_axis_tvalid` runs through the stream reset
+  synchronizer's asynchronous clear, which static timing leaves out, so it
+  carries no constraint and no figure (integration notes, "Resets");
+- the worst slew of top-22, flat at SS, keeps 2.9 ps to its limit: 317.1 ps
+  at `u_lane1/hold1260/A` on the net from `input340` at the die's bottom
+  edge to `u_lane1/scan_in[0]`, with its driver already swapped to SLVT by
+  the slew ECO (`runs/top-22/eco_slew.txt` reads 317.0 ps and
+  no faster cell);
 - the lane's global-route settings (`flow/lane/route.tcl`) reach no global
   route of the lane, as the top's did not before top-21; lane-10 is signed
   off without them and they were left as they are;
