@@ -129,6 +129,12 @@ three in the presence logic of ``ins_loop_filter`` (release-1.3-01's run
 listed these and a fifth, ``sym_i`` bit 2 at the compare, which this run
 did not list).
 
+Hand-off
+--------
+
+``make handoff`` on the same layouts: HANDOFF PASS, 37 files in
+``build/handoff`` (``runs/top-22/handoff_manifest.txt``).
+
 Not run or not checked
 ----------------------
 

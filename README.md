@@ -21,8 +21,10 @@ working tree mends them (ebdc589), and its layout of both levels, built at
 1,200 MHz, is signed off at both grades in run top-22: `scripts/signoff.sh`
 at 6976475 passed all 14 steps, with SIGNOFF PASS in all four
 configurations (lanes 27 passed, tops 29 passed) and every project check.
-Release 1.3 is not released: no clean `make signoff` from a fresh clone has
-been made of these commits, and `make handoff` has not been run on them.**
+`signoff run --release` passes on it in all four configurations, and
+`make handoff` collected its 37 hand-off files (HANDOFF PASS,
+`runs/top-22/handoff_manifest.txt`). Release 1.3 is not released: no clean
+`make signoff` from a fresh clone has been made of these commits.**
 The figures below are top-22's (RTL of ebdc589, flow and constraints of
 6976475) unless a row names another run.
 
@@ -165,7 +167,8 @@ mended RTL, signed off at both grades). Their records are in `runs/`.
 
 What is left for release 1.3: a release run of the working tree (one clean
 `make signoff` from a fresh clone, started in the first hour of a session,
-`signoff run --release` in all four configurations and `make handoff`).
+then `signoff run --release` in all four configurations and `make handoff`
+on its layouts; both pass on top-22's).
 The estimate targets stay missed at global route (see the open list).
 
 ## Release 1.2 targets and measured results
@@ -255,7 +258,8 @@ Closed:
   1,403 s, 1,457 s and 1,157 s); a clean clone of 58a24a4, the first with
   release 1.3's flow and configurations, passed 8 of 8 steps (the new one
   validates the four configurations; the flow step 1,624 s, beside a top
-  run);
+  run); a clean clone of 4e92dca (top-22's record) passed 8 of 8 steps
+  with an empty HOME (the flow step 690 s, beside `make handoff`);
 - `signoff run --release` passes on release-1.2's layouts at both levels;
 - release 1.3 so far: the grade in the plan and interface with its review
   (rows G1 to G9, S17, S18), one grade table behind every SDC, four sign-off
@@ -282,9 +286,9 @@ Open:
   mended only in the working tree, which is not released;
 - release 1.3 is not released. Its layout, top-22, is signed off at both
   grades in the working tree, and `signoff run --release` passes on it in
-  all four configurations (`runs/top-22/release_*.txt`); a release run (one clean `make
-  signoff` from a fresh clone started in the first hour of a session, and
-  `make handoff`) is still to come;
+  all four configurations (`runs/top-22/release_*.txt`) and `make handoff`
+  passes on it; a release run (one clean `make signoff` from a fresh clone
+  started in the first hour of a session) is still to come;
 - the path from `rst_q_n` to `m_axis_tvalid` runs through the stream reset
   synchronizer's asynchronous clear, which static timing leaves out, so it
   carries no constraint and no figure (integration notes, "Resets");
