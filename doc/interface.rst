@@ -496,8 +496,9 @@ What a commit changes, on its one clk_q edge (the commit edge):
   is enabled or disabled) restarts: every lane that is a member before or
   after the commit has its queue emptied, its pairing cleared and its
   sequence count set to 0. A restart discards the symbols taken on the
-  next two clk_car edges, and the first symbol taken after them gets
-  count 0. The members' strobes fall in different cycles, so after a
+  clk_car edges after the commit edge up to and including the next clk_q
+  edge (two edges, or three when ``rst_div_n`` stops the clocks between
+  them), and the first symbol taken after them gets count 0. The members' strobes fall in different cycles, so after a
   restart the content offset between two members' counts is their skew
   rounded either way, like any start of counting. Software
   measures it after the restart and commits the hold-backs, which changes

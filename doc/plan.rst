@@ -1071,10 +1071,10 @@ narrow. Below 26 cycles the figure falls under 4.0, and above 28 the
 earliest member drops.
 
 A one-entry beat that is presented or waiting as the stall begins is held
-through the stall. It leaves before the window, which begins one read
-latency after ``m_axis_tready`` rises, so the figure is 4.0 in that case
-too. The 256 cycles counted from the rise itself carry 1,022 symbols
-(3.99 per cycle).
+through the stall. It leaves before the window, which begins two clk_q
+cycles after ``m_axis_tready`` rises (the beats of the 3rd to the 258th
+clk_q edge at which it is high), so the figure is 4.0 in that case too. A
+window that starts one edge earlier carries 1,022 symbols (3.99 per cycle).
 
 Loop latencies
 --------------
@@ -1849,8 +1849,9 @@ differs from the model's or is lost without a drop flag.
    * - ``workload``
      - Four carriers at 250 Mbaud with a bonded group of three at full skew.
        Stalls 28 clk_q cycles to pre-fill the queues, then counts the
-       symbols of the 256 clk_q cycles that begin one read latency after
-       ``m_axis_tready`` rises and prints ``FIGURE symbols_per_q_cycle``
+       symbols of the 256 clk_q cycles that begin two clk_q cycles after
+       ``m_axis_tready`` rises (the beats of the 3rd to the 258th clk_q edge
+       at which it is high) and prints ``FIGURE symbols_per_q_cycle``
        (goal at least 4.0). Its activity gives the power.
    * - ``holdback``
      - Bonded hold-backs of 224 and 225, equal aligned positions in every

@@ -65,10 +65,11 @@ estimates. The estimate rows are `runs/release-1.3-01/rc_compare.txt`.
 The record of top-22 is `runs/top-22.rst`, with its reports in
 `runs/top-22/`.
 
-The throughput window begins one read latency after `m_axis_tready` rises,
-so a one-entry beat held through the pre-fill stall leaves before it and the
-figure stays 4.0 (counted from the rise, the 256 cycles carry 1,022 symbols,
-3.99 per cycle).
+The throughput window begins two clk_q cycles after `m_axis_tready` rises
+(the beats of the 3rd to the 258th clk_q edge at which it is high), so a
+one-entry beat held through the pre-fill stall leaves before it and the
+figure stays 4.0 (a window that starts one edge earlier carries 1,022
+symbols, 3.99 per cycle).
 
 ## Release 1.3, in progress
 
