@@ -13,7 +13,9 @@ top-06) and from the bench's lowered hold-backs, S12 to S15 from top-08 and
 top-09, S16 from top-10, S17 from the 1,200 MHz grade's first lane
 (lane-09), S18 from top-21 and S19 from the first release run of release 1.3
 (release-1.3-01), F1 to F4 from directed cases run against the RTL of
-063aab0 on the interface document's reset and arbitration rules. L1 to L7 come from two readings of release 1.2's lock
+063aab0 on the interface document's reset and arbitration rules, and F5
+from a sweep of ``rst_div_n`` over the commit handshake run against the
+RTL of 3ee06c0. L1 to L7 come from two readings of release 1.2's lock
 definition, the second of the definition fixed after the first, and A1 from
 a bench run that the new lock cases added. G1 to G9 come from a reading of
 the 1,200 MHz grade's plan, given the statement of work, the plan and the
@@ -696,6 +698,19 @@ is not yet covered in full, and the row says what is missing.
      - A group's third beat is not due in the cycle in which a restart
        empties the group, so the cycle goes to the other requests.
      - ``+test=triple_restart``
+   * - F5
+     - ``rst_div_n`` at its minimum between the shadows' load and the pclk
+       side's drop of the request. After F2's emptying edge the
+       acknowledge follows the empty synchronizer and falls, the request
+       is sampled again and the shadows load a second time. ``COMMIT``
+       reads busy again after reading idle, and with ``rst_car_n``
+       asserted alongside the stop the cleared configuration is loaded
+       again at its release.
+     - serious
+     - The acknowledge keeps its value and the load stays closed until
+       the synchronizer's third stage holds a sample of the request taken
+       after the emptying edge, three clk_q edges later.
+     - ``+test=commit_div_sweep``
 
 A later change to the architecture is read the same way and adds its rows
 here.

@@ -1000,8 +1000,12 @@ a rise never carries cleared words while the divided clocks run. When
 ``rst_div_n`` stops them, the clk_q side's synchronizer keeps whatever it
 sampled before the stop, and ``presetn`` may clear the request and the words
 meanwhile. The first clk_q edge after the divider restarts therefore empties
-the synchronizer, keeps the acknowledge and loads nothing. A clk_s register
-marks that edge, since clk_s runs through the stop. The shadows are cleared by ``rst_car_n``
+the synchronizer and loads nothing. A clk_s register marks that edge, since
+clk_s runs through the stop. The acknowledge keeps its value and the load
+stays closed until the synchronizer's third stage holds a sample of the
+request taken after that edge, three clk_q edges later. A commit loaded
+before the stop is then not loaded again, and one not yet loaded is loaded
+from a fresh sample of the request. The shadows are cleared by ``rst_car_n``
 only, so ``presetn`` alone leaves traffic running.
 
 A membership change restarts every member of the group on one clk_q edge

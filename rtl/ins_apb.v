@@ -258,10 +258,12 @@ module ins_apb (
   // loaded after the release. Both settle to 0 through the request, which
   // presetn clears.
   // The first clk_q edge after rst_div_n stopped the divided clocks
-  // (q_resume) empties the synchronizer and the third stage, keeps the
-  // acknowledge and loads nothing: what they hold was sampled before the stop,
-  // and presetn may have cleared the request and the words since. The request
-  // is sampled again from that edge on.
+  // (q_resume) empties the synchronizer and the third stage, and loads
+  // nothing: what they hold was sampled before the stop, and presetn may have
+  // cleared the request and the words since. The acknowledge keeps its value
+  // and the load stays closed until the third stage holds a sample taken
+  // after that edge, three clk_q edges later (refill), so a commit loaded
+  // before the stop is not loaded again.
   wire commit_req_sync;
 
   ins_sync #(.WIDTH(1)) u_commit_req_sync (
@@ -275,21 +277,24 @@ module ins_apb (
   // write, the lower end of the commit latency. The load still comes at most
   // five clk_q cycles after the request rises, before the next APB write can
   // complete, so the words are stable while they are sampled.
-  reg commit_req_seen;
+  reg       commit_req_seen;
+  reg [2:0] refill;
 
   always @(posedge clk_q) begin
     if (q_resume) begin
       commit_req_seen <= 1'b0;
+      refill <= 3'd0;
     end else begin
       commit_req_seen <= commit_req_sync;
-      if (!rst_car_n)
+      refill <= {refill[1:0], 1'b1};
+      if (refill[2] && !rst_car_n)
         commit_ack <= commit_ack && commit_req_seen;
-      else
+      else if (refill[2])
         commit_ack <= commit_req_seen;
     end
   end
 
-  wire load = commit_req_seen && !commit_ack && !q_resume;
+  wire load = commit_req_seen && !commit_ack && refill[2] && !q_resume;
 
   reg [127:0] rate_shadow;
   reg [15:0]  kp_shadow;

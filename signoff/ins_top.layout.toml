@@ -17,7 +17,7 @@ reason = "every beat carries its first entry, so tkeep[5:0] is always 1 (the int
 top = "ins_tb"
 files = ["tb/ins_tb.sv"]
 plusargs = ["+test=lock_empty", "+test=lock_noise", "+test=lock_fade", "+test=lock_gap", "+test=reset_car_stale",
-            "+test=commit_stop", "+test=tvalid_reset", "+test=triple_restart"]
+            "+test=commit_stop", "+test=tvalid_reset", "+test=triple_restart", "+test=commit_div_sweep"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -284,6 +284,7 @@ module ins_tb;
   // first clk_s edge that samples rst_div_n high, clk_q rises at E4, E8, ...
   int edge_index = -1;
   bit div_want = 1'b0;
+  bit div_on_any_edge = 1'b0;
   int q_count = 0;
   real q_edge_time = 0.0;
   bit rst_q_at_edge = 1'b0;
@@ -322,9 +323,9 @@ module ins_tb;
     bit next_q;
     bit this_q;
 
-    // edge just past
+    // edge just past, where an edge due on the first one that samples rst_div_n low still occurs
+    this_q = (edge_index + 1 >= 4) && ((edge_index + 1) % 4 == 0);
     edge_index = rst_div_n ? edge_index + 1 : -1;
-    this_q = (edge_index >= 4) && (edge_index % 4 == 0);
     if (this_q) begin
       q_count = q_count + 1;
       q_edge_time = $realtime - clk_s_high;
@@ -350,14 +351,14 @@ module ins_tb;
     last_tkeep = m_axis_tkeep;
     last_tuser = m_axis_tuser;
 
-    // divider reset, asserted only where the next edge is not a clk_car edge
-    if (!div_want && rst_div_n && ((edge_index + 1) % 2 == 0))
+    // divider reset, asserted only where the next edge is not a clk_car edge unless a run asks for any edge
+    if (!div_want && rst_div_n && ((edge_index + 1) % 2 == 0) && !div_on_any_edge)
       rst_div_n = 1'b1;
     else
       rst_div_n = div_want;
 
     // next edge
-    next_q = rst_div_n && (edge_index + 1 >= 4) && ((edge_index + 1) % 4 == 0);
+    next_q = (edge_index + 1 >= 4) && ((edge_index + 1) % 4 == 0);
     if (next_q)
       sample_stream();
 
@@ -874,11 +875,19 @@ module ins_tb;
   bit apb_reply_error;
   bit apb_reply_accepted;
 
+  // With apb_back_to_back set, the caller has its reply on the completing pclk edge, and a
+  // request made before the next falling edge starts its setup phase there, with no idle cycle.
+  bit apb_back_to_back = 1'b0;
+
   initial begin
     int waited;
+    bit chained;
+    chained = 1'b0;
     forever begin
-      wait (apb_go == 1'b1);
-      @(negedge pclk);
+      if (!chained) begin
+        wait (apb_go == 1'b1);
+        @(negedge pclk);
+      end
       psel = 1'b1;
       penable = 1'b0;
       pwrite = apb_request_write;
@@ -915,11 +924,17 @@ module ins_tb;
       apb_done_time = $realtime;
       if (apb_request_write && apb_reply_accepted && !apb_reply_error)
         model_write(apb_request_address, apb_request_data);
+      chained = apb_back_to_back;
+      if (chained)
+        apb_go = 1'b0;
       @(negedge pclk);
-      psel = 1'b0;
-      penable = 1'b0;
-      pwrite = 1'b0;
-      apb_go = 1'b0;
+      chained = chained && apb_go;
+      if (!chained) begin
+        psel = 1'b0;
+        penable = 1'b0;
+        pwrite = 1'b0;
+        apb_go = 1'b0;
+      end
     end
   end
 
@@ -1941,6 +1956,163 @@ module ins_tb;
     end
   endtask
 
+  // A commit write with a new LANE_RATE staged, then rst_div_n low for its minimum from the given
+  // falling clk_s edge after the write's end, with rst_car_n alongside when asked. The shadows load
+  // on the fourth clk_q edge after the write, so we know whether the stop came after the load. A
+  // clk_q edge on the write's end leaves that open for a stop after the third or fourth edge, and
+  // such a stop is not judged on the stream.
+  task automatic stop_after_commit(input int offset, input bit with_car, output bit loaded, output bit again);
+    logic [31:0] data;
+    real done_before;
+    real written;
+    int lane;
+    int q_written;
+    int edges;
+    int released;
+    int released_beats;
+    int reads;
+    int idle_reads;
+    bit idle;
+    bit undecided;
+    bit stop_over;
+    bit after_stop;
+
+    lane = offset % lanes;
+    apb_write(lane_address(lane, 1), reg_rate[lane] ^ 32'h0000_1000);
+    done_before = apb_done_time;
+    stop_over = 1'b0;
+    loaded = 1'b0;
+    again = 1'b0;
+    fork
+      // stop
+      begin
+        wait (apb_done_time != done_before);
+        written = apb_done_time;
+        #0.01;
+        for (int n = 0; n <= offset; n++) begin
+          if (n == offset)
+            div_want = 1'b0;
+          @(negedge clk_s);
+          #0.01;
+          if (n == 0) begin
+            q_written = q_count - ((q_edge_time > written) ? 1 : 0);
+            undecided = q_edge_time > written - 0.0005 && q_edge_time < written + 0.0005;
+          end
+        end
+        if (with_car)
+          rst_car_n = 1'b0;
+        wait_s(3);
+        #0.01;
+        div_want = 1'b1;
+
+        edges = q_count - q_written;
+        undecided = undecided && (edges == 3 || edges == 4);
+        loaded = edges >= 4 && !undecided;
+        wait (rst_div_n == 1'b1);
+
+        // rst_car_n released 4 clk_q cycles after the clocks return
+        if (with_car) begin
+          wait_q(4);
+          #0.3;
+          rst_car_n = 1'b1;
+          released = q_count;
+          released_beats = beats;
+          for (int other = 0; other < lanes; other++) begin
+            mode[other] = MODE_OFF;
+            grace_edge[other] = loaded ? released + 40 : released;
+            exact[other] = 1'b0;
+            last_position[other] = -1;
+          end
+          shadows_reset();
+          if (!loaded)
+            model_commit();
+        end
+        stop_over = 1'b1;
+      end
+
+      // COMMIT read back to back from the write on. A second handshake can read idle for a
+      // single pclk cycle, so the reads leave no idle cycle between them and start one pclk
+      // cycle later at every other stop.
+      begin
+        apb_write(ADDR_COMMIT, 32'h1);
+        if (offset % 2 == 1)
+          wait_pclk(1);
+        reads = 0;
+        idle_reads = 0;
+        idle = 1'b0;
+        do begin
+          after_stop = stop_over;
+          apb_read(ADDR_COMMIT, data);
+          reads = reads + 1;
+          if (data[0] && idle && !again) begin
+            fail($sformatf("stop %0d clk_s cycles after the COMMIT write, %0s its load%0s: COMMIT reads busy again after it read idle, with no write since",
+                           offset, loaded ? "after" : "before", with_car ? " and with rst_car_n" : " and alone"));
+            again = 1'b1;
+          end
+          if (!data[0])
+            idle = 1'b1;
+          idle_reads = (!data[0] && after_stop) ? idle_reads + 1 : 0;
+        end while ((!stop_over || idle_reads < 4) && reads < 40);
+        if (idle_reads < 4)
+          fail($sformatf("stop %0d clk_s cycles after the COMMIT write: COMMIT still busy after %0d reads", offset,
+                         reads));
+      end
+    join
+
+    // Lanes after rst_car_n. Once the cleared configuration is seen loaded again, the lanes that
+    // have delivered are taken as running, so that the stop is reported once.
+    if (with_car && loaded) begin
+      wait (q_count >= released + 40);
+      if (beats > released_beats) begin
+        fail($sformatf("stop %0d clk_s cycles after the COMMIT write, after its load: %0d beats in the 40 clk_q cycles after rst_car_n, so the configuration it cleared was loaded again with no commit write",
+                       offset, beats - released_beats));
+        again = 1'b1;
+        model_commit();
+        for (int other = 0; other < lanes; other++)
+          if (lane_enabled(other) && last_position[other] >= 0)
+            mode[other] = MODE_RUN;
+      end
+    end else if (with_car && !undecided) begin
+      wait_progress(2, 400);
+    end
+  endtask
+
+  // rst_div_n at its minimum from each clk_s cycle of the COMMIT write's end up to 13 pclk cycles
+  // after it, once alone and once with rst_car_n
+  task automatic test_commit_div_sweep();
+    int last_offset;
+    int loaded_count;
+    int again_count;
+    bit loaded;
+    bit again;
+    begin_case("singles");
+    test_samples = 1'b1;
+    wait_progress(20);
+    for (int lane = 0; lane < lanes; lane++)
+      exact[lane] = 1'b0;
+    div_on_any_edge = 1'b1;
+    apb_back_to_back = 1'b1;
+    last_offset = $rtoi(130.0 / period_ns);
+    for (int pass = 0; pass < 2; pass++) begin
+      loaded_count = 0;
+      again_count = 0;
+      for (int offset = 0; offset <= last_offset; offset++) begin
+        stop_after_commit(offset, pass == 1, loaded, again);
+        if (loaded)
+          loaded_count = loaded_count + 1;
+        if (again)
+          again_count = again_count + 1;
+      end
+      $display("%0s: %0d stops from 0 to %0d clk_s cycles after the COMMIT write, %0d after its load, %0d with a second handshake",
+               (pass == 0) ? "rst_div_n alone" : "rst_div_n with rst_car_n", last_offset + 1, last_offset,
+               loaded_count, again_count);
+    end
+    div_on_any_edge = 1'b0;
+    apb_back_to_back = 1'b0;
+    commit();
+    wait_progress(20);
+  endtask
+
   // reset values of the APB registers, with the ones the caller has written excluded
   task automatic check_register_resets(input bit after_lock_write);
     apb_expect(ADDR_ID, ID_VALUE, "ID");
@@ -2791,6 +2963,8 @@ module ins_tb;
       test_reset_car_stale();
     else if (test_name == "commit_stop")
       test_commit_stop();
+    else if (test_name == "commit_div_sweep")
+      test_commit_div_sweep();
     else if (test_name == "tvalid_reset")
       test_tvalid_reset();
     else if (test_name == "triple_restart")

@@ -66,6 +66,7 @@ module apb_tb;
     .pslverr         (pslverr),
     .irq             (irq),
     .clk_q           (clk_q),
+    .q_resume        (1'b0),
     .rst_car_n       (rst_car_n),
     .clk_car         (clk_car),
     .lane_lock       (lane_lock),
