@@ -26,30 +26,30 @@ ins_lane_1200,synth_cells,17626
 ins_lane_1200,timed_endpoints,4305
 ins_lane_1200,wire_length_um,55058.7
 ins_top,bench_symbols_per_q_cycle,4
-ins_top,cell_area_um2,4774.4
+ins_top,cell_area_um2,4791.35
 ins_top,core_area_um2,39100.4
 ins_top,die_area_um2,40880.6
 ins_top,excepted_endpoints,786
 ins_top,exceptions,12
-ins_top,hold_slack_ns,0.004753
+ins_top,hold_slack_ns,0.003803
 ins_top,max_delays_ns,16.363
 ins_top,period_ns,0.909
-ins_top,power_mw,58.5846
-ins_top,setup_slack_ns,0.166546
-ins_top,synth_cells,31751
-ins_top,timed_endpoints,26108
-ins_top,wire_length_um,233407
+ins_top,power_mw,58.5221
+ins_top,setup_slack_ns,0.173277
+ins_top,synth_cells,32006
+ins_top,timed_endpoints,26123
+ins_top,wire_length_um,236991
 ins_top_1200,bench_symbols_per_q_cycle,4
-ins_top_1200,cell_area_um2,4774.4
+ins_top_1200,cell_area_um2,4791.35
 ins_top_1200,core_area_um2,39100.4
 ins_top_1200,die_area_um2,40880.6
 ins_top_1200,excepted_endpoints,786
 ins_top_1200,exceptions,12
-ins_top_1200,hold_slack_ns,0.004753
+ins_top_1200,hold_slack_ns,0.003803
 ins_top_1200,max_delays_ns,15.831
 ins_top_1200,period_ns,0.833
-ins_top_1200,power_mw,63.8139
-ins_top_1200,setup_slack_ns,0.092546
-ins_top_1200,synth_cells,31751
-ins_top_1200,timed_endpoints,26108
-ins_top_1200,wire_length_um,233407
+ins_top_1200,power_mw,63.7459
+ins_top_1200,setup_slack_ns,0.102277
+ins_top_1200,synth_cells,32006
+ins_top_1200,timed_endpoints,26123
+ins_top_1200,wire_length_um,236991

@@ -12,58 +12,62 @@ four two-clock SRAMs from which a round-robin arbiter fills one 96-bit
 AXI4-Stream at four symbols per clk_q cycle. The top level is `ins_top`, the
 lane `ins_lane` (instances `u_lane0` to `u_lane3`).
 
-![Top level routed, run top-22 (1,200 MHz layout, signed off at 1,100 and 1,200 MHz)](runs/images/top_route_22.png)
+![Top level routed, run top-23 (1,200 MHz layout, signed off at 1,100 and 1,200 MHz)](runs/images/top_route_23.png)
 
 **Status: release 1.2 (commit 57ef0ba) is the signed-off release, and its
 RTL has four faults at the top that break the interface document's reset
 and arbitration rules (review rows F1 to F4, see the open list). The
-working tree mends them (ebdc589), and its layout of both levels, built at
-1,200 MHz, is signed off at both grades in run top-22: `scripts/signoff.sh`
-at 6976475 passed all 14 steps, with SIGNOFF PASS in all four
-configurations (lanes 27 passed, tops 29 passed) and every project check.
-`signoff run --release` passes on it in all four configurations, and
-`make handoff` collected its 37 hand-off files (HANDOFF PASS,
-`runs/top-22/handoff_manifest.txt`). Release 1.3 is not released: no clean
-`make signoff` from a fresh clone has been made of these commits.**
-The figures below are top-22's (RTL of ebdc589, flow and constraints of
-6976475) unless a row names another run.
+working tree mends them (ebdc589) and a fault of the first mend of the
+commit handshake at a stop of the divided clocks (c4ccb96, review row F5).
+Its layout of both levels, built at 1,200 MHz, is signed off at both
+grades in run top-23: `scripts/signoff.sh` at c4ccb96 passed all 14 steps,
+with SIGNOFF PASS in all four configurations (lanes 27 passed, tops 29
+passed) and every project check. `signoff run --release` passes on it in
+all four configurations (lanes 28 passed, tops 30 passed), and `make
+handoff` collected its 37 hand-off files (HANDOFF PASS,
+`runs/top-23/handoff_manifest.txt`). Release 1.3 is not
+released: no clean `make signoff` from a fresh clone has been made of
+these commits.**
+The figures below are top-23's (RTL of c4ccb96, flow and constraints of
+6976475; the lane is the one of top-22, whose stages stayed up to date)
+unless a row names another run.
 
-## Targets at both grades (run top-22)
+## Targets at both grades (run top-23)
 
 | Target | Limit | 1,100 MHz | 1,200 MHz |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS, 27 passed | PASS, 27 passed |
 | Top sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
-| `signoff run --release` | SIGNOFF PASS in all four configurations | PASS: lane 28 passed, top 30 passed (top-22's layouts, working tree) | PASS: lane 28 passed, top 30 passed |
+| `signoff run --release` | SIGNOFF PASS in all four configurations | PASS: lane 28 passed, top 30 passed (top-23's layouts, working tree) | PASS: lane 28 passed, top 30 passed |
 | Lane setup at SS / hold at FF | >= 0 | +16.7 / +6.3 ps | +16.7 / +6.3 ps |
-| Top setup at SS, func / shift | >= 0 | +166.5 / +2,001.3 ps | +92.5 / +2,001.3 ps |
-| Top setup at TT and FF, func | >= 0 | +298.9, +342.5 ps | +224.9, +268.5 ps |
-| Top hold, func, SS / TT / FF | >= 0; at FF at least +3.2 func, +1.9 shift | +25.1 / +13.1 / +5.9 ps | the same |
-| Top hold, shift, SS / TT / FF | >= 0; at FF at least +1.9 | +24.1 / +11.2 / +4.8 ps | the same |
-| Flat hold at FF, both levels together | at least +3.2 func, +1.9 shift | +5.9 ps in both modes | +5.9 ps in both modes |
+| Top setup at SS, func / shift | >= 0 | +173.3 / +2,592.0 ps | +102.3 / +2,592.0 ps |
+| Top setup at TT and FF, func | >= 0 | +271.2, +321.1 ps | +197.2, +247.1 ps |
+| Top hold, func, SS / TT / FF | >= 0; at FF at least +3.2 func, +1.9 shift | +25.0 / +15.2 / +6.4 ps | the same |
+| Top hold, shift, SS / TT / FF | >= 0; at FF at least +1.9 | +25.0 / +15.2 / +3.8 ps | the same |
+| Flat hold at FF, both levels together | at least +3.2 func, +1.9 shift | +6.3 ps func, +2.6 ps shift | +6.3 ps func, +2.6 ps shift |
 | Crossing classes, SS and FF, flat | none negative or unconstrained | all met | all met |
-| Insertion at SS, flat: clk_s / clk_car, clk_q | at most 600 / 710 ps | 419.0 / 434.5, 415.3 ps | 419.0 / 434.5, 415.3 ps |
-| Skew in each lane's clk_car / at crossings | at most 80 / 100 ps | 14.9 / 65.2 ps | 14.9 / 65.2 ps |
-| Slew at every pin, flat, SS | library limit | worst margin 2.9 ps (317.1 ps at `u_lane1/hold1260/A`) | the same |
-| Clock slew at TT (sign-off `clocks`) | at most 60 ps | 30.3 ps | 30.3 ps |
-| IR drop, lane / top | 0.6% / 2.4% at 1,100; 0.7% / 2.3% at 1,200 | 0.47% / 1.59% | 0.51% / 1.73% |
-| Power, lane / top | reported; top within 3% of 58.44 mW at 1,100 | 4.36 / 58.58 mW (+0.2%) | 4.73 / 63.81 mW |
-| Top cell area | within 3% of 4,803.2 um2 | 4,774.4 um2 (-0.6%) | the same layout |
+| Insertion at SS, flat: clk_s / clk_car, clk_q | at most 600 / 710 ps | 387.2 / 398.3, 406.1 ps | 387.2 / 398.3, 406.1 ps |
+| Skew in each lane's clk_car / at crossings | at most 80 / 100 ps | 14.9 / 58.4 ps | 14.9 / 58.4 ps |
+| Slew at every pin, flat, SS | library limit | worst margin 38.4 ps (281.6 ps at `u_lane3/input39/A`) | the same |
+| Clock slew at TT (sign-off `clocks`) | at most 60 ps | 32.9 ps | 32.9 ps |
+| IR drop, lane / top | 0.6% / 2.4% at 1,100; 0.7% / 2.3% at 1,200 | 0.47% / 1.63% | 0.51% / 1.77% |
+| Power, lane / top | reported; top within 3% of 58.44 mW at 1,100 | 4.36 / 58.52 mW (+0.1%) | 4.73 / 63.75 mW |
+| Top cell area | within 3% of 4,803.2 um2 | 4,791.4 um2 (-0.2%) | the same layout |
 | Lane cell area | within 3% of 2,133.0 um2 | 2,146.9 um2 (+0.7%) | the same layout |
-| Hold buffers at the top | at most 1,000 | 474 (release 1.2: 613) | the same layout |
-| SLVT share | at most 28% of cells | lane 20.0%, top 6.65% | the same layouts |
+| Hold buffers at the top | at most 1,000 | 552 (release 1.2: 613) | the same layout |
+| SLVT share | at most 28% of cells | lane 20.0%, top 6.93% | the same layouts |
 | M6 band, channels, corridors, routing layers | as the plan | pass (`scripts/layout_targets.tcl`) | the same layouts |
 | Scan shift, four-state reset | every chain; no control output unknown | pass | pass |
 | Throughput | 4 symbols per clk_q cycle | 4.0 (1.1 Gsym/s) | 4.0 (1.2 Gsym/s) |
-| Clock insertion against its estimate, SS, mean | within 10 ps after the tree and at global route | release-1.3-01: after the tree -4.7 to +3.6 ps (met on the mean; latest pclk register +24.8); at global route -29.3 to -48.1 ps (missed); not measured on top-22 | the same layout |
-| Long nets' slew against the estimate | within 10% | release-1.3-01: 147 of 289 nets at global route, 63 of 283 after the tree (missed); not measured on top-22 | the same layout |
-| Clean `make signoff` | at most 5 h | release-1.3-01 (aa4402e): 4 h 3 min (10,030 s of stages, 4,523 s of sign-off); not run on top-22's commits | the same run |
+| Clock insertion against its estimate, SS, mean | within 10 ps after the tree and at global route | release-1.3-01: after the tree -4.7 to +3.6 ps (met on the mean; latest pclk register +24.8); at global route -29.3 to -48.1 ps (missed); not measured on top-23 | the same layout |
+| Long nets' slew against the estimate | within 10% | release-1.3-01: 147 of 289 nets at global route, 63 of 283 after the tree (missed); not measured on top-23 | the same layout |
+| Clean `make signoff` | at most 5 h | release-1.3-01 (aa4402e): 4 h 3 min (10,030 s of stages, 4,523 s of sign-off); not run on top-23's commits | the same run |
 
 The lane's sign-off figures are lane-10's, and so is its SLVT share.
 Figures resting on the SRAM use its typical-only Liberty and are
 estimates. The estimate rows are `runs/release-1.3-01/rc_compare.txt`.
-The record of top-22 is `runs/top-22.rst`, with its reports in
-`runs/top-22/`.
+The record of top-23 is `runs/top-23.rst`, with its reports in
+`runs/top-23/`; top-22's (`runs/top-22.rst`) holds the lane's build.
 
 The throughput window begins two clk_q cycles after `m_axis_tready` rises
 (the beats of the 3rd to the 258th clk_q edge at which it is high), so a
@@ -82,7 +86,8 @@ period (plan, "Speed grades"). One layout of each level is built at
 (`signoff/ins_lane_1200.toml`, `signoff/ins_top_1200.toml`). The lane's
 RTL, its bench and the cases are release 1.2's, and so are the outlines,
 the pins and the pin order of both levels. The top's RTL mends four faults
-of release 1.2 (review rows F1 to F4), and its bench has a run for each.
+of release 1.2 (review rows F1 to F4) and one of the first mend of F2
+(review row F5), and its bench has a run for each.
 
 What changed against release 1.2:
 - the grade in the plan and the interface, with every period-based budget
@@ -101,6 +106,13 @@ What changed against release 1.2:
   the runs `reset_car_stale`, `commit_stop`, `tvalid_reset` and
   `triple_restart`, each failing on release 1.2's RTL and passing on the
   mended RTL at both grades;
+- the first mend of the commit handshake at a stop mended in turn (c4ccb96;
+  review row F5): after the emptying clk_q edge the acknowledge keeps its
+  value and the load stays closed until the request synchronizer's third
+  stage holds a fresh sample, so a 4-cycle `rst_div_n` between the load
+  and the pclk side's drop of the request no longer loads the shadows a
+  second time. The top bench's run `commit_div_sweep` stops the clocks at
+  every clk_s edge of the handshake and fails on the RTL of 3ee06c0;
 - one grade table (`constraints/ins_grade.tcl`) behind every functional
   SDC, picked by `INS_GRADE`, which the sign-off configurations set per
   mode and the flow exports; the shift constraints do not change with the
@@ -128,27 +140,27 @@ What changed against release 1.2:
   report at both grades (`scripts/signoff.sh`), and the hand-off of both
   grades' SDC and crossing reports (`make handoff`).
 
-Before and after, from sign-off's reports of release-1.2 and of top-22
-(`runs/top-22/compare_top.txt`, `compare_lane.txt`, `flat_1100.txt`,
+Before and after, from sign-off's reports of release-1.2 and of top-23
+(`runs/top-23/compare_top.txt`, `compare_lane.txt`, `flat_1100.txt`,
 `flat_1200.txt`, `insertion_1200.txt`; release-1.3-01's figures are in
 `runs/release-1.3-01.rst`):
 
-| Figure | Release 1.2 (release-1.2) | top-22 at 1,100 MHz | top-22 at 1,200 MHz |
+| Figure | Release 1.2 (release-1.2) | top-23 at 1,100 MHz | top-23 at 1,200 MHz |
 |---|---|---|---|
-| placed cells, lane / top | 17,153 / 32,431 | 17,220 / 31,961 | the same layout |
-| cell area, lane / top, um2 | 2,133.0 / 4,803.2 | 2,146.9 / 4,774.4 | the same layout |
-| hold buffers at the top | 613 | 474 | the same layout |
-| SLVT share, lane / top | 18.3% / 7.4% | 20.0% / 6.65% | the same layout |
-| power, lane / top, mW | 4.32 / 58.44 | 4.36 / 58.58 | 4.73 / 63.81 |
-| wire length, lane / top, um | 55,635 / 230,893 | 55,059 / 233,407 | the same layout |
-| top setup func SS / TT / FF, ps | +152.7 / +256.9 / +312.8 | +166.5 / +298.9 / +342.5 | +92.5 / +224.9 / +268.5 |
-| top hold func SS / TT / FF, ps | +23.3 / +12.0 / +5.5 | +25.1 / +13.1 / +5.9 | the same |
-| top setup shift SS / TT / FF, ps | +2,189.0 / +2,896.9 / +3,223.4 | +2,001.3 / +2,668.3 / +2,991.9 | the same |
-| top hold shift SS / TT / FF, ps | +18.8 / +12.0 / +5.5 | +24.1 / +11.2 / +4.8 | the same |
+| placed cells, lane / top | 17,153 / 32,431 | 17,220 / 32,379 | the same layout |
+| cell area, lane / top, um2 | 2,133.0 / 4,803.2 | 2,146.9 / 4,791.4 | the same layout |
+| hold buffers at the top | 613 | 552 | the same layout |
+| SLVT share, lane / top | 18.3% / 7.4% | 20.0% / 6.93% | the same layout |
+| power, lane / top, mW | 4.32 / 58.44 | 4.36 / 58.52 | 4.73 / 63.75 |
+| wire length, lane / top, um | 55,635 / 230,893 | 55,059 / 236,991 | the same layout |
+| top setup func SS / TT / FF, ps | +152.7 / +256.9 / +312.8 | +173.3 / +271.2 / +321.1 | +102.3 / +197.2 / +247.1 |
+| top hold func SS / TT / FF, ps | +23.3 / +12.0 / +5.5 | +25.0 / +15.2 / +6.4 | the same |
+| top setup shift SS / TT / FF, ps | +2,189.0 / +2,896.9 / +3,223.4 | +2,592.0 / +3,129.9 / +3,398.5 | the same |
+| top hold shift SS / TT / FF, ps | +18.8 / +12.0 / +5.5 | +25.0 / +15.2 / +3.8 | the same |
 | lane setup SS / hold FF, func, ps | +4.8 / +2.9 | +16.7 / +6.3 | +16.7 / +6.3 |
-| insertion at SS, flat, clk_s / clk_car / clk_q, ps | 423.2 / 441.9 / 428.5 | 419.0 / 434.5 / 415.3 | the same |
-| lane clock skew, flat / worst crossing skew at SS, ps | 10.4 / 69.8 | 14.9 / 65.2 | the same |
-| IR drop, lane / top | 0.51% / 1.60% | 0.47% / 1.59% | 0.51% / 1.73% |
+| insertion at SS, flat, clk_s / clk_car / clk_q, ps | 423.2 / 441.9 / 428.5 | 387.2 / 398.3 / 406.1 | the same |
+| lane clock skew, flat / worst crossing skew at SS, ps | 10.4 / 69.8 | 14.9 / 58.4 | the same |
+| IR drop, lane / top | 0.51% / 1.60% | 0.47% / 1.63% | 0.51% / 1.77% |
 | build time, `make signoff` | 18,118 s (with the ECO chain) | not a clean build; release-1.3-01's was 14,596 s | the same |
 
 The 1,200 MHz setup of release 1.2's own layouts was +70.7 ps flat at SS
@@ -163,13 +175,15 @@ at both grades), top-20 (the detailed route did not converge; the
 global-route settings had never reached the top's global route), top-21
 (routed clean, one hold path 1.3 ps short at FF), rc-01 and rc-02 (the
 estimate studies), release-1.3-01 (the first release run, one clock pin
-over the TT slew limit) and top-22 (the top with the tree fix and the
-mended RTL, signed off at both grades). Their records are in `runs/`.
+over the TT slew limit), top-22 (the top with the tree fix and the
+mended RTL, signed off at both grades) and top-23 (the commit handshake's
+mend at a stop mended again, signed off at both grades). Their records are
+in `runs/`.
 
 What is left for release 1.3: a release run of the working tree (one clean
 `make signoff` from a fresh clone, started in the first hour of a session,
 then `signoff run --release` in all four configurations and `make handoff`
-on its layouts; both pass on top-22's).
+on its layouts; both pass on top-23's).
 The estimate targets stay missed at global route (see the open list).
 
 ## Release 1.2 targets and measured results
@@ -222,15 +236,17 @@ around it) use its typical-only Liberty and are estimates.
 
 Closed:
 - specification (`doc/interface.rst`, `doc/plan.rst`), review table
-  (`doc/design_review.rst`, rows R1 to R22, C1 to C4, S1 to S19, F1 to F4,
+  (`doc/design_review.rst`, rows R1 to R22, C1 to C4, S1 to S19, F1 to F5,
   L1 to L7, A1 and G1 to G9), integration notes (`doc/integration.rst`);
 - the bit-exact reference model (`model/`) and its cases (`tests/cases/`,
   with `empty`, `noise` and `fade` for the lock);
 - the RTL (`rtl/`), changed for release 1.2 in the lane's lock and the
   arbiter's one-entry beats only (the patches in `eco/`) and in the working
-  tree at four faults of the top (ebdc589, review rows F1 to F4), the
-  self-checking top-level testbench (`tb/ins_tb.sv`, with a run for each of
-  the four faults that fails on release 1.2's RTL) and the lane's own
+  tree at four faults of the top (ebdc589, review rows F1 to F4) and at
+  the first mend of F2 (c4ccb96, row F5), the self-checking top-level
+  testbench (`tb/ins_tb.sv`, with a run for each of the four faults that
+  fails on release 1.2's RTL, and `commit_div_sweep`, which fails on the
+  RTL of 3ee06c0) and the lane's own
   testbench (`tb/ins_lane_tb.sv`); coverage and mutants are in CI;
 - release 1.2's ECOs on release 1.1's layouts (`make base`, `make lane-eco`,
   `make top-lane-eco` at 57ef0ba; their scripts and patches are kept in
@@ -249,7 +265,7 @@ Closed:
   (`scripts/layout_targets.tcl`), scan shift of both levels, the four-state
   reset run, the own IR estimate; all pass on top-19 with lane-08, and
   all but the IR estimate, which `scripts/signoff.sh` does not run, on
-  top-22 with its lane at both grades;
+  top-23 with its lane at both grades;
 - release 1.2: signed off by the clean build release-1.2 of 57ef0ba
   (`runs/release-1.2.rst`), which reproduced lane-08 and top-19;
 - release 1.1: signed off by the clean build release-1.1 of 815e4eb
@@ -271,7 +287,7 @@ Closed:
   (plan, "Flow margins"), and a clean `make signoff` of both levels from the
   RTL within 5 hours (release-1.3-01, 4 h 3 min) whose top passes every
   check at both grades but one clock pin's slew;
-- the layout of the working tree, top-22 (RTL of ebdc589, flow of 6976475):
+- the layout of the working tree, top-23 (RTL of c4ccb96, flow of 6976475):
   SIGNOFF PASS in all four configurations and every project check of
   `scripts/signoff.sh` at both grades, with the record rows of all four
   configurations renewed in `runs/signoff.csv`.
@@ -285,19 +301,32 @@ Open:
   up to a clk_q edge after `rst_q_n` is asserted; a commit that restarts a
   group of three while its third beat is due loses one beat cycle. They are
   mended only in the working tree, which is not released;
-- release 1.3 is not released. Its layout, top-22, is signed off at both
+- release 1.3 is not released. Its layout, top-23, is signed off at both
   grades in the working tree, and `signoff run --release` passes on it in
-  all four configurations (`runs/top-22/release_*.txt`) and `make handoff`
-  passes on it; a release run (one clean `make signoff` from a fresh clone
-  started in the first hour of a session) is still to come;
+  all four configurations (`runs/top-23/release_*.txt`) and `make handoff`
+  passes on it; a release run (one clean
+  `make signoff` from a fresh clone started in the first hour of a
+  session) is still to come;
 - the path from `rst_q_n` to `m_axis_tvalid` runs through the stream reset
   synchronizer's asynchronous clear, which static timing leaves out, so it
   carries no constraint and no figure (integration notes, "Resets");
-- the worst slew of top-22, flat at SS, keeps 2.9 ps to its limit: 317.1 ps
-  at `u_lane1/hold1260/A` on the net from `input340` at the die's bottom
-  edge to `u_lane1/scan_in[0]`, with its driver already swapped to SLVT by
-  the slew ECO (`runs/top-22/eco_slew.txt` reads 317.0 ps and
-  no faster cell);
+- flat hold in shift at FF keeps 0.7 ps over its +1.9 ps target in
+  top-23: +2.6 ps at `u_lane3/u_farrow.f2_e2_q[4]/SE`, the lane's `scan_en`
+  from the top's tree (+2.4 ps at SS; top-22 read +5.9 ps). The worst flat
+  slew, 2.9 ps from its limit in top-22 on the net from `input340` to
+  `u_lane1/scan_in[0]`, keeps 38.4 ps in top-23 (281.6 ps at
+  `u_lane3/input39/A`); nothing in the flow holds that net's margin;
+- the bench run `commit_div_sweep` sees a second load without `rst_car_n`
+  only through `COMMIT`, since that load writes the same words, and its
+  back-to-back reads meet the one idle pclk cycle at about half of the
+  stops that have the fault (5 of about 11 at 1,200 MHz on 3ee06c0's RTL).
+  It takes the load to be on the fourth clk_q edge after the write, as the
+  RTL does, not anywhere in the interface's range. The `refill` term of
+  the load is redundant with the emptied third stage, so no run can catch
+  its removal;
+- the unit benches in `tests/unit/` are run by no make target and not in
+  CI; the APB unit bench left `q_resume` open from ebdc589 and failed
+  until c4ccb96;
 - the lane's global-route settings (`flow/lane/route.tcl`) reach no global
   route of the lane, as the top's did not before top-21; lane-10 is signed
   off without them and they were left as they are;
