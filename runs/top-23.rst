@@ -126,6 +126,13 @@ Hand-off
 ``make handoff`` on the same layouts: HANDOFF PASS, 37 files in
 ``build/handoff`` (``runs/top-23/handoff_manifest.txt``).
 
+CI
+--
+
+A clean clone of f7c369d ran ``bash .ci/run`` with an empty HOME: 8 of 8
+steps passed (``top_function`` 399 s, with ``commit_div_sweep`` among the
+extra benches; the flow step 611 s).
+
 Not run or not checked
 ----------------------
 

@@ -275,8 +275,8 @@ Closed:
   1,403 s, 1,457 s and 1,157 s); a clean clone of 58a24a4, the first with
   release 1.3's flow and configurations, passed 8 of 8 steps (the new one
   validates the four configurations; the flow step 1,624 s, beside a top
-  run); a clean clone of 4e92dca (top-22's record) passed 8 of 8 steps
-  with an empty HOME (the flow step 690 s, beside `make handoff`);
+  run); clean clones of 4e92dca (top-22's record) and f7c369d (top-23's)
+  passed 8 of 8 steps with an empty HOME (the flow step 690 s and 611 s);
 - `signoff run --release` passes on release-1.2's layouts at both levels;
 - release 1.3 so far: the grade in the plan and interface with its review
   (rows G1 to G9, S17, S18), one grade table behind every SDC, four sign-off
