@@ -1077,8 +1077,9 @@ earliest member drops.
 A one-entry beat that is presented or waiting as the stall begins is held
 through the stall. It leaves before the window, which begins two clk_q
 cycles after ``m_axis_tready`` rises (the beats of the 3rd to the 258th
-clk_q edge at which it is high), so the figure is 4.0 in that case too. A
-window that starts one edge earlier carries 1,022 symbols (3.99 per cycle).
+clk_q edge at which it is high), so the figure is 4.0 in that case too.
+The 256 cycles counted from the rise itself carry 1,022 symbols (3.99 per
+cycle).
 
 Loop latencies
 --------------

@@ -72,7 +72,7 @@ The record of top-23 is `runs/top-23.rst`, with its reports in
 The throughput window begins two clk_q cycles after `m_axis_tready` rises
 (the beats of the 3rd to the 258th clk_q edge at which it is high), so a
 one-entry beat held through the pre-fill stall leaves before it and the
-figure stays 4.0 (a window that starts one edge earlier carries 1,022
+figure stays 4.0 (the 256 cycles counted from the rise carry 1,022
 symbols, 3.99 per cycle).
 
 ## Release 1.3, in progress
