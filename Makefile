@@ -69,7 +69,7 @@ TOP_OUT   := $(call results,top)
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-abstract top-bumps
 .PHONY: top-lane-pins
-.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images congestion lane-image top-image clean-flow ci checks signoff handoff
+.PHONY: lane-gate top-gate lane-metrics top-metrics ci-flow check-floorplan images congestion lane-image top-image clean-flow ci checks unit signoff handoff
 
 # lane
 lane-synth:
@@ -318,6 +318,14 @@ checks:
 	scripts/reset_xsim.sh netlist
 	scripts/scan_shift.sh lane
 	SCAN_LANE_DB=$(LANE_OUT)/6_final.odb scripts/scan_shift.sh top
+
+# unit benches of the APB block and bond estimator, the queues, the channelizer and the lane
+UNIT_OUT := $(CURDIR)/build/unit
+unit:
+	OUT=$(UNIT_OUT)/apb sh tests/unit/apb/run.sh
+	QUEUE_BUILD=$(UNIT_OUT)/queue sh tests/unit/queue/run.sh
+	python3 tests/unit/channelizer/run_chan.py --work $(UNIT_OUT)/channelizer
+	python3 tests/unit/lane/lane_test.py --workdir $(UNIT_OUT)/lane
 
 # Both levels from a clean checkout to GDS and hand-off views, then the signoff command in the
 # configurations of both grades and the project's own checks on the routed layouts

@@ -21,6 +21,7 @@ flow_job=$!
 # A signoff verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL exit 0.
 step model python3 model/test_model.py
 step reset_xsim scripts/reset_xsim.sh rtl
+step unit make -k unit
 step cases sh -c 'python3 model/make_cases.py && git diff --exit-code --stat -- tests/cases'
 step top_function signoff run signoff/ins_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top -j 4
 step lane_function signoff run signoff/ins_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lane -j 4

@@ -58,7 +58,7 @@ class Lane:
             "ted_err": self.ted_err & 0xFFFF,
             "ted_valid": self.ted_valid,
             "ted_int": self.ted_int & MASK32,
-            "sts_lock": int(self.lock_count == 32),
+            "sts_lock": self.lock_count >> 5,
             "sts_clamp": self.clamp,
         }
 
@@ -146,14 +146,22 @@ class Lane:
         ted_err = self.e
         ted_valid = self.e_valid
 
-        # loop filter and lock
-        p, i, lock_count = self.p, self.i, self.lock_count
+        # loop filter
+        p, i = self.p, self.i
         if self.e_valid:
             p = sat(self.e << kp, 32)
-            if abs(self.e) < lock_level:
-                lock_count = min(self.lock_count + 1, 32)
-            else:
-                lock_count = 0
+
+        # lock score
+        lock_count = self.lock_count
+        present = max(abs(self.sym[0]), abs(self.sym[1])) >= 64
+        if not self.c[2]:
+            lock_count = 0
+        elif self.e_valid and abs(self.e) >= lock_level:
+            lock_count = 0
+        elif self.e_valid and present:
+            lock_count = min(self.lock_count + 1, 63)
+        elif self.e_valid:
+            lock_count = max(self.lock_count - 4, 0)
         if self.rv:
             i = self.r
         elif self.e_valid:

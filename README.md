@@ -324,9 +324,11 @@ Open:
   RTL does, not anywhere in the interface's range. The `refill` term of
   the load is redundant with the emptied third stage, so no run can catch
   its removal;
-- the unit benches in `tests/unit/` are run by no make target and not in
-  CI; the APB unit bench left `q_resume` open from ebdc589 and failed
-  until c4ccb96;
+- the queue unit bench does not see the start flag of a row read back
+  (the arbiter taking bit 61 of the row for bit 62 passes it), and the lane
+  unit bench has no empty or fading channel, so the lock score's presence
+  terms go unchecked there. That bench's cycle model kept release 1.0's
+  lock score, and the bench failed, until the unit benches joined CI;
 - the lane's global-route settings (`flow/lane/route.tcl`) reach no global
   route of the lane, as the top's did not before top-21; lane-10 is signed
   off without them and they were left as they are;
@@ -595,7 +597,8 @@ Icarus Verilog, KLayout, ImageMagick, GNU make and Python 3 with NumPy.
 ## Use
 
 - `bash .ci/run` is the test command. It runs `make ci`: the lock, `signoff
-  validate` on the four configurations, the model's self-test, the four-state reset run, case regeneration, `signoff
+  validate` on the four configurations, the model's self-test, the four-state reset run, the unit
+  benches (`make unit`), case regeneration, `signoff
   run --only lock,design,bench,mutants,coverage` at both levels, and beside
   them the lane flow through placement with its gate, the floorplan check
   and `signoff run --early` in all four configurations. It overwrites the
@@ -637,6 +640,12 @@ Icarus Verilog, KLayout, ImageMagick, GNU make and Python 3 with NumPy.
 - `python3 model/lock_study.py leakage|rolloff|noise|qpsk|apsk|parity|margins`:
   the lock studies behind the plan's figures and the cases' margins.
 - `make checks`: the four-state reset runs and both levels' scan shift runs.
+- `make unit`: the unit benches in `tests/unit/` (APB block and bond
+  estimator on Icarus, queues on Verilator, the channelizer against the
+  filter bank's equations and the lane against its cycle model), about two
+  minutes, into `build/unit`. Each was seen failing on a changed RTL line
+  (a lock word bit, the channelizer's negative clamp value, a queue
+  symbol bit, the held value of the detector error).
 - `make top-bumps`: regenerate `signoff/ins_top.power.toml`, the bump feed
   points, from the top's grid.
 - `python3 model/make_cases.py`: regenerate the bench's cases.
