@@ -687,7 +687,9 @@ is not yet covered in full, and the row says what is missing.
      - moderate
      - ``m_axis_tvalid`` is gated by the stream reset's synchronizer output,
        which asserts at once. The path from ``rst_q_n`` to
-       ``m_axis_tvalid`` runs through a clear arc and is not timed.
+       ``m_axis_tvalid`` runs through a clear arc, which the sign-off's
+       timing leaves out. The project's flat timing times it against the
+       port bound of ``rst_q_n``.
      - ``+test=tvalid_reset``
    * - F4
      - A commit that restarts a group of three in the clk_q cycle after the

@@ -236,10 +236,13 @@ disabled until software has written the configuration and committed it
 middle of a handshake. The demapper's stream input must therefore be reset
 by the same ``rst_q_n``, so that both ends drop the beat together. The fall
 passes the stream reset's synchronizer through its asynchronous clear,
-without a clock edge. Static timing leaves out clear arcs, so the path from
-the ``rst_q_n`` pin to the ``m_axis_tvalid`` pin carries no constraint and
-no figure: it is the clear-to-output arc of the synchronizer's last
-flip-flop and the gates from it to the port.
+without a clock edge. Static timing leaves out clear arcs by default, so
+the sign-off does not see this path. The project's flat timing turns them
+on for this path alone and holds it to the bound that the constraints give
+``rst_q_n``, one clk_q period, less the output budget of ``m_axis_tvalid``
+(1,820 ps). In top-23's layout the path takes 367.9 ps at SS and 193.6 ps
+at FF, against 1,816 ps at the 1,100 MHz grade and 1,512 ps at 1,200 MHz
+(``runs/top-23/clear_path.txt``).
 
 All resets, ``rst_div_n`` included, must be asserted while ``test_mode``
 changes, because the clock roots switch between clk_s and scan_clk and may

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Flat timing of ins_top with its four lanes in OpenSTA, one session a corner and mode, with the
-# crossing report in the func sessions, clock insertion in both modes and the slew at every cell
-# pin against its Liberty limit in each mode of the corners in FLAT_SLEW_CORNERS (slow by default).
+# crossing report and the stream reset's clear path in the func sessions, clock insertion in both
+# modes and the slew at every cell pin against its Liberty limit in each mode of the corners in
+# FLAT_SLEW_CORNERS (slow by default).
 # Usage: INS_GRADE=1100|1200 scripts/flat_timing.sh [top|lane]
 # INS_GRADE names the clock grade of the SDCs (constraints/ins_grade.tcl); there is no default.
 # TOP_DIR and LANE_DIR name the flow results; TOP_NETLIST, LANE_NETLIST, TOP_SPEF and LANE_SPEF
@@ -148,7 +149,7 @@ sessions=()
 run_session() {
   local corner=$1 mode=$2 dir=$3 extra=""
   if [ "$level" = top ] && [ "$mode" = func ]; then
-    extra="$PWD/scripts/crossing_report.tcl $PWD/scripts/clock_insertion.tcl"
+    extra="$PWD/scripts/crossing_report.tcl $PWD/scripts/clock_insertion.tcl $PWD/scripts/stream_reset.tcl"
     rm -f "$out/crossings_$corner.txt" "$out/insertion_$corner.txt"
   elif [ "$level" = top ]; then
     extra="$PWD/scripts/clock_insertion.tcl"
@@ -214,14 +215,14 @@ for session in "${sessions[@]}"; do
     continue
   fi
   number='-?[0-9]+(\.[0-9]+)?'
-  unparsed=$(grep -Ev "^(cells [0-9]+|annotation [0-9]+ [0-9]+ [0-9]+|note \S+ \S+|slack (setup|hold) \S+ $number \S+ \S+|worst (setup|hold) $number|setup_check [a-z]+ [0-9]+|class \S+ ($number|none|exempt) ($number|none|exempt) [0-9]+ [0-9]+|basis \S+ .+|insertion \S+ \S+ [0-9]+ $number $number $number|lane_skew \S+ \S+ [0-9]+ $number|window [0-9]+ $number $number|crossing_skew \S+ [0-9]+ ($number|none) \S+ \S+|spread $number $number|domain_skew \S+ [0-9]+ $number \S+ \S+|slew_checked [0-9]+|slew_worst \S+ $number $number|slew_over \S+ $number $number \S+|grade [0-9]+ \S+ $number|done [a-z_]+)$" "$dir/results.txt")
+  unparsed=$(grep -Ev "^(cells [0-9]+|annotation [0-9]+ [0-9]+ [0-9]+|note \S+ \S+|slack (setup|hold) \S+ $number \S+ \S+|worst (setup|hold) $number|setup_check [a-z]+ [0-9]+|class \S+ ($number|none|exempt) ($number|none|exempt) [0-9]+ [0-9]+|basis \S+ .+|insertion \S+ \S+ [0-9]+ $number $number $number|lane_skew \S+ \S+ [0-9]+ $number|window [0-9]+ $number $number|crossing_skew \S+ [0-9]+ ($number|none) \S+ \S+|spread $number $number|domain_skew \S+ [0-9]+ $number \S+ \S+|slew_checked [0-9]+|slew_worst \S+ $number $number|slew_over \S+ $number $number \S+|clear_path rst_q_n m_axis_tvalid $number $number $number|grade [0-9]+ \S+ $number|done [a-z_]+)$" "$dir/results.txt")
   if [ -n "$unparsed" ]; then
     fail "$label: unparsed result line: $(head -1 <<<"$unparsed")"
   fi
   sections="annotation|worst setup|worst hold|setup_check unconstrained|done flat_timing"
   [ "$mode" = func ] && sections="$sections|grade $grade"
   if [ "$level" = top ] && [ "$mode" = func ]; then
-    sections="$sections|class|basis|done crossing_report|insertion|lane_skew|window|crossing_skew|done clock_insertion"
+    sections="$sections|class|basis|done crossing_report|insertion|lane_skew|window|crossing_skew|done clock_insertion|clear_path|done stream_reset"
   elif [ "$level" = top ]; then
     sections="$sections|insertion|spread|domain_skew|done clock_insertion"
   fi
@@ -237,6 +238,7 @@ for session in "${sessions[@]}"; do
     $1 == "setup_check" && $2 == "unconstrained" { printf "%-6s %-6s %-6s %-14s %10s\n", corner, mode, "ends", "unconstrained", $3 }
     $1 == "slew_checked" { printf "%-6s %-6s %-6s %-14s %10s\n", corner, mode, "slew", "pins checked", $2 }
     $1 == "slew_worst" { printf "%-6s %-6s %-6s %-14s %10s  %s (%s ps, limit %s)\n", corner, mode, "slew", "worst margin", $4 - $3, $2, $3, $4 }
+    $1 == "clear_path" { printf "%-6s %-6s %-6s %-14s %10s  %s to %s (arrival %s ps, required %s ps)\n", corner, mode, "setup", "clear_path", $6, $2, $3, $4, $5 }
     $1 == "slew_over" { printf "%-6s %-6s %-6s %-14s %10s  %s (%s ps, limit %s, net %s)\n", corner, mode, "slew", "over", $4 - $3, $2, $3, $4, $5 }
   ' "$dir/results.txt" >>"$summary"
 done

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Tests of flat_timing.sh on the routed lane (LANE_DIR) and top (TOP_DIR) at the grade that
 # INS_GRADE names: the lane passes at the slow corner in func, slew check included, the top's
-# crossing report passes at both corners, its shift insertion report passes at the slow corner,
-# and each fault below fails with its own message.
+# crossing report and the stream reset's clear path pass at both corners, its shift insertion
+# report passes at the slow corner, and each fault below fails with its own message.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -96,6 +96,10 @@ expect_fail "queue reset release false" "FAIL .*crossing queue_release>clk_car h
 fault ins_top_func.sdc 'set_multicycle_path 2 -setup -from [get_clocks clk_s] -to [get_clocks clk_car]'
 expect_fail "clk_s to clk_car over two cycles" "FAIL .*crossing clk_s>clk_car is not timed at its edge relation" \
   SDC_DIR="$work/fault"
+
+# A bound of 2,000 ps leaves 180 ps after the output budget, under the clear path's delay.
+fault ins_top_func.sdc 'set_max_delay -ignore_clock_latency 2000 -from [get_ports rst_q_n] -to [get_ports m_axis_tvalid]'
+expect_fail "stream reset clear path bound of 2,000 ps" "FAIL .*stream reset: clear path slack -" SDC_DIR="$work/fault"
 
 # insertion and skew between the domains in shift
 run FLAT_MODES=shift

@@ -308,8 +308,14 @@ Open:
   `make signoff` from a fresh clone started in the first hour of a
   session) is still to come;
 - the path from `rst_q_n` to `m_axis_tvalid` runs through the stream reset
-  synchronizer's asynchronous clear, which static timing leaves out, so it
-  carries no constraint and no figure (integration notes, "Resets");
+  synchronizer's asynchronous clear, which the sign-off's timing leaves
+  out. The project's flat timing now times it against the port bound of
+  `rst_q_n` (`scripts/stream_reset.tcl`, seen failing on a tighter
+  bound): 367.9 ps at SS against 1,816 ps at 1,100 MHz and 1,512 ps at
+  1,200 MHz on top-23's layout (`runs/top-23/clear_path.txt`). The
+  comment in the top's functional SDC still says that the path carries no
+  exception; it was left as it is, since any change to that file runs the
+  top's stages again;
 - flat hold in shift at FF keeps 0.7 ps over its +1.9 ps target in
   top-23: +2.6 ps at `u_lane3/u_farrow.f2_e2_q[4]/SE`, the lane's `scan_en`
   from the top's tree (+2.4 ps at SS; top-22 read +5.9 ps). The worst flat
