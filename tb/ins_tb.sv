@@ -2648,6 +2648,9 @@ module ins_tb;
     if (data[0])
       fail($sformatf("OVERFLOW %08h, queue 0 flagged for entries discarded in a full queue", data));
     finish_case();
+
+    // lock bit of STATUS
+    lock_level_segment();
   endtask
 
   // lock against the carriers
@@ -2751,6 +2754,12 @@ module ins_tb;
   localparam int LOCK_DELAY_SAMPLES = 200;
 
   task automatic expect_lock_edges(input string name, input int lane);
+    read_lock_edges(name, lane);
+    check_lock_windows(lane, "the case text");
+  endtask
+
+  // Every STATUS read of lane against the edges in lock_rises and lock_clears
+  task automatic check_lock_windows(input int lane, input string source);
     int edges [130];
     int edge_count;
     int rises;
@@ -2760,7 +2769,6 @@ module ins_tb;
     bit locked;
     int reads;
     int wrong;
-    read_lock_edges(name, lane);
 
     // window boundaries in cycles, in order
     edge_count = 0;
@@ -2790,16 +2798,16 @@ module ins_tb;
           if (status_value[n][lane] != locked) begin
             wrong = wrong + 1;
             if (wrong == 1)
-              fail($sformatf("lane %0d reads %0s at input sample %0d (STATUS %08h), the case text gives %0s from cycle %0d",
+              fail($sformatf("lane %0d reads %0s at input sample %0d (STATUS %08h), %0s gives %0s from cycle %0d",
                              lane, status_value[n][lane] ? "locked" : "unlocked", status_sample[n], status_value[n],
-                             locked ? "lock" : "no lock", (w == 0) ? 0 : edges[w - 1]));
+                             source, locked ? "lock" : "no lock", (w == 0) ? 0 : edges[w - 1]));
           end
         end
     end
     if (reads == 0)
       fail($sformatf("lane %0d: no STATUS read inside its lock windows", lane));
-    $display("lane %0d: %0d lock edges from the case text, %0d reads inside their windows, %0d wrong", lane,
-             edge_count, reads, wrong);
+    $display("lane %0d: %0d lock edges from %0s, %0d reads inside their windows, %0d wrong", lane, edge_count,
+             source, reads, wrong);
   endtask
 
   // Enabled lanes with no carrier above the floor, bonded or not, never read locked.
@@ -2810,6 +2818,68 @@ module ins_tb;
       expect_lock_edges(name, lane);
     finish_case();
     apb_expect(ADDR_STATUS, 32'h0, "after the case, on an input of zeros");
+  endtask
+
+  // Lane 0 through an empty channel, a level with dips and the empty channel again, in
+  // case empty. Channel 0 carries LEVEL in I and 0 in Q (exactly, since the bank's gain at
+  // DC is 1), and the detector gives 0 on a constant, so the lock rule decides on the floor
+  // alone. We use a level on the positive I rail because no case has symbols there.
+  //
+  // Lane 0 runs alone at an interval of 12 samples, so its detector outputs are
+  // LEVEL_SPACING cycles apart. A dip of DIP_SAMPLES zeros leaves 166 consecutive channel
+  // outputs below the floor (the bank's step goes from 203 to 55 in one output), so it holds
+  // 7 detector outputs, or 6, and never 8. From a full score a dip takes the score to 35 or
+  // 39, and lock must hold through it. A score that left 63 at a counting output would read
+  // 31 after one dip in five, for one spacing. Dips come every 41 outputs, and the second
+  // five are moved by half a spacing in case the first five hold only 6 outputs each.
+  localparam int LEVEL_FIRST = 1760;
+  localparam int LEVEL_SPACING = 24;
+  localparam int DIP_FIRST = 5280;
+  localparam int DIP_SAMPLES = 332;
+  localparam int DIP_PERIOD = 41 * 2 * LEVEL_SPACING;
+  localparam int DIPS = 10;
+  localparam int LEVEL_END = DIP_FIRST + DIPS * DIP_PERIOD + LEVEL_SPACING;
+  localparam int LEVEL_INPUT_LEN = LEVEL_END + 1440;
+  localparam logic [11:0] LEVEL = 12'd256;
+  localparam logic [31:0] LEVEL_RATE = 32'hC000_0000;
+
+  task automatic lock_level_segment();
+    int dip_start;
+    load_case("empty");
+    for (int n = 0; n < LEVEL_INPUT_LEN; n++)
+      input_mem[n] = 32'h0100_0000;
+    for (int n = LEVEL_FIRST; n < LEVEL_END; n++)
+      input_mem[n][11:0] = LEVEL;
+    for (int dip = 0; dip < DIPS; dip++) begin
+      dip_start = DIP_FIRST + dip * DIP_PERIOD + ((dip >= DIPS / 2) ? LEVEL_SPACING : 0);
+      for (int n = dip_start; n < dip_start + DIP_SAMPLES; n++)
+        input_mem[n][11:0] = 12'd0;
+    end
+    input_len = LEVEL_INPUT_LEN;
+    startup();
+    configure(1'b0);
+    apb_write(ADDR_LANE, 32'h1);
+    apb_write(ADDR_LANE + 12'h004, LEVEL_RATE);
+    commit();
+    start_segment();
+
+    // The steps of the level also reach channels 1 to 3 for a few outputs, below the floor,
+    // so the stream is checked for order and loss but not against the model.
+    for (int lane = 0; lane < lanes; lane++)
+      exact[lane] = 1'b0;
+    read_status_while_feeding(4'b1110);
+    for (int lane = 1; lane < lanes; lane++)
+      expect_lock_edges("empty", lane);
+
+    // Lock comes with the 32nd output at the level, at least 31 spacings after the level
+    // is in C, and falls with the 8th output below the floor after its end.
+    rise_count = 1;
+    lock_rises[0] = LEVEL_FIRST / 2 + 31 * LEVEL_SPACING;
+    clear_count = 1;
+    lock_clears[0] = LEVEL_END / 2 + 7 * LEVEL_SPACING;
+    check_lock_windows(0, "the lock rule");
+    finish_case();
+    apb_expect(ADDR_STATUS, 32'h0, "after the level and the end of the input");
   endtask
 
   // Carriers that arrive and fade (case fade). Every lane clears when the input ends, because

@@ -382,9 +382,17 @@ Open:
   whole die;
 - the lock runs of both benches are extra benches, which sign-off counts for
   coverage and mutants but does not run at a release, so `--release` checks
-  no empty channel, fade or gap at the top, and the lane's mutants at
-  `--release` leave three survivors in the new presence logic (within the
-  bars, `runs/release-1.2.rst`); `lock_gap`'s even-gap check
+  no fade or gap at the top. The main run `apb` now ends with a level on
+  lane 0 that is broken by ten dips of seven detector outputs below the
+  floor, and checks the STATUS lock bit against the plan's lock rule. With
+  it, the lane's mutants counted as a release counts them (the extra
+  benches taken out of a copy of the configuration) leave one survivor
+  instead of four (`runs/bench-01/mutants.txt`; top-23's `--release` and
+  the release run of release 1.3 still ran the bench without it). That
+  survivor changes only the value that the detector error holds between
+  outputs, which the top never reads, since the bond estimator takes
+  `ted_err` only while `ted_valid` is high; the lane's own bench, an
+  extra bench, catches it. `lock_gap`'s even-gap check
   passes on release 1.1's RTL too (its detector clears lock there), and its
   odd-gap check holds at the position it uses;
 - the repeater on `u_lane1/scan_in[2]` sits beside its driver, 133 um away,
