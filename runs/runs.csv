@@ -38,3 +38,4 @@ top-20,ins_top,5_2_route,0 (+18.6 at global route SS),0,+6.6 at global route,0,7
 top-21,ins_top,6_final,0 (+71.2 flat and sign-off SS at 1200 MHz; +145.2 at 1100 MHz),0,-1.3 sign-off FF (one pclk scan link),0,0 router,4788.5,31979,32264,top-20 with route.tcl read before the global route and M7 kept from under the bands; flat crossings met at both grades; ins_top and ins_top_1200 28 passed each; slack (hold) and record (wire) failed; 58.57 / 63.80 mW; see record
 top-22,ins_top,6_final,0 (+92.5 sign-off SS at 1200 MHz; +166.5 at 1100 MHz),0,+4.8 sign-off FF (shift),0,0 router,4774.4,31751,31961,RTL of ebdc589 (four reset and arbitration faults mended); ins_top and ins_top_1200 SIGNOFF PASS (29 each) and all 14 steps of scripts/signoff.sh; 58.58 / 63.81 mW; see record
 top-23,ins_top,6_final,0 (+102.3 sign-off SS at 1200 MHz; +173.3 at 1100 MHz),0,+3.8 sign-off FF (shift),0,0 router,4791.4,32006,32379,RTL of c4ccb96 (commit acknowledge held and load closed until a fresh request sample after a stop of the divided clocks); ins_top and ins_top_1200 SIGNOFF PASS (29 each) and all 14 steps of scripts/signoff.sh; 58.52 / 63.75 mW; see record
+release-1.3-02,ins_top,6_final,0 (+102.3 sign-off SS at 1200 MHz; +173.3 at 1100 MHz),0,+3.8 sign-off FF (shift),0,0 router,4791.4,32006,32379,release run of release 1.3: make signoff in a fresh clone of d80835d in 6727 s; all 14 steps pass; --release SIGNOFF PASS in all four configurations; make handoff passes (37 files); layouts equal top-23's; see record

@@ -12,33 +12,32 @@ four two-clock SRAMs from which a round-robin arbiter fills one 96-bit
 AXI4-Stream at four symbols per clk_q cycle. The top level is `ins_top`, the
 lane `ins_lane` (instances `u_lane0` to `u_lane3`).
 
-![Top level routed, run top-23 (1,200 MHz layout, signed off at 1,100 and 1,200 MHz)](runs/images/top_route_23.png)
+![Top level routed, run top-23, the layout that release-1.3-02 rebuilt exactly (1,200 MHz layout, signed off at 1,100 and 1,200 MHz)](runs/images/top_route_23.png)
 
-**Status: release 1.2 (commit 57ef0ba) is the signed-off release, and its
-RTL has four faults at the top that break the interface document's reset
-and arbitration rules (review rows F1 to F4, see the open list). The
-working tree mends them (ebdc589) and a fault of the first mend of the
-commit handshake at a stop of the divided clocks (c4ccb96, review row F5).
-Its layout of both levels, built at 1,200 MHz, is signed off at both
-grades in run top-23: `scripts/signoff.sh` at c4ccb96 passed all 14 steps,
-with SIGNOFF PASS in all four configurations (lanes 27 passed, tops 29
-passed) and every project check. `signoff run --release` passes on it in
-all four configurations (lanes 28 passed, tops 30 passed), and `make
-handoff` collected its 37 hand-off files (HANDOFF PASS,
-`runs/top-23/handoff_manifest.txt`). Release 1.3 is not
-released: no clean `make signoff` from a fresh clone has been made of
-these commits.**
-The figures below are top-23's (RTL of c4ccb96, flow and constraints of
-6976475; the lane is the one of top-22, whose stages stayed up to date)
-unless a row names another run.
+**Status: release 1.3 (commit d80835d) is the signed-off release. Its
+release run, release-1.3-02, is `make signoff` in a fresh clone with an
+empty HOME. It rebuilt both levels from the RTL at 1,200 MHz in 1 h 52 min
+and passed all 14 steps, with SIGNOFF PASS in all four configurations
+(lanes 26 passed, tops 28 passed; `lock` and `record` not applicable there)
+and every project check. In the same clone, `signoff run --release`
+passes in all four configurations (lanes 27 passed, tops 29 passed) and
+`make handoff` passes with 37 files (`runs/release-1.3-02.rst`). Release
+1.3 mends four faults of release 1.2's top (review rows F1 to F4) and one of
+the first mend of F2 (review row F5). Release 1.2 (57ef0ba) still carries
+F1 to F4.**
+The release run's layouts are top-23's: their netlists, DEF and SPEF match
+after the date lines, and so does every figure. The figures below are
+release-1.3-02's (commit d80835d: RTL of c4ccb96, flow and constraints of
+6976475), which equal top-23's, unless a row names another run. The later
+commits add checks and documents only.
 
-## Targets at both grades (run top-23)
+## Targets at both grades (run release-1.3-02)
 
 | Target | Limit | 1,100 MHz | 1,200 MHz |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 27 passed | PASS, 27 passed |
-| Top sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
-| `signoff run --release` | SIGNOFF PASS in all four configurations | PASS: lane 28 passed, top 30 passed (top-23's layouts, working tree) | PASS: lane 28 passed, top 30 passed |
+| Lane sign-off | SIGNOFF PASS | PASS, 26 passed | PASS, 26 passed |
+| Top sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed |
+| `signoff run --release` | SIGNOFF PASS in all four configurations | PASS: lane 27 passed, top 29 passed (`lock` not applicable in the clone) | PASS: lane 27 passed, top 29 passed |
 | Lane setup at SS / hold at FF | >= 0 | +16.7 / +6.3 ps | +16.7 / +6.3 ps |
 | Top setup at SS, func / shift | >= 0 | +173.3 / +2,592.0 ps | +102.3 / +2,592.0 ps |
 | Top setup at TT and FF, func | >= 0 | +271.2, +321.1 ps | +197.2, +247.1 ps |
@@ -61,13 +60,15 @@ unless a row names another run.
 | Throughput | 4 symbols per clk_q cycle | 4.0 (1.1 Gsym/s) | 4.0 (1.2 Gsym/s) |
 | Clock insertion against its estimate, SS, mean | within 10 ps after the tree and at global route | release-1.3-01: after the tree -4.7 to +3.6 ps (met on the mean; latest pclk register +24.8); at global route -29.3 to -48.1 ps (missed); not measured on top-23 | the same layout |
 | Long nets' slew against the estimate | within 10% | release-1.3-01: 147 of 289 nets at global route, 63 of 283 after the tree (missed); not measured on top-23 | the same layout |
-| Clean `make signoff` | at most 5 h | release-1.3-01 (aa4402e): 4 h 3 min (10,030 s of stages, 4,523 s of sign-off); not run on top-23's commits | the same run |
+| Clean `make signoff` | at most 5 h | release-1.3-02 (d80835d): 1 h 52 min (5,036 s of stages, 1,691 s for the rest, mostly `scripts/signoff.sh`) | the same run |
 
 The lane's sign-off figures are lane-10's, and so is its SLVT share.
 Figures resting on the SRAM use its typical-only Liberty and are
 estimates. The estimate rows are `runs/release-1.3-01/rc_compare.txt`.
-The record of top-23 is `runs/top-23.rst`, with its reports in
-`runs/top-23/`; top-22's (`runs/top-22.rst`) holds the lane's build.
+The release run's record is `runs/release-1.3-02.rst`, with its reports in
+`runs/release-1.3-02/`. The record of top-23, the same layouts built in
+the working tree, is `runs/top-23.rst`, and top-22's (`runs/top-22.rst`)
+holds the lane's build there.
 
 The throughput window begins two clk_q cycles after `m_axis_tready` rises
 (the beats of the 3rd to the 258th clk_q edge at which it is high), so a
@@ -75,7 +76,7 @@ one-entry beat held through the pre-fill stall leaves before it and the
 figure stays 4.0 (the 256 cycles counted from the rise carry 1,022
 symbols, 3.99 per cycle).
 
-## Release 1.3, in progress
+## Release 1.3
 
 Release 1.3 adds a 1,200 MHz speed grade for a 4.8 GS/s converter: clk_s at
 1.2 GHz, clk_car at 600 MHz and clk_q at 300 MHz, uncertainties 3% of each
@@ -161,7 +162,7 @@ Before and after, from sign-off's reports of release-1.2 and of top-23
 | insertion at SS, flat, clk_s / clk_car / clk_q, ps | 423.2 / 441.9 / 428.5 | 387.2 / 398.3 / 406.1 | the same |
 | lane clock skew, flat / worst crossing skew at SS, ps | 10.4 / 69.8 | 14.9 / 58.4 | the same |
 | IR drop, lane / top | 0.51% / 1.60% | 0.47% / 1.63% | 0.51% / 1.77% |
-| build time, `make signoff` | 18,118 s (with the ECO chain) | not a clean build; release-1.3-01's was 14,596 s | the same |
+| build time, `make signoff` | 18,118 s (with the ECO chain) | 6,727 s (release-1.3-02) | the same run |
 
 The 1,200 MHz setup of release 1.2's own layouts was +70.7 ps flat at SS
 (run grade-01); they have no sign-off at that grade. Release 1.2 stays
@@ -177,14 +178,12 @@ global-route settings had never reached the top's global route), top-21
 estimate studies), release-1.3-01 (the first release run, one clock pin
 over the TT slew limit), top-22 (the top with the tree fix and the
 mended RTL, signed off at both grades) and top-23 (the commit handshake's
-mend at a stop mended again, signed off at both grades). Their records are
-in `runs/`.
+mend at a stop mended again, signed off at both grades) and
+release-1.3-02 (the release run, which rebuilt top-23's layouts exactly and
+passed). Their records are in `runs/`.
 
-What is left for release 1.3: a release run of the working tree (one clean
-`make signoff` from a fresh clone, started in the first hour of a session,
-then `signoff run --release` in all four configurations and `make handoff`
-on its layouts; both pass on top-23's).
-The estimate targets stay missed at global route (see the open list).
+Release 1.3 is signed off by release-1.3-02. The estimate targets stay
+missed at global route (see the open list).
 
 ## Release 1.2 targets and measured results
 
@@ -266,6 +265,11 @@ Closed:
   reset run, the own IR estimate; all pass on top-19 with lane-08, and
   all but the IR estimate, which `scripts/signoff.sh` does not run, on
   top-23 with its lane at both grades;
+- release 1.3: signed off by the release run release-1.3-02 of d80835d
+  (`runs/release-1.3-02.rst`): `make signoff` from a fresh clone in
+  1 h 52 min, all 14 steps passing, then `signoff run --release` in all
+  four configurations and `make handoff` there, all passing. The run
+  rebuilt top-23's layouts exactly;
 - release 1.2: signed off by the clean build release-1.2 of 57ef0ba
   (`runs/release-1.2.rst`), which reproduced lane-08 and top-19;
 - release 1.1: signed off by the clean build release-1.1 of 815e4eb
@@ -278,7 +282,7 @@ Closed:
   run); clean clones of 4e92dca (top-22's record) and f7c369d (top-23's)
   passed 8 of 8 steps with an empty HOME (the flow step 690 s and 611 s);
 - `signoff run --release` passes on release-1.2's layouts at both levels;
-- release 1.3 so far: the grade in the plan and interface with its review
+- release 1.3's work: the grade in the plan and interface with its review
   (rows G1 to G9, S17, S18), one grade table behind every SDC, four sign-off
   configurations, the one-pass flow that stops on a router violation, the
   estimate table (`make rc-compare`) and its fix, the lane at 1,200 MHz
@@ -293,20 +297,14 @@ Closed:
   configurations renewed in `runs/signoff.csv`.
 
 Open:
-- release 1.2, the signed-off release, carries four faults at the top that
+- release 1.2, the release before 1.3, carries four faults at the top that
   break the interface document's rules with legal input (review rows F1 to
   F4): `rst_car_n` alone in traffic sends queue rows that were sent before
   or never written; `presetn` held across a stop of the divided clocks
   loads cleared words and disables every lane; `m_axis_tvalid` stays high
   up to a clk_q edge after `rst_q_n` is asserted; a commit that restarts a
-  group of three while its third beat is due loses one beat cycle. They are
-  mended only in the working tree, which is not released;
-- release 1.3 is not released. Its layout, top-23, is signed off at both
-  grades in the working tree, and `signoff run --release` passes on it in
-  all four configurations (`runs/top-23/release_*.txt`) and `make handoff`
-  passes on it; a release run (one clean
-  `make signoff` from a fresh clone started in the first hour of a
-  session) is still to come;
+  group of three while its third beat is due loses one beat cycle. Release
+  1.3 mends them; a design that still uses release 1.2 has them;
 - the path from `rst_q_n` to `m_axis_tvalid` runs through the stream reset
   synchronizer's asynchronous clear, which the sign-off's timing leaves
   out. The project's flat timing now times it against the port bound of
@@ -638,6 +636,10 @@ Icarus Verilog, KLayout, ImageMagick, GNU make and Python 3 with NumPy.
 - `make rc-compare RC_LEVEL=lane|top RC_RUN=RUN`: estimated against
   extracted wire RC, delay, slew and clock insertion after the tree, at
   global route and routed, into `runs/RUN/rc_compare.txt`.
+- Release 1.3: clone the repository, check out d80835d, then `bash
+  .ci/run`, `SIGNOFF_RECORD=1 make signoff`, `signoff run
+  signoff/CONFIG.toml --release` for each configuration and `make handoff`
+  there, as release-1.3-02 did.
 - Release 1.2 and release 1.1: clone the repository, check out 57ef0ba or
   815e4eb, then `bash .ci/run`, `make signoff` and `make handoff` there.
 - `make congestion`: global-route congestion pictures of both levels
