@@ -2,7 +2,7 @@
 
 Insolation-STR is the bonded-carrier channelizer and symbol timing recovery
 block of a DVB-S2X gateway demodulator, in ASAP7 at 1.1 GHz, with a 1.2 GHz
-speed grade in preparation (release 1.3). It splits one
+speed grade from release 1.3. It splits one
 1.1 GS/s complex sample stream into four 275 MHz channels with a
 2x-oversampled polyphase filter bank and a four-point DFT, recovers the
 symbol timing of each channel's carrier in one of four copies of a hardened
