@@ -1956,58 +1956,156 @@ module ins_tb;
     end
   endtask
 
+  // Sets the divider's phase for a write that ends at write_end: rst_div_n low for its minimum
+  // and up to three clk_s cycles more, so that the write ends in the given clk_s cycle of a clk_q
+  // cycle (0 when the clk_q edge before the end is the last clk_s edge before it).
+  task automatic align_divider(input real write_end, input int phase);
+    real first_high;
+    int cycles;
+    int extra;
+    @(negedge clk_s);
+    #0.01;
+    div_want = 1'b0;
+    wait_s(4);
+    #0.01;
+    first_high = $realtime - 0.01 + period_ns + clk_s_low;
+    cycles = $rtoi((write_end - first_high) / period_ns);
+    extra = ((cycles - phase) % 4 + 4) % 4;
+    wait_s(extra);
+    #0.01;
+    div_want = 1'b1;
+    wait (rst_div_n == 1'b1);
+  endtask
+
+  // Where a stop falls against the commit's load. The interface gives the load a range, from 3
+  // clk_q cycles to 8 clk_q plus 2 pclk cycles after the write, so the first edge that can load is
+  // the fourth clk_q edge after the write.
+  localparam int LOAD_NOT_YET = 0;
+  localparam int LOAD_OPEN = 1;
+  localparam int LOAD_DONE = 2;
+
+  function automatic string load_text(input int state);
+    if (state == LOAD_NOT_YET)
+      return "before its load";
+    if (state == LOAD_DONE)
+      return "after its load";
+    return "within its load's range";
+  endfunction
+
+  // COMMIT as each read phase saw it, by pclk edge after the write (-1 unread, else bit 0), with
+  // the write's end and its distance from the last clk_s edge before it
+  localparam int PHASE_READS = 48;
+  int phase_busy [2][PHASE_READS];
+  int phase_last [2];
+  real phase_written [2];
+  longint phase_delta [2];
+
+  // The two phases see the same order of pclk and clk_s edges, and so the same handshake, when
+  // no pclk edge from the first write to the last read passes a rising clk_s edge.
+  function automatic bit phases_comparable();
+    longint period_ps;
+    longint step;
+    longint second;
+    longint low;
+    longint high;
+    period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    step = 10000 % period_ps;
+    if (2 * step > period_ps)
+      step = step - period_ps;
+    second = phase_delta[0] + step * longint'($rtoi((phase_written[1] - phase_written[0]) / 10.0 + 0.5));
+    low = phase_delta[0];
+    high = phase_delta[0];
+    foreach (phase_last[p]) begin
+      longint first;
+      longint last;
+      first = (p == 0) ? phase_delta[0] : second;
+      last = first + step * phase_last[p];
+      low = (first < low) ? first : low;
+      low = (last < low) ? last : low;
+      high = (first > high) ? first : high;
+      high = (last > high) ? last : high;
+    end
+    return low > 0 && high < period_ps;
+  endfunction
+
+  // COMMIT read busy at a pclk edge after it read idle at an earlier one, in either phase
+  function automatic int busy_after_idle();
+    int idle_edge;
+    idle_edge = -1;
+    for (int e = 1; e < PHASE_READS; e++) begin
+      int busy;
+      busy = phase_busy[e % 2 == 1 ? 0 : 1][e];
+      if (busy == 0 && idle_edge < 0)
+        idle_edge = e;
+      if (busy == 1 && idle_edge >= 0)
+        return e;
+    end
+    return -1;
+  endfunction
+
   // A commit write with a new LANE_RATE staged, then rst_div_n low for its minimum from the given
-  // falling clk_s edge after the write's end, with rst_car_n alongside when asked. The shadows load
-  // on the fourth clk_q edge after the write, so we know whether the stop came after the load. A
-  // clk_q edge on the write's end leaves that open for a stop after the third or fourth edge, and
-  // such a stop is not judged on the stream.
-  task automatic stop_after_commit(input int offset, input bit with_car, output bit loaded, output bit again);
+  // falling clk_s edge after the first rising one that follows the write's end, with rst_car_n
+  // alongside when asked. The divider is set first, so that a stop repeated with the other read
+  // phase meets the same clk_q phase.
+  task automatic stop_after_commit(input int offset, input bit with_car, input int read_phase, output int state,
+                                   output bit again);
     logic [31:0] data;
     real done_before;
     real written;
+    real stopped;
+    real latest_load;
     int lane;
     int q_written;
+    int q_stopped;
     int edges;
     int released;
     int released_beats;
     int reads;
+    int read_edge;
     int idle_reads;
     bit idle;
-    bit undecided;
+    bit idle_in_reset;
     bit stop_over;
     bit after_stop;
 
     lane = offset % lanes;
     apb_write(lane_address(lane, 1), reg_rate[lane] ^ 32'h0000_1000);
     done_before = apb_done_time;
+    latest_load = 32.0 * period_ns + 20.0;
     stop_over = 1'b0;
-    loaded = 1'b0;
+    state = LOAD_OPEN;
     again = 1'b0;
+    idle_in_reset = 1'b0;
     fork
-      // stop
+      // divider phase, then the stop
       begin
+        align_divider(done_before + 20.0, seed % 4);
         wait (apb_done_time != done_before);
         written = apb_done_time;
-        #0.01;
+        @(posedge clk_s);
         for (int n = 0; n <= offset; n++) begin
           if (n == offset)
             div_want = 1'b0;
           @(negedge clk_s);
           #0.01;
-          if (n == 0) begin
+          if (n == 0)
             q_written = q_count - ((q_edge_time > written) ? 1 : 0);
-            undecided = q_edge_time > written - 0.0005 && q_edge_time < written + 0.0005;
-          end
         end
+
+        // A clk_q edge on the write's end may count before it, so an edge count of at most 3 is
+        // safe. rst_car_n is asserted before the clk_q edge that the stop still lets through.
+        stopped = $realtime;
+        q_stopped = q_count;
         if (with_car)
           rst_car_n = 1'b0;
         wait_s(3);
         #0.01;
         div_want = 1'b1;
-
-        edges = q_count - q_written;
-        undecided = undecided && (edges == 3 || edges == 4);
-        loaded = edges >= 4 && !undecided;
+        edges = with_car ? q_stopped - q_written : q_count - q_written;
+        if (edges <= 3)
+          state = LOAD_NOT_YET;
+        else if (stopped - written > latest_load)
+          state = LOAD_DONE;
         wait (rst_div_n == 1'b1);
 
         // rst_car_n released 4 clk_q cycles after the clocks return
@@ -2019,23 +2117,28 @@ module ins_tb;
           released_beats = beats;
           for (int other = 0; other < lanes; other++) begin
             mode[other] = MODE_OFF;
-            grace_edge[other] = loaded ? released + 40 : released;
+            grace_edge[other] = (state == LOAD_NOT_YET) ? released : released + 40;
             exact[other] = 1'b0;
             last_position[other] = -1;
           end
           shadows_reset();
-          if (!loaded)
+          if (state == LOAD_NOT_YET)
             model_commit();
         end
         stop_over = 1'b1;
       end
 
-      // COMMIT read back to back from the write on. A second handshake can read idle for a
-      // single pclk cycle, so the reads leave no idle cycle between them and start one pclk
-      // cycle later at every other stop.
+      // COMMIT read back to back from the write on, first from the pclk cycle after the write
+      // and then from the one after that. A second handshake can read idle for a single pclk
+      // cycle, and the two phases read COMMIT at every pclk edge of the stop between them.
       begin
         apb_write(ADDR_COMMIT, 32'h1);
-        if (offset % 2 == 1)
+        phase_written[read_phase] = apb_done_time;
+        phase_delta[read_phase] = (longint'($rtoi(apb_done_time * 1000.0 + 0.5)) - longint'($rtoi(clk_s_low * 1000.0 + 0.5))) %
+                                  longint'($rtoi(period_ns * 1000.0 + 0.5));
+        for (int e = 0; e < PHASE_READS; e++)
+          phase_busy[read_phase][e] = -1;
+        if (read_phase == 1)
           wait_pclk(1);
         reads = 0;
         idle_reads = 0;
@@ -2044,13 +2147,21 @@ module ins_tb;
           after_stop = stop_over;
           apb_read(ADDR_COMMIT, data);
           reads = reads + 1;
+          read_edge = $rtoi((apb_done_time - phase_written[read_phase]) / 10.0 + 0.5) - 1;
+          if (read_edge < PHASE_READS) begin
+            phase_busy[read_phase][read_edge] = int'(data[0]);
+            phase_last[read_phase] = read_edge;
+          end
           if (data[0] && idle && !again) begin
-            fail($sformatf("stop %0d clk_s cycles after the COMMIT write, %0s its load%0s: COMMIT reads busy again after it read idle, with no write since",
-                           offset, loaded ? "after" : "before", with_car ? " and with rst_car_n" : " and alone"));
+            fail($sformatf("stop %0d clk_s cycles after the COMMIT write, %0s%0s, read phase %0d: COMMIT reads busy again after it read idle, with no write since",
+                           offset, load_text(state), with_car ? " and with rst_car_n" : " and alone", read_phase));
             again = 1'b1;
           end
-          if (!data[0])
+          if (!data[0]) begin
             idle = 1'b1;
+            if (with_car && !rst_car_n)
+              idle_in_reset = 1'b1;
+          end
           idle_reads = (!data[0] && after_stop) ? idle_reads + 1 : 0;
         end while ((!stop_over || idle_reads < 4) && reads < 40);
         if (idle_reads < 4)
@@ -2059,32 +2170,44 @@ module ins_tb;
       end
     join
 
-    // Lanes after rst_car_n. Once the cleared configuration is seen loaded again, the lanes that
-    // have delivered are taken as running, so that the stop is reported once.
-    if (with_car && loaded) begin
+    // Lanes after rst_car_n. A commit loaded before the reset leaves them disabled. Within the
+    // load's range either is right, unless COMMIT read idle during the reset, since the handshake
+    // can end only after the load. Once lanes are seen running, those that delivered are taken as
+    // running, so that the stop is reported once.
+    if (with_car && state != LOAD_NOT_YET) begin
       wait (q_count >= released + 40);
       if (beats > released_beats) begin
-        fail($sformatf("stop %0d clk_s cycles after the COMMIT write, after its load: %0d beats in the 40 clk_q cycles after rst_car_n, so the configuration it cleared was loaded again with no commit write",
-                       offset, beats - released_beats));
-        again = 1'b1;
+        if (state == LOAD_DONE) begin
+          fail($sformatf("stop %0d clk_s cycles after the COMMIT write, after its load: %0d beats in the 40 clk_q cycles after rst_car_n, so the configuration it cleared was loaded again with no commit write",
+                         offset, beats - released_beats));
+          again = 1'b1;
+        end else if (idle_in_reset) begin
+          fail($sformatf("stop %0d clk_s cycles after the COMMIT write, read phase %0d: COMMIT read idle during rst_car_n and %0d beats followed in the 40 clk_q cycles after it, so the configuration it cleared was loaded again with no commit write",
+                         offset, read_phase, beats - released_beats));
+          again = 1'b1;
+        end
         model_commit();
         for (int other = 0; other < lanes; other++)
           if (lane_enabled(other) && last_position[other] >= 0)
             mode[other] = MODE_RUN;
+        wait_progress(2, 400);
       end
-    end else if (with_car && !undecided) begin
+    end else if (with_car) begin
       wait_progress(2, 400);
     end
   endtask
 
   // rst_div_n at its minimum from each clk_s cycle of the COMMIT write's end up to 13 pclk cycles
-  // after it, once alone and once with rst_car_n
+  // after it, once alone and once with rst_car_n, and each stop with COMMIT read in both phases.
+  // The seed sets the clk_q cycle in which every write ends.
   task automatic test_commit_div_sweep();
     int last_offset;
-    int loaded_count;
+    int state_count [3];
     int again_count;
-    bit loaded;
+    int uncompared_count;
+    int state;
     bit again;
+    bit again_here;
     begin_case("singles");
     test_samples = 1'b1;
     wait_progress(20);
@@ -2094,18 +2217,42 @@ module ins_tb;
     apb_back_to_back = 1'b1;
     last_offset = $rtoi(130.0 / period_ns);
     for (int pass = 0; pass < 2; pass++) begin
-      loaded_count = 0;
+      for (int n = 0; n < 3; n++)
+        state_count[n] = 0;
       again_count = 0;
+      uncompared_count = 0;
       for (int offset = 0; offset <= last_offset; offset++) begin
-        stop_after_commit(offset, pass == 1, loaded, again);
-        if (loaded)
-          loaded_count = loaded_count + 1;
-        if (again)
+        int tries;
+        int busy_edge;
+        again_here = 1'b0;
+        tries = 0;
+        do begin
+          for (int read_phase = 0; read_phase < 2; read_phase++) begin
+            stop_after_commit(offset, pass == 1, read_phase, state, again);
+            again_here = again_here || again;
+          end
+          tries = tries + 1;
+        end while (!phases_comparable() && !again_here && tries < 2);
+        if (!phases_comparable()) begin
+          $display("stop %0d clk_s cycles after the COMMIT write: the two read phases met different clock orders",
+                   offset);
+          uncompared_count = uncompared_count + 1;
+        end else if (!again_here) begin
+          busy_edge = busy_after_idle();
+          if (busy_edge >= 0) begin
+            fail($sformatf("stop %0d clk_s cycles after the COMMIT write, %0s%0s: COMMIT reads busy at pclk edge %0d after the write, after it read idle at an earlier one in the other read phase",
+                           offset, load_text(state), (pass == 1) ? " and with rst_car_n" : " and alone", busy_edge));
+            again_here = 1'b1;
+          end
+        end
+        state_count[state] = state_count[state] + 1;
+        if (again_here)
           again_count = again_count + 1;
       end
-      $display("%0s: %0d stops from 0 to %0d clk_s cycles after the COMMIT write, %0d after its load, %0d with a second handshake",
-               (pass == 0) ? "rst_div_n alone" : "rst_div_n with rst_car_n", last_offset + 1, last_offset,
-               loaded_count, again_count);
+      $display("%0s: %0d stops from 0 to %0d clk_s cycles after the COMMIT write, in clk_s cycle %0d of a clk_q cycle, %0d before its load, %0d within its range, %0d after it, %0d with a second handshake, %0d with read phases not compared",
+               (pass == 0) ? "rst_div_n alone" : "rst_div_n with rst_car_n", last_offset + 1, last_offset, seed % 4,
+               state_count[LOAD_NOT_YET], state_count[LOAD_OPEN], state_count[LOAD_DONE], again_count,
+               uncompared_count);
     end
     div_on_any_edge = 1'b0;
     apb_back_to_back = 1'b0;

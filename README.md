@@ -323,13 +323,21 @@ Open:
   `u_lane1/scan_in[0]`, keeps 38.4 ps in top-23 (281.6 ps at
   `u_lane3/input39/A`); nothing in the flow holds that net's margin;
 - the bench run `commit_div_sweep` sees a second load without `rst_car_n`
-  only through `COMMIT`, since that load writes the same words, and its
-  back-to-back reads meet the one idle pclk cycle at about half of the
-  stops that have the fault (5 of about 11 at 1,200 MHz on 3ee06c0's RTL).
-  It takes the load to be on the fourth clk_q edge after the write, as the
-  RTL does, not anywhere in the interface's range. The `refill` term of
-  the load is redundant with the emptied third stage, so no run can catch
-  its removal;
+  only through `COMMIT`, since that load writes the same words and the
+  interface gives it no other observable. The run now sets the divider's
+  phase before each write, repeats each stop with `COMMIT` read from the
+  next pclk cycle and judges the merged reads, and classes each stop
+  against the interface's load range. On 3ee06c0's RTL it shows the fault
+  at 22 to 24 of the 22 to 24 faulty stops at 1,200 MHz alone (5 of 23
+  before) and at 17 to 19 of 18 to 20 at 1,100 MHz; with `rst_car_n`, at 17
+  to 19 of 18 or 19 and 12 to 14 of 13 to 15 (`runs/bench-02`, seeds 1 to
+  3). The misses are a second acknowledge that no pclk edge samples, a
+  second load inside the range where beats after the release are allowed,
+  and a pair of trials with different clock orders, which is not merged. A
+  stop inside the load's range is judged through `COMMIT` alone, and the
+  merged reading assumes that `COMMIT` follows only the order of the clock
+  edges and the write. The `refill` term of the load is redundant with the
+  emptied third stage, so no run can catch its removal;
 - the queue unit bench does not see the start flag of a row read back
   (the arbiter taking bit 61 of the row for bit 62 passes it), and the lane
   unit bench has no empty or fading channel, so the lock score's presence
