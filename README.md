@@ -264,7 +264,9 @@ Closed:
   (`scripts/layout_targets.tcl`), scan shift of both levels, the four-state
   reset run, the own IR estimate; all pass on top-19 with lane-08, and
   all but the IR estimate, which `scripts/signoff.sh` does not run, on
-  top-23 with its lane at both grades;
+  top-23 with its lane at both grades. The clear path of the stream reset
+  joined flat timing after the release run; `scripts/test_flat_timing.sh`
+  passed all 18 of its cases at 1,100 MHz on top-23's layouts with it;
 - release 1.3: signed off by the release run release-1.3-02 of d80835d
   (`runs/release-1.3-02.rst`): `make signoff` from a fresh clone in
   1 h 52 min, all 14 steps passing, then `signoff run --release` in all
