@@ -284,7 +284,9 @@ Closed:
   run); clean clones of 4e92dca (top-22's record) and f7c369d (top-23's)
   passed 8 of 8 steps with an empty HOME (the flow step 690 s and 611 s);
   a clean clone of 0aff992, the first with the unit benches as a step,
-  passed 9 of 9 steps with an empty HOME in 691 s (the flow step 688 s);
+  passed 9 of 9 steps with an empty HOME in 691 s (the flow step 688 s),
+  and a clean clone of 7f2a42e, with both bench changes, did the same in
+  772 s (the flow step 768 s);
 - `signoff run --release` passes on release-1.2's layouts at both levels;
 - release 1.3's work: the grade in the plan and interface with its review
   (rows G1 to G9, S17, S18), one grade table behind every SDC, four sign-off
